@@ -1,0 +1,425 @@
+Herbarium-DQP interface
+=======================
+
+Herbarium-DQP (``herbarium_dqp``) takes 16-byte events from producers into
+``QUEUES`` queues and writes them, packed up to four to a 64-byte line, into
+the rings in memory of 32 consumers. This page gives what you see at the
+ports and in the registers, fully enough to verify the block from. The sizes
+below are for the planned ``QUEUES`` of 64. Every rule holds for any value
+from 48 to 96.
+
+Sizes
+-----
+
+=========================  =========================================================
+Item                       Value
+=========================  =========================================================
+Queues                     ``QUEUES`` (parameter, 64)
+Queue depth ``DEPTH``      2,048 / ``QUEUES`` rounded down to a multiple of 8 (32)
+Consumers                  32
+Priority levels            8, level 7 highest
+Events in a line           1 to 4
+Outstanding lines          64 (AXI IDs 0 to 63)
+Lines in a burst request   1 to 16
+=========================  =========================================================
+
+Event ``i`` of queue ``q`` is the ``i``-th event that the queue accepted
+since the last core reset or memory test, counted modulo ``DEPTH``. It is
+held in bank ``i mod 8``, so the bank of every event is known at the ports.
+
+Ports
+-----
+
+Every port is registered at the boundary, and every ``ready`` and ``valid``
+output comes from a flip-flop gated only by its domain's reset. No path runs
+from an input port to an output port.
+
+==================  =====  =====  ==========  ================================================
+Port                Dir    Width  Clock       Use
+==================  =====  =====  ==========  ================================================
+``clk``             in     1                  core clock, 1.0 GHz
+``rst_n``           in     1      async       core reset, active low
+``lite_clk``        in     1                  AXI4-Lite clock, 500 MHz, rising edges on every
+                                              other rising edge of ``clk``
+``lite_rst_n``      in     1      async       AXI4-Lite reset, active low
+``enq_valid``       in     1      ``clk``     event offered
+``enq_ready``       out    1      ``clk``     event accepted at this edge when valid
+``enq_queue``       in     7      ``clk``     queue number
+``enq_data``        in     128    ``clk``     event
+``req_valid``       in     1      ``clk``     burst request offered
+``req_ready``       out    1      ``clk``
+``req_data``        in     32     ``clk``     burst request, layout below
+``axi_awvalid``     out    1      ``clk``     AXI4 write address
+``axi_awready``     in     1      ``clk``
+``axi_awid``        out    6      ``clk``     line-buffer slot of the line
+``axi_awaddr``      out    48     ``clk``     byte address, 64-byte aligned
+``axi_wvalid``      out    1      ``clk``     AXI4 write data, one beat a line
+``axi_wready``      in     1      ``clk``
+``axi_wdata``       out    512    ``clk``     the line
+``axi_wstrb``       out    64     ``clk``     16 strobes set for each event slot in use
+``axi_bvalid``      in     1      ``clk``     AXI4 write response
+``axi_bready``      out    1      ``clk``     high whenever the core is out of reset
+``axi_bid``         in     6      ``clk``
+``axi_bresp``       in     2      ``clk``
+``crd_valid``       out    1      ``clk``     credit message
+``crd_ready``       in     1      ``clk``
+``crd_data``        out    64     ``clk``     credit message, layout below
+``lite_awvalid``    in     1      lite_clk    AXI4-Lite write address
+``lite_awready``    out    1      lite_clk
+``lite_awaddr``     in     12     lite_clk
+``lite_wvalid``     in     1      lite_clk    AXI4-Lite write data
+``lite_wready``     out    1      lite_clk
+``lite_wdata``      in     32     lite_clk
+``lite_wstrb``      in     4      lite_clk
+``lite_bvalid``     out    1      lite_clk    AXI4-Lite write response
+``lite_bready``     in     1      lite_clk
+``lite_bresp``      out    2      lite_clk
+``lite_arvalid``    in     1      lite_clk    AXI4-Lite read address
+``lite_arready``    out    1      lite_clk
+``lite_araddr``     in     12     lite_clk
+``lite_rvalid``     out    1      lite_clk    AXI4-Lite read data
+``lite_rready``     in     1      lite_clk
+``lite_rdata``      out    32     lite_clk
+``lite_rresp``      out    2      lite_clk
+``test_mode``       in     1      static      1 in scan test
+``scan_en``         in     1      ``clk``     scan shift enable
+``scan_in``         in     16     ``clk``     scan chain inputs
+``scan_out``        out    16     ``clk``     scan chain outputs, held low before scan insertion
+==================  =====  =====  ==========  ================================================
+
+The AXI4 write channel uses a single beat of 64 bytes for every line, so the
+fixed fields are not ports. The fabric must take them as AWLEN 0, AWSIZE 6
+(64 bytes), AWBURST INCR and WLAST 1. ``test_mode`` and ``scan_en`` are held
+low in functional operation.
+
+Valid/ready transfers follow the AXI4 rules: a transfer happens at a rising
+edge where both are high, and a ``valid`` once raised stays high with stable
+data until its transfer. AW and W of one line are offered at the same edge but
+complete independently, in either order.
+
+Enqueue
+-------
+
+An event offered on ``enq_queue`` and ``enq_data`` is accepted in order of
+arrival. Its outcome depends on the queue number and on the queue's fill:
+
+==========================================  ===============================================
+Case                                        Outcome
+==========================================  ===============================================
+``enq_queue`` below ``QUEUES``, room        accepted, appended to the queue
+``enq_queue`` below ``QUEUES``, queue full  ``enq_ready`` stays low until an event of that
+                                            queue has been read out; later events wait too
+``enq_queue`` of ``QUEUES`` or above        accepted and dropped; ``DROP_COUNT`` counts it
+During the memory test or a core reset      ``enq_ready`` low
+==========================================  ===============================================
+
+An event can be delivered from the second cycle after it was accepted. The
+enqueue port never stalls for a bank conflict with the reads of a line.
+
+Burst request
+-------------
+
+==========  =========================================================
+Bits        Field
+==========  =========================================================
+4:0         consumer
+8:5         lines wanted minus one (0 to 15 for 1 to 16 lines)
+15:9        reserved, write zero
+31:16       ring credits returned (free ring slots, 0 to 65,535)
+==========  =========================================================
+
+On acceptance the returned credits are added to the consumer's credit,
+saturating at 65,535. Requests are served in order of acceptance, one burst at
+a time. A burst ends when it has issued the lines wanted, or early, when it
+is about to issue a line and finds either of these:
+
+- its consumer has no credit left (credit not above the lines in flight), or
+- no queue in the consumer's mask holds an event that the line could take.
+
+The lines not issued are reported in a credit message (below). A burst for a
+consumer whose mask is empty therefore ends at once with all its lines
+unserved. An early end never waits for events or credit, so a request never
+holds up the requests behind it. ``req_ready`` is low during a core reset,
+during the memory test, and while the request registers are full.
+
+Lines
+-----
+
+A line holds the events that the selector picked for one consumer, in slots
+0 upwards in the order they were picked. Slot ``k`` is ``axi_wdata[128k+127:128k]``
+and its strobes are ``axi_wstrb[16k+15:16k]``. Slots beyond the last event
+are zero, with their strobes low. Every line has at least one event, and no
+two events of a line come from one bank.
+
+The selector picks for a line as follows. The candidates are the queues in the
+consumer's mask that hold events, taken by level, highest first, and within a
+level in round-robin order; at most four queues are candidates at once. In
+candidate order, each queue gives its events from its head, in queue order,
+into the free slots, and stops at its first event whose bank is already used
+by the line or is written by an enqueue at the edge of the line's read. A
+queue whose head event's bank is taken gives nothing to this line.
+
+The round-robin order within a level is not fixed by this page: a testbench
+must not depend on which of two queues of one level is served first. It may
+depend on the following, which always hold:
+
+- events of one queue reach consumers in the order they were accepted, each
+  exactly once;
+- an event goes only to a consumer whose mask holds its queue at the time of
+  the burst;
+- a line is never empty.
+
+The selector decides on queue state up to two cycles old, corrected for the
+events taken and added since, so level order is checked only where a
+consumer's queues are filled before its request.
+
+The address of a line is ``base + 64 * (issue_tail mod 2^size)``, where
+``issue_tail`` is the consumer's tail plus its lines in flight at issue.
+Lines take the 64 line-buffer slots in issue order, round the ring from
+slot 0 after a core reset, and a line's AXI ID is its slot.
+
+First-line latency
+------------------
+
+With the block idle and the consumer's context written, the first line of a
+burst has ``axi_awvalid`` high seven edges after the edge at which the request
+was accepted. The bound is eight. The testbench counts the cycles from the
+acceptance edge to the first edge at which ``axi_awvalid`` is sampled high for
+that line, and reports the figure ``first_line_cycles``.
+
+Write responses and retirement
+------------------------------
+
+============================================  ============================================
+Case                                          Outcome
+============================================  ============================================
+B with an outstanding ID, ``bresp`` OKAY      line acknowledged
+B with an outstanding ID, other ``bresp``     line acknowledged, the consumer's bit in
+                                              ``ERROR`` set, error flag in its credit message
+B with an ID that is not outstanding          dropped, ``BID_DROP_COUNT`` counts it
+============================================  ============================================
+
+Lines retire in issue order. A line retires once its own B response has
+arrived and every line issued before it has retired, whatever order the
+B responses came in. Retirement advances the consumer's tail by one and takes
+one from its credit and from its lines in flight. A consumer's tail therefore
+never passes a line that has not been acknowledged. A slot is free for a new
+line from the cycle after its line retires. One slow B response also delays
+the retirement of other consumers' later lines.
+
+Credit messages
+---------------
+
+A run of retiring lines of one consumer, at most eight, becomes one credit
+message. A burst that ends without issuing any line sends a message of its
+own with no line retired.
+
+==========  ================================================================
+Bits        Field
+==========  ================================================================
+4:0         consumer
+5           error: a line retired by this message had a B response other
+            than OKAY
+9:6         lines retired, 0 to 8
+15:10       lines not served by the bursts that this message completes
+31:16       consumer's tail after this message
+47:32       events in each retired line, minus one, two bits a line: the
+            first retired line in bits 33:32, the next in 35:34 and so on;
+            zero beyond the lines retired
+51:48       bursts completed by this message, 0 to 8
+63:52       zero
+==========  ================================================================
+
+A burst completes with the message that retires its last issued line, or
+with its own message if it issued none. The lines retired plus the lines not
+served, summed over all messages of a consumer, equal the lines that its
+requests asked for. A consumer finds its events by reading each retired line
+at its old tail and taking the count of events from bits 47:32.
+
+A message for a burst that issued no line can leave before or after the
+messages that retire earlier lines of the same consumer; the order between
+them is free. Messages that retire lines leave in issue order. A message that
+cannot leave (``crd_ready`` low) holds up retirement, and once all 64 slots
+are held it holds up new lines.
+
+Context
+-------
+
+Each consumer has a context. The static fields are held in three context
+memories and read once at the start of each burst. The tail, credit and lines
+in flight are working registers.
+
+==========  ======  =====================================================
+Field       Bits    Meaning
+==========  ======  =====================================================
+base        47:12   ring base address, 4 KiB aligned
+size        4       log2 of the ring size in lines (1 to 32,768 lines)
+mask        QUEUES  one bit a queue, set to let the consumer take it
+tail        16      lines retired since the tail was written, modulo 2^16
+credit      16      free ring slots granted and not yet used by a retired line
+==========  ======  =====================================================
+
+A burst may issue a line while the consumer's credit exceeds its lines in
+flight.
+
+Software writes a context through the registers ``CTX_*`` and the command
+``CTX_CMD``. A context write waits, with its AXI4-Lite response held back,
+while the consumer has a request waiting, a burst running or lines in flight.
+A context read returns the static fields and the current tail and credit.
+After power-on, after a core reset and after the memory test, software must
+write each consumer's whole context before it sends that consumer a request.
+
+Registers
+---------
+
+The registers are 32 bits wide at 4-byte aligned addresses. Reads of an
+address not listed, and writes to a read-only or unlisted address, return
+SLVERR and change nothing; all other accesses return OKAY. Byte strobes are
+ignored: every write writes the whole register.
+
+===========  ================  ======  ============================================
+Address      Name              Access  Fields
+===========  ================  ======  ============================================
+0x000        ``ID``            RO      31:16 0x4451, 15:8 ``DEPTH``, 7:0 ``QUEUES``
+0x004        ``STATUS``        RO      0 idle, 1 memory test running,
+                                       2 memory test done, 3 memory test failed
+0x008        ``DROP_COUNT``    RW      events dropped for their queue number;
+                                       a write clears it
+0x00C        ``BID_DROP_COUNT``  RW    B responses with an ID not outstanding;
+                                       a write clears it
+0x010        ``ERROR``         RW1C    bit ``c``: consumer ``c`` had a B response
+                                       other than OKAY
+0x014        ``BIST_CTRL``     WO      0 start the memory test
+0x018        ``BIST_FAIL``     RO      21:0 fail, one bit a macro
+0x01C        ``BIST_DONE``     RO      21:0 done, one bit a macro
+0x020        ``CTX_CMD``       RW      4:0 consumer, 8 write the context,
+                                       9 read the context
+0x024        ``CTX_BASE_LO``   RW      31:12 base bits 31:12
+0x028        ``CTX_BASE_HI``   RW      15:0 base bits 47:32
+0x02C        ``CTX_SIZE``      RW      3:0 size
+0x030        ``CTX_TAIL``      RW      15:0 tail
+0x034        ``CTX_CREDIT``    RW      15:0 credit
+0x040        ``CTX_MASK0``     RW      mask bits 31:0
+0x044        ``CTX_MASK1``     RW      mask bits 63:32
+0x048        ``CTX_MASK2``     RW      mask bits 95:64
+0x080+4w     ``LEVEL[w]``      RW      queue ``8w+k`` has its level in bits 4k+2:4k,
+                                       for ``w`` below ``ceil(QUEUES/8)``
+0x200+4q     ``QCOUNT[q]``     RO      6:0 events held by queue ``q``
+===========  ================  ======  ============================================
+
+``STATUS`` bit 0 (idle) is set when no request is waiting, no burst is
+running and no line is in flight. Queues may still hold events. Mask bits of
+queues at ``QUEUES`` and above read as zero and are ignored.
+
+A write of ``CTX_CMD`` with bit 8 set copies the staging registers
+``CTX_BASE_LO`` to ``CTX_MASK2`` into the consumer's context, and its
+response returns once the context is written. A write with bit 9 set loads
+the staging registers from the context. With both bits set, the write is
+done first. The staging registers are only read and written by software
+otherwise.
+
+Priority levels reset to 0.
+
+Memory test
+-----------
+
+A write of 1 to ``BIST_CTRL`` bit 0 starts the memory test if ``STATUS``
+shows the block idle and no test running; otherwise it is ignored. The test
+runs March C- with a solid and a checkerboard background over all 22 macros
+at once, in about 5,200 cycles, and must end within 20,000. While it runs,
+``enq_ready`` and ``req_ready`` are low and context accesses wait. At its end
+``STATUS`` shows done, ``BIST_DONE`` has all 22 bits set and ``BIST_FAIL``
+has a bit set for each macro that read a wrong value. The queues are then
+empty, and every context must be written again.
+
+===========  ============================================
+Bits         Macros
+===========  ============================================
+2b, 2b+1     bank ``b`` (0 to 7), low and high 64 bits
+16 to 19     context macros 0 to 3
+20, 21       line buffer, low and high 256 bits
+===========  ============================================
+
+The testbench reports the cycles from the edge at which the start write
+reaches the core to the first edge at which ``STATUS`` shows done, as
+``mbist_cycles``, measured by polling ``STATUS``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The handshake outputs of a domain go low from the instant its
+reset input asserts, so no transfer completes while the logic behind a port
+is in reset. The registers behind them are reset synchronously, a few cycles
+later, and leave reset a few cycles after the reset input is released.
+
+``rst_n`` alone
+   Clears the queues, the pipeline, the slot table, every consumer's working
+   registers (tail, credit and lines in flight become 0), ``ERROR``, the
+   counters, the priority levels and the memory-test state. The context
+   memories keep their contents. Because ``rst_n`` is also the reset of the
+   AXI4 write link and of the credit link, the fabric port and the credit
+   receiver must be reset with it: no B response for a line issued before the
+   reset may arrive after it. AXI4-Lite accesses that reach the core while
+   it is in reset wait, and complete once it leaves reset.
+
+``lite_rst_n`` alone
+   Resets only the AXI4-Lite channel registers. The transaction in progress
+   is abandoned without a response. A write whose address and data were both
+   accepted before the reset may or may not take effect; the order is free,
+   and software must write it again. No other write takes effect. Traffic,
+   queues and configuration are left as they are.
+
+Power-on
+   Asserts both.
+
+After either reset, the first transfer offered in the first cycle after the
+reset input is released waits until ``ready`` rises and then completes
+normally.
+
+Where requests meet
+-------------------
+
+========================================  =============================================
+Meeting                                   Outcome
+========================================  =============================================
+Enqueue into the bank that a line reads   The enqueue writes; the line does not take
+at the same edge                          an event from that bank
+Enqueue into a queue whose head leaves    both take effect; a full queue accepts again
+in the same cycle                         from the cycle after its event left
+Two bursts of consumers sharing a queue   each event goes to exactly one of them, in
+                                          queue order
+B responses in any order                  retirement in issue order
+Context write while the consumer is busy  the write waits until it is idle
+Context read during a write-back          the read returns the current tail and credit
+Memory test start while not idle          ignored
+A register write and a core event on one  the core event first (a counter increment
+counter in one cycle                      or an error bit set is not lost)
+========================================  =============================================
+
+Sustained workload
+------------------
+
+The line-rate figures are measured with this workload. It is chosen so that
+events arrive faster than one consumer alone could drain them but spread
+over enough consumers that a line carries about one to two events, which is
+what a rate of 500 lines a thousand cycles at one event a cycle requires.
+
+- Queue ``q`` has level ``q mod 8``.
+- Consumer ``c`` has the mask of the queues ``q`` with ``q mod 4 == c mod 4``,
+  a ring of 256 lines at ``0x1_0000_0000 + c * 0x4000``, tail 0 and credit 256.
+- The event source offers an event in every cycle, to a queue drawn uniformly
+  from 0 to ``QUEUES``-1, with a unique tag as data.
+- The request source offers a request in every cycle, consumers in turn, of
+  one and two lines alternately, each returning the lines retired for that
+  consumer since its previous request.
+- Each line gets its B response 1 to 64 cycles after both AW and W have been
+  accepted, so responses return out of order, all OKAY.
+- ``axi_awready`` and ``axi_wready`` are each low in 3% of cycles, at random;
+  ``crd_ready`` is always high.
+- The window runs from cycle 2,000 to cycle 12,000 after the first request.
+  Lines are counted at AW transfers and events at enqueue transfers.
+
+The figures are ``sustained_lines_per_kcycle`` (at least 500) and
+``sustained_events_per_kcycle`` (at least 1,000, so every offered event is
+accepted).
