@@ -400,19 +400,20 @@ counter in one cycle                      or an error bit set is not lost)
 Sustained workload
 ------------------
 
-The line-rate figures are measured with this workload. It is chosen so that
-events arrive faster than one consumer alone could drain them but spread
-over enough consumers that a line carries about one to two events, which is
-what a rate of 500 lines a thousand cycles at one event a cycle requires.
+The line-rate figures are measured with this workload. It models a pool of
+consumers that share all queues, each asking for long bursts, so that the
+selector always has a burst to serve and events leave about as soon as they
+arrive. A line then carries one or two events, which is what a rate of 500
+lines a thousand cycles at one event a cycle requires.
 
 - Queue ``q`` has level ``q mod 8``.
-- Consumer ``c`` has the mask of the queues ``q`` with ``q mod 4 == c mod 4``,
-  a ring of 256 lines at ``0x1_0000_0000 + c * 0x4000``, tail 0 and credit 256.
+- Every consumer's mask holds all queues. Consumer ``c`` has a ring of 256
+  lines at ``0x1_0000_0000 + c * 0x4000``, tail 0 and credit 256.
 - The event source offers an event in every cycle, to a queue drawn uniformly
   from 0 to ``QUEUES``-1, with a unique tag as data.
-- The request source offers a request in every cycle, consumers in turn, of
-  one and two lines alternately, each returning the lines retired for that
-  consumer since its previous request.
+- The request source offers a request in every cycle, consumers in turn,
+  each for 16 lines and returning the lines retired for that consumer since
+  its previous request.
 - Each line gets its B response 1 to 64 cycles after both AW and W have been
   accepted, so responses return out of order, all OKAY.
 - ``axi_awready`` and ``axi_wready`` are each low in 3% of cycles, at random;
@@ -423,3 +424,11 @@ what a rate of 500 lines a thousand cycles at one event a cycle requires.
 The figures are ``sustained_lines_per_kcycle`` (at least 500) and
 ``sustained_events_per_kcycle`` (at least 1,000, so every offered event is
 accepted).
+
+A cycle model of an ideal selector under this workload
+(``model/workload_rate.py``, run by ``make model``) (one line a cycle,
+two idle cycles between bursts, a cycle lost for every burst that ends on an
+empty line, and 6% of cycles lost to W and AW backpressure) gives about 840
+lines a thousand cycles. With masks of 16 queues shared by eight consumers
+and requests of one and two lines, the same model gives 390 to 630 lines, so
+the figure depends as much on the workload as on the design.

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by readers who had no part in it, and again later from the requirements and
+the plan alone. Each row gives the failing case that was worked through, its
+severity, the fix now in the specification, and the testbench run or layout
+run that covers it. Run names are the testbench's ``+test=`` values.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One consumer sends four 16-line requests with no returned credit. The
+       prefetched request reads credit 64 from the fourth context macro
+       before the first burst lowers it, so 64 lines go out against a ring
+       of 64 and unread lines are overwritten. One-line bursts also cost four
+       accesses a line to that single-port macro, capping the rate at 250
+       lines a thousand cycles.
+     - high
+     - Tail, credit and lines in flight live in working registers; the fourth
+       macro is only written from them; a burst issues while credit exceeds
+       lines in flight.
+     - ``credit`` (ring-overrun assertion in the memory model),
+       ``workload``
+   * - R2
+     - Stage B picks a head in bank 3 in cycle T; in T+1 an enqueue writes
+       bank 3 at the same edge as the read and wins, so the line carries
+       stale data. About half of all four-event lines are hit.
+     - high
+     - The enqueue registers its bank a cycle ahead; stage B counts that bank
+       as taken at the read's own edge.
+     - ``banks`` (enqueue into the bank being read at every edge, refill of
+       a full queue)
+   * - R3
+     - W ready drops for one cycle at peak rate. Every later cycle either
+       writes a new line or reads an old one, so the backlog never shrinks
+       and the rate settles near 485 lines a thousand cycles.
+     - high
+     - Line-buffer reads take priority and the line register and selector
+       stall, so a backlog of k lines drains in k cycles.
+     - ``workload``, ``backpressure``
+   * - R4
+     - AW for slot 21 is accepted while its W waits, and ``rst_n`` asserts.
+       The fabric pairs the next W with the old address, and a late B for an
+       old ID retires a new line with that ID.
+     - high
+     - ``rst_n`` is the reset of both ends of the AXI4 write link and the
+       credit link; a B with an ID not outstanding is dropped and counted.
+     - ordering model (reset of both link ends), ``resets``
+   * - R5
+     - About 820 ps of a cycle are left for logic at SS. The stage B loop
+       over 64 entries is about 28 levels and stage A about 33.
+     - high
+     - Stage A split into A1 and A2 fed straight from the context macros;
+       stage B loops through a four-entry candidate register; the queue
+       table is written back a cycle later.
+     - placed timing at SS (run record of the first placement),
+       first-line bound in every run
+   * - R6
+     - ``rst_n`` falls mid-cycle while ``enq_valid`` and the registered
+       ``enq_ready`` are high; the sender counts a transfer that the reset
+       then loses.
+     - medium
+     - Every handshake output is gated by its domain's reset, which asserts
+       at once.
+     - ``resets`` (assertion that no handshake completes in reset), four-state
+       reset simulation
+   * - R7
+     - After power-on or BIST the fourth macro holds random data or the
+       March background, so a credit reads as 0x2AAA or 0.
+     - medium
+     - Software writes the whole context, dynamic fields included, after
+       power-on, a core reset and BIST.
+     - ``bist``, ``resets``; gate-level runs from random macro contents
+   * - R8
+     - Four level-7 queues with one event each in banks 0 to 3 and a level-0
+       queue with four events: stage A offers the emptied queues again and
+       the next line is empty.
+     - medium
+     - A queue that stage B empties leaves eligibility at once; an empty line
+       is never issued.
+     - ``priority``, and the no-empty-line check in every run
+   * - R9
+     - The bank channels, about 10 um wide, were soft-blocked where the 16
+       wrappers were planned, so 3,600 cells would land at the mouths.
+     - medium
+     - Only the channel mouths are soft-blocked; each wrapper is fenced into
+       the channel beside its macro's pins.
+     - floorplan check in CI, placement density map of the first placement
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Consumer 3 has 8 credits and asks for 16 lines. After eight lines its
+       credit is spent, and credits can only return in a new request, but the
+       request registers are full of consumer 7's requests. The burst never
+       ends and the whole block stops.
+     - high
+     - A burst ends when it lacks credit or events, and the credit message
+       that completes it reports the lines not served.
+     - ``credit``
+   * - S2
+     - Queue 5 is in the masks of consumers 0 and 1. Consumer 0's one-line
+       burst takes events 0 to 3 at edge n; consumer 1's burst loads its
+       candidates at the same edge from the old queue entry and sends events
+       0 to 3 again.
+     - high
+     - When A2 loads a candidate, head and count are forwarded from stage B's
+       result, the pending write-back and the enqueue of the cycle.
+     - ``shared`` (back-to-back one-line bursts of consumers sharing queues),
+       exactly-once check in every run
+   * - S3
+     - A W backlog holds the line register while two selected lines are still
+       at the banks. Postponing a bank read moves it to an edge for which the
+       enqueue bank was never checked.
+     - high
+     - A two-entry line queue behind the crossbar takes every line in flight;
+       stage B stops while the queue could not hold them.
+     - ``backpressure`` (W stalls with enqueues into the banks of lines in
+       flight)
+   * - S4
+     - ``lite_rst_n`` asserts just before a ``lite_clk`` edge and reaches the
+       write-data registers but not the request flag, so the register file
+       writes 0 into a priority level.
+     - medium
+     - Registers with synchronous reset take a reset whose assertion is
+       synchronized too; only the handshake-output gates see the reset at
+       once.
+     - ``resets`` (``lite_rst_n`` in mid-transaction); crossing check
+   * - S5
+     - A bank address bit stuck at 0 on the functional input of its BIST
+       multiplexer is seen by neither scan nor BIST, because the bypass only
+       carries data.
+     - medium
+     - The scan bypass folds each macro's address, chip enable and write
+       enable into its bypassed read data.
+     - shift simulation of the routed netlist (not yet run)
+   * - S6
+     - At one event a cycle, full lines of four events give 250 lines a
+       thousand cycles, half the bound; the plan did not fix the masks,
+       burst lengths or queue contents that decide the average.
+     - high
+     - The interface page fixes the sustained workload: every mask holds all
+       queues, 16-line requests from consumers in turn, events spread
+       uniformly. A cycle model of an ideal selector gives about 840 lines a
+       thousand cycles under it (``model/workload_rate.py``).
+     - ``workload``

@@ -1,0 +1,369 @@
+Herbarium-DQP specification
+===========================
+
+Herbarium-DQP (``herbarium_dqp``) is the dequeue batch packer of one mesh
+quadrant's hardware queue manager. Producers enqueue 16-byte events into
+``QUEUES`` queues, consumers ask for bursts of 64-byte lines, and the block
+packs up to four events into each line and writes the line into the
+consumer's ring in memory over AXI4. The processor carries four copies, one
+per quadrant. It is one flat ASAP7 block at 1.0 GHz at the SS corner (0.63 V,
+100 C), with about 50,000 standard cells and 22 SRAM macros, memory BIST and
+full scan.
+
+What is seen at the ports and in the registers is given in the Herbarium-DQP
+interface page. This page gives the structure, the timing and the floorplan.
+
+Sizes
+-----
+
+===============================  =====================================================
+Item                             Value
+===============================  =====================================================
+Queues ``QUEUES``                64 planned; 48 to 96 accepted after trial synthesis
+Queue depth                      2,048 / ``QUEUES``, rounded down to a multiple of 8
+Banks                            8, each two ``fakeram_256x64`` side by side
+Consumer context                 four ``fakeram_32x46``, one 184-bit word a consumer
+Line buffer                      two ``fakeram7_64x256``, low and high halves of a line
+Outstanding lines                64, one a line-buffer slot; the slot is the AXI ID
+Consumers                        32
+Priority levels                  8, three bits a queue
+===============================  =====================================================
+
+Event ``i`` of queue ``q`` lives in bank ``i mod 8`` at row
+``q * (DEPTH / 8) + (i mod DEPTH) / 8``. At 64 queues that is four rows a
+queue in each bank and all 256 rows used; at 48 queues five rows and 240
+rows; at 96 queues two rows and 192 rows. Consecutive events of a queue fall
+in consecutive banks, so four consecutive events never share a bank.
+
+The three static context macros hold the ring base (36 bits), the ring size
+(4 bits) and the queue mask (``QUEUES`` bits), 104 of their 138 bits at 64
+queues and 136 at 96. The fourth macro holds the tail and the credit (32 of
+46 bits).
+
+Data flow
+---------
+
+.. code-block:: text
+
+   enq_* --> dqp_enqueue --> dqp_bank x8 --> dqp_gather --> dqp_ring_writer --> axi_aw*, axi_w*
+                  |              ^               (line register,      |  ^
+                  v              |                line queue)         |  axi_b*
+           dqp_queue_state --> dqp_select <-- dqp_burst <-- req_*     v
+                                   ^              |            crd_* (credit messages)
+                                   +-- dqp_context (4 macros, working registers)
+
+   lite_* --> dqp_lite (lite_clk) --> dqp_regs (clk) --> context, levels, dqp_mbist
+
+============================  =====================================================
+Module                        Job
+============================  =====================================================
+``herbarium_dqp``             top level, wiring only
+``dqp_enqueue``               enqueue skid buffer, queue number check, bank write
+``dqp_queue_state``           head, count and level of each queue in flip-flops
+``dqp_bank``                  one bank: two 256x64 wrappers
+``dqp_select``                priority selector, stages A1, A2 and B
+``dqp_gather``                crossbar of four 128-bit 8-to-1 selects into the line
+                              register, and the line queue behind it
+``dqp_burst``                 request skid buffer and burst engine
+``dqp_context``               the four context macros and the working registers
+``dqp_ring_writer``           slots, AW and W issue, W backlog, B handling,
+                              retirement and credit messages
+``dqp_lite``                  AXI4-Lite slave on ``lite_clk``
+``dqp_regs``                  register file on ``clk``
+``dqp_mbist``                 March controller for all 22 macros
+``dqp_sram_*``                macro wrappers: BIST multiplexers, scan bypass and
+                              the local comparator
+``dqp_clock_gate``            clock gate with test enable
+``dqp_reset_sync``            reset synchronizer
+============================  =====================================================
+
+Pipeline
+--------
+
+A burst request flows through fixed stages, one a clock edge.
+
+=====  ==========================================================
+Edge   Step
+=====  ==========================================================
+E0     request accepted into its register
+E1     context macros read at the consumer's address
+E2     selector stage A1 registered, fed straight from the read data
+E3     selector stage A2 registered, candidate register loaded
+E4     selector stage B registered, bank addresses at the macros
+E5     banks read
+E6     crossbar output in the line register
+E7     AW and W valid at the output registers
+=====  ==========================================================
+
+The first line of a burst to an idle block has ``axi_awvalid`` high seven
+cycles after the request is accepted, one inside the bound of eight. A stage
+added anywhere on this path must be taken out elsewhere. The next request's
+context read and stage A run while the current burst is in stage B, so
+bursts follow each other with at most one idle cycle.
+
+Selector
+~~~~~~~~
+
+Stage A takes the consumer's candidate queues, those in its mask with
+events, by level and then round robin within a level. A1 finds the first four
+queues of each level and A2 merges across levels into at most four
+candidates, whose head and count it copies into the candidate register. When
+A2 loads a candidate it forwards the head and count from stage B's current
+result, from the pending write-back of the queue table and from the enqueue
+of the same cycle. Without that, a burst that follows another burst sharing a
+queue would copy a stale head and deliver events twice.
+
+Stage B walks the four candidates in order and places each one's events, from
+its head, into free slots. A queue stops at its first event whose bank is
+already used by the line or is written by the enqueue at the edge of the
+line's read. Stage B loops only through the candidate register, which it
+updates in the same cycle with the events that it takes and the events that
+the enqueue adds, so one consumer can receive one line a cycle. The 64 queue
+entries are written back one cycle later, off the loop. A queue that stage B
+empties leaves the next cycle's eligibility at once, and a line with no event
+is never issued.
+
+Enqueue
+~~~~~~~
+
+The enqueue unit registers its bank and row one cycle before the write, so
+the selector knows which bank it takes at each macro edge. It always wins its
+bank, so the enqueue port never stalls for a bank conflict. A row freed by a
+read can be written from the edge after that read. An event for a full queue
+waits in the skid buffer and stalls the port.
+
+Ring writer
+~~~~~~~~~~~
+
+Each line takes the next slot in issue order, is written into the line buffer
+at that slot, and is offered on AW and W together. W data comes straight from
+the line register when no older W beat waits. Otherwise the older beats are
+read from the line buffer first, in issue order, and the line register holds.
+Lines that stage B has already selected when the line register holds (one at
+the macro inputs and one on the bank outputs) go into a two-entry line queue
+behind the crossbar, and stage B stops while the queue would not hold the
+lines in flight. Every bank read therefore happens at the edge for which
+stage B checked the enqueue bank. A backlog of ``k`` lines drains in ``k``
+cycles and the direct path returns.
+
+Retirement walks the slots in issue order and retires a slot once its B has
+arrived. A run of retiring slots of one consumer, at most eight, becomes one
+tail update and one credit message. The ordering of AW, W, B, retirement and
+slot reuse was model-checked before this unit was written; the Herbarium-DQP
+ordering model page gives the models and results.
+
+Bursts and credit
+~~~~~~~~~~~~~~~~~
+
+A burst may issue a line while the consumer's credit exceeds its lines in
+flight. It ends early when that fails or when no queue in its mask can give
+the line an event, and the credit message that completes it reports the
+lines not served. A burst therefore never waits, and a consumer whose credit
+is spent cannot hold up the requests of others.
+
+Throughput
+----------
+
+The selector, the crossbar and the ring writer each take one line a cycle,
+which is the peak rate. The rate under load depends on how many events a line
+carries. At one event a cycle, 500 lines a thousand cycles need at most two
+events a line on average. Events spread over many consumers' queues, with
+requests of several consumers waiting, keep the queues short, so most lines
+carry one or two events. The interface page fixes the sustained workload
+that the figure is measured with: uniform events over all queues, every
+consumer's mask holding all queues, requests of 16 lines from each consumer
+in turn, B responses out of order within 64 cycles and 3% of cycles with AW
+or W not ready. Bursts must follow each other closely: in a cycle model of
+that workload, one idle cycle between bursts costs about 60 lines a thousand
+cycles.
+
+Each cycle of W backpressure costs about one further cycle while the backlog
+drains, so at 3% the block still delivers about nine lines in ten cycles of
+demand. Every single-port macro has its access budget:
+
+===================================  =====================  ===============================
+Macro                                Reads                  Writes
+===================================  =====================  ===============================
+bank                                 up to one a line       one an accepted event
+context, static fields               one a burst, software  software
+context, tail and credit             software, BIST         one per changed consumer when
+                                                            the port is free
+line buffer                          one a backlogged beat  one a line
+===================================  =====================  ===============================
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the 1.0 GHz core clock. ``lite_clk`` is 500 MHz, generated outside
+from ``clk`` with its rising edges on every other rising edge of ``clk``, and
+enters on its own port so that the AXI4-Lite interface is timed at the
+boundary against the clock it uses. The two are timed together as one
+synchronous pair and their trees are balanced where they meet. ``dqp_lite``
+holds only the AXI4-Lite channel registers; it hands each access to
+``dqp_regs`` by a four-phase request and acknowledge, both registered, so
+every path between the two clocks is a plain single-cycle path.
+
+Each domain has an active-low reset. Its synchronizer gives two outputs. The
+first asserts at once, through asynchronous-reset flip-flops, and releases
+after two edges; it gates the domain's handshake outputs. The second is a
+two-flip-flop synchronizer of the reset input with no asynchronous reset; it
+drives every other register, which resets synchronously because the kit's
+scan flip-flops have no asynchronous reset. A reset assertion close to a clock
+edge therefore can never leave part of a domain in reset and part out of it.
+
+=========  ===========================  ===================  ===========================
+Mode       Constraints                  Clocks               Held by case analysis
+=========  ===========================  ===================  ===========================
+func       ``constraints/func.sdc``     clk 1.0 ns,          test_mode 0, scan_en 0
+                                        lite_clk 2.0 ns
+mbist      ``constraints/mbist.sdc``    clk 1.0 ns,          test_mode 0, scan_en 0,
+                                        lite_clk 2.0 ns      BIST select 1
+shift      ``constraints/shift.sdc``    both 10 ns           test_mode 1, scan_en 1
+=========  ===========================  ===================  ===========================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, with 5%
+on-chip variation on cells and nets, and 10% on the macros, whose only
+timing view is typical. The functional mode times the BIST and bypass
+multiplexers in place, because BIST also runs on the core clock.
+
+Port budgets (external delay, from the mean clock arrival at the registers):
+
+=============================  ==========  ==========
+Interface                      Input       Output
+=============================  ==========  ==========
+enqueue, request               400 ps      400 ps
+AXI4 AW and W                  550 ps      550 ps
+AXI4 B                         500 ps      500 ps
+credit                         450 ps      450 ps
+AXI4-Lite                      1.0 ns      1.0 ns
+scan and test (func, mbist)    500 ps      500 ps
+every port (shift)             5.0 ns      5.0 ns
+=============================  ==========  ==========
+
+Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+Clock gating is used throughout: each register group with an enable is
+clocked through ``dqp_clock_gate``, whose test enable is
+``test_mode | scan_en``. The macros are clocked about 60 ps before the
+registers that drive their inputs, so their 50 ps input hold time needs no
+delay buffers and their read paths gain that time. Their clock pins are taken
+off the net before clock tree synthesis and hung on the register tree at the
+depth that gives that offset.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS a cycle of 1,000 ps leaves about 820 ps for logic after the clock to
+output (about 50 ps), setup (about 20 ps), 30 ps of uncertainty and the 5%
+derate. That is 20 to 23 cell levels. Stage A and the stage B loop are the
+paths that set the clock, which is why stage A is split and stage B loops only
+through four candidates.
+
+The bank read path, from the macro clock to the line register, takes the
+macro access of 218 ps, 240 ps with the 10% derate, the scan bypass
+multiplexer, the three levels of the 8-to-1 select and at most about 200 um of
+wire, about 400 ps in all. With the 60 ps early macro clock it has several
+hundred picoseconds of slack when the floorplan keeps the crossbar beside the
+banks, with the BIST and bypass multiplexers in place.
+
+Memory test and scan
+--------------------
+
+``dqp_mbist`` runs March C- (10 operations a word) with a solid and then a
+checkerboard background on all 22 macros at once. The controller broadcasts
+address, operation and background; each wrapper compares its own read data
+and keeps a sticky fail bit, so only a fail bit and a done bit a macro come
+back. The 256-row macros set the time: 2 x 10 x 256 = 5,120 accesses plus a
+few cycles between elements, about 5,200 cycles against the bound of 20,000.
+Rows beyond a macro's depth are skipped, so the 32-row and 64-row macros see a
+proper March sequence.
+
+In scan mode (``test_mode`` 1) each macro's read data is replaced by its own
+write data with its address, chip enable and write enable folded in by XOR,
+so the logic on both sides of every macro, its address and control pins
+included, is controllable and observable by scan.
+
+Scan flip-flops are swapped in after the floorplan and stitched by location
+after the first global placement into 16 chains whose lengths lie within 10%
+of each other. A lockup latch separates the ``clk`` and ``lite_clk`` parts of
+a chain. The reset synchronizers' first stages are left out of the chains.
+``scan_en`` has a buffer tree.
+
+Floorplan
+---------
+
+The core is a rectangle 1.6 times taller than wide. Its area is set so that
+the synthesized cells with scan flip-flops plus the 14,620 um2 of macros fill
+56% of it:
+
+=========================  ==============  =======================
+Macro                      Size (um)       Area (um2)
+=========================  ==============  =======================
+16 x ``fakeram_256x64``    16.72 x 42.00   11,235.8
+2 x ``fakeram7_64x256``    33.25 x 46.80   3,112.2
+4 x ``fakeram_32x46``      6.08 x 11.20    272.4
+Total                                      14,620.4
+=========================  ==============  =======================
+
+With about 8,000 um2 of cells the core is (8,000 + 14,620) / 0.56 = 40,400
+um2, about 159 um by 254 um. The outline is fixed at RTL freeze from the
+synthesized cell area with scan flip-flops.
+
+==================  ==============================================================
+Region              Contents
+==================  ==============================================================
+West strip          enqueue and request registers, queue state, selector; the four
+                    context macros at its south end, pins facing east
+Bank array          16 bank macros in four columns of four; columns face each
+                    other in pairs across a logic channel of about 10 um, pins
+                    inward (``MY`` west of a channel, ``R0`` east of it), the two
+                    middle columns back to back; banks 0 to 3 on the west channel,
+                    4 to 7 on the east; each wrapper fenced into the channel beside
+                    its macro's pins
+Crossbar band       a horizontal band between the second and third macro rows,
+                    running east into the line register
+East strip          line register, line queue, ring writer; the two line-buffer
+                    macros north and south of the band, pins facing west; AW, W,
+                    B and credit registers along the east edge
+South strip         AXI4-Lite slave, register file, BIST controller, test logic,
+                    clock and reset entry
+==================  ==============================================================
+
+Enqueue and request pins sit on the west edge, AXI4 and credit pins on the
+east edge, and AXI4-Lite, scan, test, clock and reset pins on the south edge.
+The bank read path sets the bank array's position; the selector drives only
+about 200 address and control wires into the array and can sit further away.
+Macros get halos. Only the channel mouths get soft blockages, so that the
+placer keeps unrelated logic out of them while the channels hold the wrappers.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2, straps on M5 and M6 (M5 over the macros, joining their
+M4 pins), and a mesh on M8 and M9 whose M9 straps are the block's power pins.
+Signals route on M1 to M7. Static IR drop is at most 3% of the 0.63 V supply
+(18.9 mV) on each rail, taking 2 mW for each 256x64, 3 mW for each 64x256
+and 0.5 mW for each 32x46 macro, 40 mW for the macros in all. Cells are LVT
+and RVT, with SLVT at most 25% of the cells.
+
+Limits and checks
+-----------------
+
+The specification's limits stand in ``signoff/herbarium_dqp.limits.toml``:
+the kit, the cell ceiling of 100,000, the clocks and port budgets by mode, the
+IR limit, the routing layers, the macros' power and four bench figures.
+
+================================  =======================================
+Figure                            Bound
+================================  =======================================
+``sustained_lines_per_kcycle``    at least 500
+``sustained_events_per_kcycle``   at least 1,000
+``first_line_cycles``             at most 8
+``mbist_cycles``                  at most 20,000
+================================  =======================================
+
+The sign-off command judges function, logic, timing, layout and the decks. The
+project's own scripts measure the rest: utilization, skew and insertion delay
+at the macros, the SLVT share, scan chain lengths and the shift simulation
+through every chain, the four-state reset simulation, pin sides and macro
+orientation.
