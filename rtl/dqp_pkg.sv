@@ -15,7 +15,7 @@ package dqp_pkg;
     logic       cmp;
     logic [7:0] addr;
     logic       value;
-    logic       checker;
+    logic       checkerboard;
     logic       clear;
     logic       finish;
   } bist_bus_t;
