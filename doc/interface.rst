@@ -199,6 +199,11 @@ B with an outstanding ID, other ``bresp``     line acknowledged, the consumer's 
 B with an ID that is not outstanding          dropped, ``BID_DROP_COUNT`` counts it
 ============================================  ============================================
 
+A line's ID is outstanding from the edge after both its AW and its W have
+transferred until its B arrives. A B for a free slot, for a line already
+acknowledged, or for a line whose AW or W has not yet transferred is
+therefore dropped and counted, and never retires a line.
+
 Lines retire in issue order. A line retires once its own B response has
 arrived and every line issued before it has retired, whatever order the
 B responses came in. Retirement advances the consumer's tail by one and takes
@@ -211,7 +216,8 @@ Credit messages
 ---------------
 
 A run of retiring lines of one consumer, at most eight, becomes one credit
-message. A burst that ends without issuing any line sends a message of its
+message. A run also ends before a line whose burst would take the message's
+lines not served above 63. A burst that ends without issuing any line sends a message of its
 own with no line retired.
 
 ==========  ================================================================
