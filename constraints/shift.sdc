@@ -1,0 +1,12 @@
+# Herbarium-DQP scan shift mode
+
+set mode shift
+set core_period 10000
+set lite_period 10000
+source constraints/environment.sdc
+
+# Hold the chains in shift
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ports.sdc

@@ -1,0 +1,83 @@
+# Herbarium-DQP layout settings
+
+# Run
+set threads 4
+set top herbarium_dqp
+set flow_sdc constraints/func.sdc
+
+# Cells and macros
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram_32x46}
+set bank_master fakeram_256x64
+set context_master fakeram_32x46
+set line_master fakeram7_64x256
+
+# Macro wrappers, found by the instance name of the macro inside them. Bank
+# macros name their bank and half; context and line-buffer macros are taken
+# in the order of their names, south to north.
+set bank_macro {^g_bank\[(\d+)\]\.u_bank\.u_(low|high)\.u_ram$}
+set bank_halves {low high}
+set context_macro {^u_context\.(g_static\[\d\]\.u_ram|u_dynamic)\.u_ram$}
+set line_macro {^u_ring_writer\.u_buffer_(low|high)\.u_ram$}
+
+# Floorplan
+set utilization 0.56
+set utilization_tolerance 0.005
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set macro_halo 1.08
+set west_strip 20.0
+set channel 10.0
+set crossbar_band 20.0
+set east_margin 4.32
+set fence_density 0.5
+set mouth_depth 8.0
+
+# Pins by edge, each group on a share of its edge; the first group that
+# names a port places it
+set pin_sides {
+    {bottom 0.44 0.56 {clk lite_clk rst_n lite_rst_n}}
+    {left 0.22 0.98 {enq_*}}
+    {left 0.02 0.20 {req_*}}
+    {right 0.22 0.98 {axi_w*}}
+    {right 0.02 0.20 {axi_aw* axi_b* crd_*}}
+    {bottom 0.58 0.98 {lite_*}}
+    {bottom 0.02 0.42 {test_mode scan_*}}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Routing: signals up to M7 from M2, above the cells' pins and rails on
+# M1, and M8 and M9 for supplies alone
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set mesh_layers {M8 M9}
+
+# Power grid: width, pitch and offset of each strap layer in um
+set rail_width 0.018
+set strap_m5 {0.12 2.16 1.5}
+set strap_m6 {0.288 4.32 1.504}
+set strap_m8 {1.6 12.0 3.0}
+set strap_m9 {1.6 12.0 3.0}
+set cut_pitch_mesh 0.114
+
+# Scan
+set scan_chains 16
+set scan_balance 0.10
+set scan_flop_pairs {DFFHQN SDFH}
+set scan_exclude {{*.sync_stages\[0\]*}}
+set scan_column 12.0
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_leaf_buffer BUFx2_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# Placement
+set place_density 0.60
+set slvt_cap 0.25
+
+# Path groups of the timing report
+set selector_cells {u_select.*}
