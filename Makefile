@@ -1,0 +1,31 @@
+# Herbarium-DQP build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
+
+.PHONY: all test model signoff bench
+
+# Build the layout and its hand-off views
+all: place picture
+
+# The checks of every landing
+test:
+	scripts/ci_checks.sh
+
+# Ordering models and the workload rate model, outside CI
+model:
+	model/run.sh
+	python3 model/workload_rate.py
+
+# The testbench alone, as sign-off runs it
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
+
+# Every level to GDS, the sign-off command and the project's own checks
+signoff: all xcheck scan-shift gate-bist
+	signoff run $(SIGNOFF_CONFIG)
