@@ -1,0 +1,2359 @@
+// Herbarium-DQP testbench
+
+module herbarium_dqp_tb;
+
+  import dqp_ref_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_DROP_COUNT = 12'h008;
+  localparam logic [11:0] REG_BID_DROP_COUNT = 12'h00c;
+  localparam logic [11:0] REG_ERROR = 12'h010;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h014;
+  localparam logic [11:0] REG_BIST_FAIL = 12'h018;
+  localparam logic [11:0] REG_BIST_DONE = 12'h01c;
+  localparam logic [11:0] REG_CTX_CMD = 12'h020;
+  localparam logic [11:0] REG_CTX_BASE_LO = 12'h024;
+  localparam logic [11:0] REG_CTX_BASE_HI = 12'h028;
+  localparam logic [11:0] REG_CTX_SIZE = 12'h02c;
+  localparam logic [11:0] REG_CTX_TAIL = 12'h030;
+  localparam logic [11:0] REG_CTX_CREDIT = 12'h034;
+  localparam logic [11:0] REG_CTX_MASK0 = 12'h040;
+  localparam logic [11:0] REG_LEVEL = 12'h080;
+  localparam logic [11:0] REG_QCOUNT = 12'h200;
+
+  localparam logic [21:0] ALL_MACROS = 22'h3f_ffff;
+  localparam int BIST_LIMIT = 20000;
+  localparam int FIRST_LINE_LIMIT = 8;
+
+  // sizes, from the ID register
+  int queues;
+  int depth;
+
+  // clocks, resets and the edge counter
+  real    period_ns;
+  longint cycle;
+  longint watchdog_limit;
+  longint core_reset_release;
+  longint lite_reset_release;
+  logic   clk;
+  logic   lite_clk;
+  logic   rst_n;
+  logic   lite_rst_n;
+
+  // ports
+  logic         enq_valid;
+  logic         enq_ready;
+  logic [6:0]   enq_queue;
+  logic [127:0] enq_data;
+  logic         req_valid;
+  logic         req_ready;
+  logic [31:0]  req_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [5:0]   axi_awid;
+  logic [47:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [511:0] axi_wdata;
+  logic [63:0]  axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [5:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         crd_valid;
+  logic         crd_ready;
+  logic [63:0]  crd_data;
+  logic         lite_awvalid;
+  logic         lite_awready;
+  logic [11:0]  lite_awaddr;
+  logic         lite_wvalid;
+  logic         lite_wready;
+  logic [31:0]  lite_wdata;
+  logic [3:0]   lite_wstrb;
+  logic         lite_bvalid;
+  logic         lite_bready;
+  logic [1:0]   lite_bresp;
+  logic         lite_arvalid;
+  logic         lite_arready;
+  logic [11:0]  lite_araddr;
+  logic         lite_rvalid;
+  logic         lite_rready;
+  logic [31:0]  lite_rdata;
+  logic [1:0]   lite_rresp;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         b_injected;
+
+  dqp_ref_model model;
+
+  herbarium_dqp dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .lite_clk     (lite_clk),
+    .lite_rst_n   (lite_rst_n),
+    .enq_valid    (enq_valid),
+    .enq_ready    (enq_ready),
+    .enq_queue    (enq_queue),
+    .enq_data     (enq_data),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_data     (req_data),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awid     (axi_awid),
+    .axi_awaddr   (axi_awaddr),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bid      (axi_bid),
+    .axi_bresp    (axi_bresp),
+    .crd_valid    (crd_valid),
+    .crd_ready    (crd_ready),
+    .crd_data     (crd_data),
+    .lite_awvalid (lite_awvalid),
+    .lite_awready (lite_awready),
+    .lite_awaddr  (lite_awaddr),
+    .lite_wvalid  (lite_wvalid),
+    .lite_wready  (lite_wready),
+    .lite_wdata   (lite_wdata),
+    .lite_wstrb   (lite_wstrb),
+    .lite_bvalid  (lite_bvalid),
+    .lite_bready  (lite_bready),
+    .lite_bresp   (lite_bresp),
+    .lite_arvalid (lite_arvalid),
+    .lite_arready (lite_arready),
+    .lite_araddr  (lite_araddr),
+    .lite_rvalid  (lite_rvalid),
+    .lite_rready  (lite_rready),
+    .lite_rdata   (lite_rdata),
+    .lite_rresp   (lite_rresp),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  dqp_fabric_model u_fabric (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awid    (axi_awid),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .b_injected  (b_injected)
+  );
+
+  // Failures and the end of a run
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  string test_name;
+  int    figure_lines;
+  int    figure_events;
+  int    figure_mbist;
+  bit    figure_window;
+
+  task automatic finish_run();
+    if (model.first_line_count != 0) begin
+      $display("FIGURE first_line_cycles %0d", model.first_line_max);
+    end
+    if (figure_window) begin
+      $display("FIGURE sustained_lines_per_kcycle %0d", figure_lines);
+      $display("FIGURE sustained_events_per_kcycle %0d", figure_events);
+    end
+    if (figure_mbist >= 0) begin
+      $display("FIGURE mbist_cycles %0d", figure_mbist);
+    end
+    $display("run %s: %0d lines, %0d events checked, %0d lines with the selection order checked, %0d idle-block first lines",
+             test_name, model.lines_total, model.events_total, model.quiet_lines, model.first_line_count);
+    if (model.errors != 0) begin
+      $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Clocks: lite_clk rises on every other rising edge of clk
+
+  initial begin
+    model = new();
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    cycle = 0;
+    watchdog_limit = 120000;
+    core_reset_release = 0;
+    lite_reset_release = 0;
+    clk = 0;
+    lite_clk = 0;
+    rst_n = 0;
+    lite_rst_n = 0;
+    #(period_ns * 0.5 * 1ns);
+    forever begin
+      cycle++;
+      clk = 1;
+      lite_clk = !lite_clk;
+      #(period_ns * 0.5 * 1ns);
+      clk = 0;
+      #(period_ns * 0.5 * 1ns);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
+      finish_run();
+    end
+    if (model.errors >= 40) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Resets, each asserted part way through a cycle
+
+  function automatic bit core_handshakes_low();
+    return !enq_ready && !req_ready && !axi_awvalid && !axi_wvalid && !axi_bready && !crd_valid;
+  endfunction
+
+  function automatic string core_handshakes();
+    return $sformatf("enq_ready %b req_ready %b axi_awvalid %b axi_wvalid %b axi_bready %b crd_valid %b", enq_ready,
+                     req_ready, axi_awvalid, axi_wvalid, axi_bready, crd_valid);
+  endfunction
+
+  function automatic string lite_handshakes();
+    return $sformatf("lite_awready %b lite_wready %b lite_bvalid %b lite_arready %b lite_rvalid %b", lite_awready,
+                     lite_wready, lite_bvalid, lite_arready, lite_rvalid);
+  endfunction
+
+  function automatic bit lite_handshakes_low();
+    return !lite_awready && !lite_wready && !lite_bvalid && !lite_arready && !lite_rvalid;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    note("rst_n asserted");
+    rst_n = 0;
+    model.core_reset();
+    #(period_ns * 0.05 * 1ns);
+    if (!core_handshakes_low()) begin
+      fail($sformatf("core handshake outputs not low at once after rst_n asserted: %s", core_handshakes()));
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.6 * 1ns);
+    rst_n = 1;
+    core_reset_release = cycle + 1;
+    note("rst_n released");
+  endtask
+
+  task automatic assert_lite_reset(bit at_next_edge = 1);
+    if (at_next_edge) begin
+      @(posedge lite_clk);
+    end
+    #(period_ns * 0.7 * 1ns);
+    note("lite_rst_n asserted");
+    lite_rst_n = 0;
+    #(period_ns * 0.05 * 1ns);
+    if (!lite_handshakes_low()) begin
+      fail($sformatf("AXI4-Lite handshake outputs not low at once after lite_rst_n asserted: %s", lite_handshakes()));
+    end
+  endtask
+
+  task automatic release_lite_reset();
+    @(posedge lite_clk);
+    #(period_ns * 1.2 * 1ns);
+    lite_rst_n = 1;
+    lite_reset_release = cycle + 1;
+    note("lite_rst_n released");
+  endtask
+
+  // AXI4-Lite master
+  //
+  // The master drives its outputs a tenth of a period after a lite_clk edge
+  // and reads the handshakes that the monitor below took at that edge, so no
+  // process races the DUT's registers at the edge.
+
+  bit     lite_expect_b;
+  bit     lite_expect_r;
+  bit     lite_abandoned;
+  longint lite_accepted;
+  longint lite_responded;
+  longint lite_read_accepted;
+  longint lite_read_responded;
+  int     lite_timeout;
+
+  bit          lite_aw_taken;
+  bit          lite_w_taken;
+  bit          lite_b_taken;
+  bit          lite_ar_taken;
+  bit          lite_r_taken;
+  logic [1:0]  lite_b_taken_resp;
+  logic [31:0] lite_r_taken_data;
+  logic [1:0]  lite_r_taken_resp;
+
+  task automatic lite_step();
+    @(posedge lite_clk);
+    #(period_ns * 0.1 * 1ns);
+  endtask
+
+  task automatic lite_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] resp,
+                            input logic [3:0] strobe = 4'hf);
+    bit address_done = 0;
+    bit data_done = 0;
+    longint start = cycle;
+    resp = 2'bxx;
+    lite_abandoned = 0;
+    lite_step();
+    lite_awaddr = address;
+    lite_awvalid = 1;
+    lite_wdata = data;
+    lite_wstrb = strobe;
+    lite_wvalid = 1;
+    while (!(address_done && data_done)) begin
+      lite_step();
+      if (lite_aw_taken) begin
+        address_done = 1;
+        lite_awvalid = 0;
+      end
+      if (lite_w_taken) begin
+        data_done = 1;
+        lite_wvalid = 0;
+      end
+      if (!lite_rst_n) begin
+        lite_awvalid = 0;
+        lite_wvalid = 0;
+        lite_abandoned = 1;
+        return;
+      end
+      if (cycle - start > lite_timeout) begin
+        fail($sformatf("AXI4-Lite write of %h not accepted within %0d cycles", address, lite_timeout));
+        lite_awvalid = 0;
+        lite_wvalid = 0;
+        return;
+      end
+    end
+    lite_accepted = cycle;
+    lite_expect_b = 1;
+    lite_bready = 1;
+    do begin
+      lite_step();
+      if (lite_b_taken) begin
+        break;
+      end
+      if (!lite_rst_n) begin
+        lite_bready = 0;
+        lite_expect_b = 0;
+        lite_abandoned = 1;
+        return;
+      end
+      if (cycle - start > lite_timeout) begin
+        fail($sformatf("AXI4-Lite write of %h not answered within %0d cycles", address, lite_timeout));
+        lite_bready = 0;
+        lite_expect_b = 0;
+        return;
+      end
+    end while (1);
+    resp = lite_b_taken_resp;
+    lite_bready = 0;
+    lite_expect_b = 0;
+    lite_responded = cycle;
+  endtask
+
+  task automatic lite_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                           input bit already_offered = 0);
+    longint start = cycle;
+    data = 'x;
+    resp = 2'bxx;
+    lite_abandoned = 0;
+    if (!already_offered) begin
+      lite_step();
+      lite_araddr = address;
+      lite_arvalid = 1;
+    end
+    do begin
+      lite_step();
+      if (lite_ar_taken) begin
+        break;
+      end
+      if (!lite_rst_n) begin
+        lite_arvalid = 0;
+        lite_abandoned = 1;
+        return;
+      end
+      if (cycle - start > lite_timeout) begin
+        fail($sformatf("AXI4-Lite read of %h not accepted within %0d cycles", address, lite_timeout));
+        lite_arvalid = 0;
+        return;
+      end
+    end while (1);
+    lite_arvalid = 0;
+    lite_read_accepted = cycle;
+    lite_expect_r = 1;
+    lite_rready = 1;
+    do begin
+      lite_step();
+      if (lite_r_taken) begin
+        break;
+      end
+      if (!lite_rst_n) begin
+        lite_rready = 0;
+        lite_expect_r = 0;
+        lite_abandoned = 1;
+        return;
+      end
+      if (cycle - start > lite_timeout) begin
+        fail($sformatf("AXI4-Lite read of %h not answered within %0d cycles", address, lite_timeout));
+        lite_rready = 0;
+        lite_expect_r = 0;
+        return;
+      end
+    end while (1);
+    data = lite_r_taken_data;
+    resp = lite_r_taken_resp;
+    lite_rready = 0;
+    lite_expect_r = 0;
+    lite_read_responded = cycle;
+  endtask
+
+  // Write that must return OKAY
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    lite_write(address, data, resp);
+    if (resp !== 2'b00) begin
+      fail($sformatf("write of %h to %h returned %b, expected OKAY", data, address, resp));
+    end
+  endtask
+
+  // Read that must return OKAY
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    lite_read(address, data, resp);
+    if (resp !== 2'b00) begin
+      fail($sformatf("read of %h returned %b, expected OKAY", address, resp));
+    end
+    if ($isunknown(data)) begin
+      fail($sformatf("read of %h returned unknown bits %h", address, data));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] care = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & care) !== (expected & care)) begin
+      fail($sformatf("register %h reads %h, expected %h (bits %h)", address, data, expected, care));
+    end
+  endtask
+
+  // AXI4-Lite monitor: handshakes for the master, responses stable until
+  // taken and only when asked for
+  logic        lite_b_wait;
+  logic [1:0]  lite_b_held;
+  logic        lite_r_wait;
+  logic [33:0] lite_r_held;
+
+  always @(posedge lite_clk) begin
+    lite_aw_taken = lite_rst_n && lite_awvalid && lite_awready;
+    lite_w_taken = lite_rst_n && lite_wvalid && lite_wready;
+    lite_b_taken = lite_rst_n && lite_bvalid && lite_bready;
+    lite_ar_taken = lite_rst_n && lite_arvalid && lite_arready;
+    lite_r_taken = lite_rst_n && lite_rvalid && lite_rready;
+    lite_b_taken_resp = lite_bresp;
+    lite_r_taken_data = lite_rdata;
+    lite_r_taken_resp = lite_rresp;
+    if (!lite_rst_n) begin
+      if (!lite_handshakes_low()) begin
+        fail($sformatf("AXI4-Lite handshake output high at a lite_clk edge while lite_rst_n is asserted: %s",
+                       lite_handshakes()));
+      end
+      lite_b_wait = 0;
+      lite_r_wait = 0;
+    end else begin
+      if (cycle > lite_reset_release + 8 &&
+          $isunknown({lite_awready, lite_wready, lite_bvalid, lite_arready, lite_rvalid})) begin
+        fail("AXI4-Lite control output unknown after reset");
+      end
+      if (lite_b_wait && (!lite_bvalid || lite_bresp !== lite_b_held)) begin
+        fail("lite_bvalid or lite_bresp changed before the response was taken");
+      end
+      if (lite_r_wait && (!lite_rvalid || {lite_rresp, lite_rdata} !== lite_r_held)) begin
+        fail("lite_rvalid or read data changed before the response was taken");
+      end
+      if (lite_bvalid && !lite_expect_b) begin
+        fail("AXI4-Lite write response with no write waiting for one");
+      end
+      if (lite_rvalid && !lite_expect_r) begin
+        fail("AXI4-Lite read response with no read waiting for one");
+      end
+      lite_b_wait = lite_bvalid && !lite_bready;
+      lite_b_held = lite_bresp;
+      lite_r_wait = lite_rvalid && !lite_rready;
+      lite_r_held = {lite_rresp, lite_rdata};
+    end
+  end
+
+  // Event source
+
+  typedef struct {
+    int           queue_number;
+    logic [127:0] data;
+  } offered_event_t;
+
+  offered_event_t enq_list[$];
+  int             enq_generate_permille;
+  int             enq_queue_set[$];
+  longint         serial_next;
+  int             enq_accepted_total;
+  longint         enq_accept_edge[128];
+  longint         enq_last_edge;
+
+  function automatic logic [127:0] event_data(int queue_number);
+    logic [127:0] data;
+    longint serial = serial_next;
+    serial_next++;
+    data[31:0] = 32'(serial);
+    data[38:32] = 7'(queue_number);
+    data[63:39] = 25'($urandom);
+    data[127:64] = 64'(serial) * 64'h9e37_79b9_7f4a_7c15 ^ {$urandom, $urandom};
+    return data;
+  endfunction
+
+  function automatic void push_event(int queue_number);
+    offered_event_t item;
+    item.queue_number = queue_number;
+    item.data = event_data(queue_number);
+    enq_list.push_back(item);
+  endfunction
+
+  always @(posedge clk) begin
+    if (enq_valid && enq_ready) begin
+      enq_accept_edge[enq_list[0].queue_number] = cycle;
+      enq_last_edge = cycle;
+      void'(enq_list.pop_front());
+      enq_accepted_total++;
+    end
+    if (enq_list.size() == 0 && enq_generate_permille > 0 && $urandom_range(999) < enq_generate_permille) begin
+      if (enq_queue_set.size() != 0) begin
+        push_event(enq_queue_set[$urandom_range(enq_queue_set.size() - 1)]);
+      end else begin
+        push_event($urandom_range(queues - 1));
+      end
+    end
+    if (enq_list.size() != 0) begin
+      enq_valid <= 1;
+      enq_queue <= 7'(enq_list[0].queue_number);
+      enq_data <= enq_list[0].data;
+    end else begin
+      enq_valid <= 0;
+    end
+  end
+
+  // Request source
+
+  logic [31:0] req_list[$];
+  bit          req_generate;
+  int          req_consumers[$];
+  int          req_lines[$];
+  bit          req_return_credit;
+  int          req_turn;
+  int          req_size_turn;
+
+  function automatic logic [31:0] request_word(int consumer, int wanted, int credits);
+    return {16'(credits), 7'd0, 4'(wanted - 1), 5'(consumer)};
+  endfunction
+
+  always @(posedge clk) begin
+    if (req_valid && req_ready) begin
+      void'(req_list.pop_front());
+    end
+    if (req_list.size() == 0 && req_generate && req_consumers.size() != 0) begin
+      int consumer;
+      int wanted;
+      int credits;
+      consumer = req_consumers[req_turn % req_consumers.size()];
+      wanted = req_lines[req_size_turn % req_lines.size()];
+      credits = 0;
+      if (req_return_credit) begin
+        credits = model.retired_since_request[consumer];
+        model.retired_since_request[consumer] = 0;
+      end
+      req_list.push_back(request_word(consumer, wanted, credits));
+      req_turn++;
+      req_size_turn++;
+    end
+    if (req_list.size() != 0) begin
+      req_valid <= 1;
+      req_data <= req_list[0];
+    end else begin
+      req_valid <= 0;
+    end
+  end
+
+  // Credit receiver, reset with the core
+
+  int crd_stall_permille;
+  bit crd_hold;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crd_ready <= 0;
+    end else begin
+      crd_ready <= !crd_hold && !(crd_stall_permille > 0 && $urandom_range(999) < crd_stall_permille);
+    end
+  end
+
+  // Port monitor: protocol rules and the reference model
+
+  bit           aw_wait;
+  logic [53:0]  aw_held;
+  bit           w_wait;
+  logic [575:0] w_held;
+  bit           crd_wait;
+  logic [63:0]  crd_held;
+  longint       crd_first;
+  bit           bready_seen;
+  bit           bist_watch;
+  longint       ready_edges[$];
+  longint       window_start;
+  longint       window_end;
+  longint       first_request_edge;
+  int           window_lines;
+  int           window_events;
+  int           aw_transfers;
+  int           w_transfers;
+
+  always @(posedge clk) begin
+    model.now = cycle;
+    if (!rst_n) begin
+      if (!core_handshakes_low()) begin
+        fail($sformatf("core handshake output high at a clk edge while rst_n is asserted: %s", core_handshakes()));
+      end
+      aw_wait = 0;
+      w_wait = 0;
+      crd_wait = 0;
+      bready_seen = 0;
+    end else begin
+
+      // nothing unknown once out of reset
+      if (cycle > core_reset_release + 16) begin
+        if ($isunknown({enq_ready, req_ready, axi_awvalid, axi_wvalid, axi_bready, crd_valid})) begin
+          fail("control output unknown after reset");
+        end
+        if (axi_awvalid && $isunknown({axi_awid, axi_awaddr})) begin
+          fail("AW fields unknown while axi_awvalid");
+        end
+        if (axi_wvalid && $isunknown(axi_wstrb)) begin
+          fail("W strobes unknown while axi_wvalid");
+        end
+        if (crd_valid && $isunknown(crd_data)) begin
+          fail("credit message unknown while crd_valid");
+        end
+      end
+
+      // B ready whenever the core is out of reset
+      if (axi_bready) begin
+        bready_seen = 1;
+      end else if (bready_seen) begin
+        fail("axi_bready fell while the core is out of reset");
+      end else if (cycle > core_reset_release + 16) begin
+        fail("axi_bready not high 16 cycles after rst_n released");
+      end
+
+      // handshake outputs hold until taken
+      if (aw_wait && (!axi_awvalid || {axi_awid, axi_awaddr} !== aw_held)) begin
+        fail("axi_awvalid or AW fields changed before the transfer");
+      end
+      if (w_wait && (!axi_wvalid || {axi_wstrb, axi_wdata} !== w_held)) begin
+        fail("axi_wvalid or W data changed before the transfer");
+      end
+      if (crd_wait && (!crd_valid || crd_data !== crd_held)) begin
+        fail("crd_valid or crd_data changed before the transfer");
+      end
+      if (bist_watch && (enq_ready || req_ready) && ready_edges.size() < 10000) begin
+        ready_edges.push_back(cycle);
+      end
+
+      // write responses
+      if (axi_bvalid && axi_bready) begin
+        model.b_response(cycle, int'(axi_bid), axi_bresp, b_injected);
+      end
+
+      // credit messages
+      if (crd_valid) begin
+        if (!crd_wait) begin
+          crd_first = cycle;
+        end
+        if (crd_ready) begin
+          model.credit_message(cycle, crd_first, crd_data);
+        end
+      end
+      crd_wait = crd_valid && !crd_ready;
+      crd_held = crd_data;
+
+      // AW and W
+      if (axi_awvalid) begin
+        if (!aw_wait) begin
+          model.aw_offer(cycle, int'(axi_awid), axi_awaddr);
+        end
+        if (axi_awready) begin
+          model.aw_transfer(cycle);
+          aw_transfers++;
+          if (cycle > window_start && cycle <= window_end) begin
+            window_lines++;
+          end
+        end
+      end
+      aw_wait = axi_awvalid && !axi_awready;
+      aw_held = {axi_awid, axi_awaddr};
+      if (axi_wvalid) begin
+        if (!w_wait) begin
+          model.w_offer(cycle);
+        end
+        if (axi_wready) begin
+          model.w_transfer(cycle, axi_wdata, axi_wstrb);
+          w_transfers++;
+        end
+      end
+      w_wait = axi_wvalid && !axi_wready;
+      w_held = {axi_wstrb, axi_wdata};
+
+      // events
+      if (enq_valid && enq_ready) begin
+        model.enqueue(cycle, int'(enq_queue), enq_data);
+        if (cycle > window_start && cycle <= window_end) begin
+          window_events++;
+        end
+      end
+
+      // requests, with the first-line bound on an idle block
+      if (req_valid && req_ready) begin
+        int consumer;
+        bit measure;
+        consumer = int'(req_data[4:0]);
+        measure = model.first_line_ready(consumer, cycle);
+        model.request(cycle, req_data);
+        if (first_request_edge < 0) begin
+          first_request_edge = cycle;
+        end
+        if (measure) begin
+          model.measure_consumer = consumer;
+          model.measure_edge = cycle;
+        end
+      end
+    end
+  end
+
+  // Software steps
+
+  task automatic set_level_word(int word, logic [31:0] value);
+    reg_write(REG_LEVEL + 12'(4 * word), value);
+    model.set_level(word, value, lite_responded);
+  endtask
+
+  // Levels from a function of the queue number
+  task automatic set_levels(int mode);
+    for (int word = 0; word < (queues + 7) / 8; word++) begin
+      logic [31:0] value = '0;
+      for (int k = 0; k < 8; k++) begin
+        int queue_number = 8 * word + k;
+        int value_level = (mode == 1) ? queue_number % 8 : 0;
+        value[4 * k +: 3] = 3'(value_level);
+      end
+      set_level_word(word, value);
+    end
+  endtask
+
+  task automatic write_context(int consumer, logic [47:0] base, int size, int tail, int credit,
+                               logic [MAX_QUEUES-1:0] mask);
+    reg_write(REG_CTX_BASE_LO, {base[31:12], 12'h000});
+    reg_write(REG_CTX_BASE_HI, {16'h0000, base[47:32]});
+    reg_write(REG_CTX_SIZE, 32'(size));
+    reg_write(REG_CTX_TAIL, 32'(tail));
+    reg_write(REG_CTX_CREDIT, 32'(credit));
+    reg_write(REG_CTX_MASK0, mask[31:0]);
+    reg_write(REG_CTX_MASK0 + 12'h4, mask[63:32]);
+    reg_write(REG_CTX_MASK0 + 12'h8, mask[95:64]);
+    reg_write(REG_CTX_CMD, 32'(consumer) | 32'h100);
+    model.write_context(consumer, base, size, tail, credit, mask, lite_responded);
+  endtask
+
+  typedef struct {
+    logic [47:0]            base;
+    int                     size;
+    int                     tail;
+    int                     credit;
+    logic [MAX_QUEUES-1:0]  mask;
+    longint                 accepted;
+    longint                 responded;
+  } context_t;
+
+  task automatic read_context(int consumer, output context_t value);
+    logic [31:0] data;
+    reg_write(REG_CTX_CMD, 32'(consumer) | 32'h200);
+    value.accepted = lite_accepted;
+    value.responded = lite_responded;
+    reg_read(REG_CTX_BASE_LO, data);
+    value.base[31:0] = {data[31:12], 12'h000};
+    reg_read(REG_CTX_BASE_HI, data);
+    value.base[47:32] = data[15:0];
+    reg_read(REG_CTX_SIZE, data);
+    value.size = int'(data[3:0]);
+    reg_read(REG_CTX_TAIL, data);
+    value.tail = int'(data[15:0]);
+    reg_read(REG_CTX_CREDIT, data);
+    value.credit = int'(data[15:0]);
+    reg_read(REG_CTX_MASK0, data);
+    value.mask[31:0] = data;
+    reg_read(REG_CTX_MASK0 + 12'h4, data);
+    value.mask[63:32] = data;
+    reg_read(REG_CTX_MASK0 + 12'h8, data);
+    value.mask[95:64] = data;
+  endtask
+
+  // Static fields as written, tail and credit as the model has them when quiet
+  task automatic expect_context(int consumer, int tail, int credit);
+    context_t value;
+    read_context(consumer, value);
+    if (value.base !== model.base[consumer] || value.size != model.size[consumer] ||
+        value.mask !== model.mask[consumer]) begin
+      fail($sformatf("context read of consumer %0d: base %h size %0d mask %h, expected base %h size %0d mask %h",
+                     consumer, value.base, value.size, value.mask, model.base[consumer], model.size[consumer],
+                     model.mask[consumer]));
+    end
+    if (value.tail != tail || value.credit != credit) begin
+      fail($sformatf("context read of consumer %0d: tail %0d credit %0d, expected tail %0d credit %0d", consumer,
+                     value.tail, value.credit, tail, credit));
+    end
+  endtask
+
+  function automatic logic [MAX_QUEUES-1:0] queue_bits(int q0, int q1 = -1, int q2 = -1, int q3 = -1, int q4 = -1);
+    logic [MAX_QUEUES-1:0] mask = '0;
+    int list[5] = '{q0, q1, q2, q3, q4};
+    foreach (list[k]) begin
+      if (list[k] >= 0) begin
+        mask[list[k]] = 1;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [MAX_QUEUES-1:0] queue_range(int low, int high);
+    logic [MAX_QUEUES-1:0] mask = '0;
+    for (int q = low; q <= high; q++) begin
+      mask[q] = 1;
+    end
+    return mask;
+  endfunction
+
+  function automatic void set_line_pattern(int a, int b = 0, int c = 0);
+    req_lines.delete();
+    req_lines.push_back(a);
+    if (b != 0) begin
+      req_lines.push_back(b);
+    end
+    if (c != 0) begin
+      req_lines.push_back(c);
+    end
+  endfunction
+
+  function automatic void all_consumers();
+    req_consumers.delete();
+    for (int c = 0; c < CONSUMERS; c++) begin
+      req_consumers.push_back(c);
+    end
+  endfunction
+
+  function automatic logic [47:0] ring_base(int consumer, int generation);
+    return 48'h1_0000_0000 + 48'(consumer) * 48'h4000 + 48'(generation) * 48'h10_0000;
+  endfunction
+
+  // The sustained workload's contexts
+  task automatic workload_contexts(int generation);
+    for (int c = 0; c < CONSUMERS; c++) begin
+      logic [MAX_QUEUES-1:0] mask = '0;
+      for (int q = 0; q < queues; q++) begin
+        mask[q] = (q % 4) == (c % 4);
+      end
+      write_context(c, ring_base(c, generation), 8, 0, 256, mask);
+    end
+  endtask
+
+  // Stop events first and let requests drain what waits at the port, since
+  // an event for a full queue waits until a line takes from that queue
+  task automatic stop_sources();
+    longint start = cycle;
+    enq_generate_permille = 0;
+    while (enq_list.size() != 0 && req_generate && cycle - start < 4000) begin
+      @(posedge clk);
+    end
+    req_generate = 0;
+  endtask
+
+  // Wait for every offered event and request to be taken and every line to retire
+  task automatic wait_quiet(string name, int limit = 20000);
+    longint start = cycle;
+    int calm = 0;
+    while (calm < 12) begin
+      @(posedge clk);
+      if (model.idle() && enq_list.size() == 0 && req_list.size() == 0 && !enq_valid && !req_valid &&
+          u_fabric.idle() && !crd_valid && !axi_awvalid && !axi_wvalid) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not quiet after %0d cycles (%0d lines offered, %0d retired, %0d events waiting to be offered, %0d requests)",
+                       name, limit, model.aw_count, model.next_retire, enq_list.size(), req_list.size()));
+        return;
+      end
+    end
+    model.checkpoint(name);
+  endtask
+
+  // Registers against the model on a quiet block
+  task automatic check_registers(string name);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (!data[0] || data[1]) begin
+      fail($sformatf("%s: STATUS %h on a quiet block, expected idle and no test running", name, data));
+    end
+    reg_expect(REG_DROP_COUNT, 32'(model.drops));
+    reg_expect(REG_BID_DROP_COUNT, 32'(model.bid_drops));
+    check_error_register(name);
+    for (int q = 0; q < queues; q++) begin
+      int held;
+      held = model.queue_count(q);
+      if (held > depth + 2) begin
+        fail($sformatf("%s: %0d events taken for queue %0d of depth %0d", name, held, q, depth));
+      end
+      reg_expect(REG_QCOUNT + 12'(4 * q), 32'(held > depth ? depth : held), 32'h7f);
+    end
+  endtask
+
+  task automatic check_error_register(string name);
+    logic [31:0] data;
+    reg_read(REG_ERROR, data);
+    for (int c = 0; c < CONSUMERS; c++) begin
+      bit must;
+      bit may;
+      model.error_bit_bounds(c, lite_read_accepted, lite_read_responded, must, may);
+      if (must && !data[c]) begin
+        fail($sformatf("%s: ERROR bit %0d clear after an error response of consumer %0d", name, c, c));
+      end
+      if (!may && data[c]) begin
+        fail($sformatf("%s: ERROR bit %0d set with no error response of consumer %0d since it was cleared", name, c, c));
+      end
+    end
+  endtask
+
+  // Power-on: both resets, then the sizes from ID
+  task automatic power_on();
+    logic [31:0] data;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    wait_cycles(8);
+    release_core_reset();
+    fork
+      release_lite_reset();
+    join
+    wait_cycles(24);
+    reg_read(REG_ID, data);
+    if (data[31:16] != 16'h4451) begin
+      fail($sformatf("ID reads %h, expected 4451 in bits 31:16", data));
+    end
+    queues = int'(data[7:0]);
+    depth = int'(data[15:8]);
+    if (queues < 48 || queues > 96) begin
+      fail($sformatf("ID gives %0d queues, outside 48 to 96", queues));
+      queues = 64;
+    end
+    if (depth != ((2048 / queues) / 8) * 8) begin
+      fail($sformatf("ID gives depth %0d for %0d queues, expected %0d", depth, queues, ((2048 / queues) / 8) * 8));
+    end
+    model.configure(queues, depth);
+    note($sformatf("%0d queues of %0d events", queues, depth));
+    reg_expect(REG_STATUS, 32'h1, 32'hf);
+    reg_expect(REG_BIST_DONE, 32'h0, 32'(ALL_MACROS));
+    reg_expect(REG_BIST_FAIL, 32'h0, 32'(ALL_MACROS));
+  endtask
+
+  // Memory test
+
+  // Start the test, poll STATUS until done, return the cycles or -1. The test
+  // runs for certain from the first read that shows it running to the last
+  // such read, and the enqueue and request ports must be closed in between.
+  task automatic run_memory_test(output int cycles);
+    logic [31:0] data;
+    longint start;
+    longint running_from = -1;
+    longint running_to = -1;
+    cycles = -1;
+    ready_edges.delete();
+    bist_watch = 1;
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = lite_accepted;
+    model.memory_test();
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[1] && !data[2]) begin
+        if (running_from < 0) begin
+          running_from = lite_read_responded;
+        end
+        running_to = lite_read_accepted;
+      end else if (data[2] && !data[1]) begin
+        cycles = int'(lite_read_accepted - start);
+        break;
+      end else begin
+        fail($sformatf("STATUS %h after the memory test start: neither running nor done", data));
+        bist_watch = 0;
+        return;
+      end
+      if (cycle - start > 2 * BIST_LIMIT) begin
+        fail("memory test not done after 40,000 cycles");
+        bist_watch = 0;
+        return;
+      end
+    end
+    bist_watch = 0;
+    if (running_from < 0) begin
+      fail("STATUS never showed the memory test running");
+    end
+    foreach (ready_edges[k]) begin
+      if (ready_edges[k] >= running_from && ready_edges[k] <= running_to) begin
+        fail($sformatf("enq_ready or req_ready high at cycle %0d during the memory test", ready_edges[k]));
+        break;
+      end
+    end
+    note($sformatf("memory test done after %0d cycles", cycles));
+    if (cycles > BIST_LIMIT) begin
+      fail($sformatf("memory test took %0d cycles, the limit is %0d", cycles, BIST_LIMIT));
+    end
+    if (cycles > figure_mbist) begin
+      figure_mbist = cycles;
+    end
+  endtask
+
+  task automatic expect_bist_result(logic [21:0] failing);
+    reg_expect(REG_BIST_DONE, 32'(ALL_MACROS), 32'(ALL_MACROS));
+    reg_expect(REG_BIST_FAIL, 32'(failing), 32'(ALL_MACROS));
+    reg_expect(REG_STATUS, {28'h0, failing != 0, 1'b1, 1'b0, 1'b1}, 32'hf);
+  endtask
+
+  // Shared pieces of the tests
+
+  task automatic fabric_defaults();
+    u_fabric.aw_stall_permille = 0;
+    u_fabric.w_stall_permille = 0;
+    u_fabric.aw_hold = 0;
+    u_fabric.w_hold = 0;
+    u_fabric.b_delay_min = 1;
+    u_fabric.b_delay_max = 16;
+    u_fabric.b_hold = 0;
+    u_fabric.error_permille = 0;
+    crd_stall_permille = 0;
+    crd_hold = 0;
+  endtask
+
+  task automatic push_request(int consumer, int wanted, int credits);
+    req_list.push_back(request_word(consumer, wanted, credits));
+  endtask
+
+  task automatic push_events(int queue_number, int count);
+    repeat (count) push_event(queue_number);
+  endtask
+
+  // Rotating one-line requests of several consumers with events from all queues
+  task automatic mixed_traffic(int cycles, int event_permille, int a, int b = 0, int c = 0);
+    all_consumers();
+    set_line_pattern(a, b, c);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    enq_generate_permille = event_permille;
+    wait_cycles(20);
+    req_generate = 1;
+    wait_cycles(cycles);
+    stop_sources();
+  endtask
+
+  // Consumers of the tests outside the workload: each takes queues c, c+32, c+64
+  task automatic spread_contexts(int generation, int credit);
+    for (int c = 0; c < CONSUMERS; c++) begin
+      logic [MAX_QUEUES-1:0] mask = '0;
+      for (int q = c; q < queues; q += CONSUMERS) begin
+        mask[q] = 1;
+      end
+      mask[(c + 7) % queues] = 1;
+      write_context(c, ring_base(c, generation), 6, 32 * generation, credit, mask);
+    end
+  endtask
+
+  // Fill queues up to their depth on a quiet block
+  task automatic refill(int low, int high);
+    for (int q = low; q <= high; q++) begin
+      push_events(q, depth - model.queue_count(q));
+    end
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+  endtask
+
+  // Print the queues of each line from a given line number on
+  task automatic show_lines(int first_line);
+    for (int k = first_line; k < model.lines.size(); k++) begin
+      string text = "";
+      for (int j = 0; j < model.lines[k].events; j++) begin
+        text = {text, $sformatf(" %0d", model.lines[k].event_queues[j])};
+      end
+      note($sformatf("line %0d of consumer %0d at cycle %0d, queues%s", k, model.lines[k].consumer,
+                     model.lines[k].aw_first, text));
+    end
+  endtask
+
+  // Lines that the model saw for a consumer since a given line number
+  function automatic int lines_since(int consumer, int first_line);
+    int count = 0;
+    for (int k = first_line; k < model.lines.size(); k++) begin
+      if (model.lines[k].consumer == consumer) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Sustained workload
+
+  task automatic test_workload();
+    note("sustained workload");
+    set_levels(1);
+    workload_contexts(0);
+    fabric_defaults();
+    u_fabric.aw_stall_permille = 30;
+    u_fabric.w_stall_permille = 30;
+    u_fabric.b_delay_min = 1;
+    u_fabric.b_delay_max = 64;
+    all_consumers();
+    set_line_pattern(1, 2);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    enq_generate_permille = 1000;
+    wait_cycles(40);
+    first_request_edge = -1;
+    req_generate = 1;
+    while (first_request_edge < 0) begin
+      @(posedge clk);
+    end
+    window_start = first_request_edge + 2000;
+    window_end = first_request_edge + 12000;
+    note($sformatf("first request at cycle %0d, window %0d to %0d", first_request_edge, window_start, window_end));
+    $display("FIGURE workload_window_start_ns %0d", longint'(real'(window_start) * period_ns));
+    $display("FIGURE workload_window_end_ns %0d", longint'(real'(window_end) * period_ns));
+    while (cycle < window_end + 1) begin
+      wait_cycles(1000);
+      note($sformatf("%0d lines and %0d events so far", model.aw_count, enq_accepted_total));
+    end
+    figure_lines = window_lines * 1000 / int'(window_end - window_start);
+    figure_events = window_events * 1000 / int'(window_end - window_start);
+    figure_window = 1;
+    note($sformatf("window: %0d lines and %0d events in %0d cycles", window_lines, window_events,
+                   window_end - window_start));
+    if (figure_lines < 500) begin
+      fail($sformatf("sustained line rate %0d a thousand cycles, at least 500 required", figure_lines));
+    end
+    if (figure_events < 1000) begin
+      fail($sformatf("sustained event rate %0d a thousand cycles, at least 1000 required", figure_events));
+    end
+    stop_sources();
+    wait_quiet("workload drain");
+    check_registers("workload");
+  endtask
+
+  // Selection: idle-block first lines, level order, the four-queue case,
+  // rotating one-line bursts and two consumers sharing one queue
+
+  task automatic test_select();
+    int first;
+    int first_consumers[4] = '{0, 7, 19, 31};
+    set_levels(0);
+    fabric_defaults();
+    spread_contexts(0, 64);
+
+    // idle-block first line for several consumers
+    note("first line on an idle block");
+    foreach (first_consumers[k]) begin
+      int consumer = first_consumers[k];
+      push_events(consumer, 2);
+      wait_cycles(12);
+      push_request(consumer, 1, 0);
+      wait_quiet("first line");
+    end
+    if (model.first_line_count < 4) begin
+      fail($sformatf("only %0d of 4 idle-block first lines measured", model.first_line_count));
+    end
+
+    // the four level-7 queues with one event each in banks 0 to 3 and a level-0 queue with four
+    note("four level-7 queues in banks 0 to 3 and one level-0 queue of four");
+    set_level_word(1, 32'h0077_7700);
+    set_level_word(2, 32'h0000_0000);
+    write_context(4, ring_base(4, 1), 6, 0, 64, queue_bits(11, 12, 13));
+    push_events(11, 1);
+    push_events(12, 2);
+    push_events(13, 3);
+    wait_cycles(12);
+    push_request(4, 8, 0);
+    wait_quiet("bank preparation");
+    if (model.queue_count(11) + model.queue_count(12) + model.queue_count(13) != 0) begin
+      fail("bank preparation left events in queues 11 to 13");
+    end
+    write_context(3, ring_base(3, 1), 6, 0, 64, queue_bits(10, 11, 12, 13, 20));
+    push_events(10, 1);
+    push_events(11, 1);
+    push_events(12, 1);
+    push_events(13, 1);
+    push_events(20, 4);
+    wait_cycles(12);
+    first = model.lines.size();
+    push_request(3, 4, 0);
+    wait_quiet("four queues");
+    if (model.lines.size() - first != 2) begin
+      fail($sformatf("four-queue case gave %0d lines, expected 2", model.lines.size() - first));
+    end else begin
+      bit [MAX_QUEUES-1:0] seen = '0;
+      for (int k = 0; k < 4; k++) begin
+        seen[model.lines[first].event_queues[k]] = 1;
+      end
+      if (model.lines[first].events != 4 || seen != queue_bits(10, 11, 12, 13)) begin
+        fail("four-queue case: first line is not the four level-7 events");
+      end
+      if (model.lines[first + 1].events != 4 || model.lines[first + 1].event_queues[0] != 20) begin
+        fail("four-queue case: second line is not the four events of the level-0 queue");
+      end
+    end
+
+    // level order on filled queues
+    note("level order");
+    set_level_word(4, 32'h0000_0552);
+    write_context(5, ring_base(5, 1), 6, 0, 64, queue_bits(32, 33, 34, 35));
+    push_events(32, 2);
+    push_events(33, 1);
+    push_events(34, 1);
+    push_events(35, 4);
+    wait_cycles(12);
+    first = model.lines.size();
+    push_request(5, 8, 0);
+    wait_quiet("level order");
+    if (model.lines.size() - first != 4) begin
+      fail($sformatf("level-order case gave %0d lines, expected 4", model.lines.size() - first));
+    end else begin
+      if (model.lines[first].events != 1 || model.lines[first + 1].events != 1 ||
+          !(model.lines[first].event_queues[0] inside {33, 34}) ||
+          !(model.lines[first + 1].event_queues[0] inside {33, 34}) ||
+          model.lines[first].event_queues[0] == model.lines[first + 1].event_queues[0]) begin
+        fail("level-order case: the first two lines are not the two level-5 queues");
+      end
+      if (model.lines[first + 2].events != 2 || model.lines[first + 2].event_queues[0] != 32) begin
+        fail("level-order case: third line is not the two level-2 events");
+      end
+      if (model.lines[first + 3].events != 4 || model.lines[first + 3].event_queues[0] != 35) begin
+        fail("level-order case: fourth line is not the four level-0 events");
+      end
+    end
+
+    // five queues of falling level, four with their event in bank 0: the
+    // fifth, in bank 1, is not a candidate for the first line
+    note("at most four candidates");
+    set_level_word(5, 32'h0034_5670);
+    write_context(10, ring_base(10, 1), 6, 0, 64, queue_bits(45));
+    push_events(45, 1);
+    wait_cycles(12);
+    push_request(10, 1, 0);
+    wait_quiet("candidate preparation");
+    write_context(6, ring_base(6, 1), 6, 0, 64, queue_bits(41, 42, 43, 44, 45));
+    push_events(41, 1);
+    push_events(42, 1);
+    push_events(43, 1);
+    push_events(44, 1);
+    push_events(45, 1);
+    wait_cycles(12);
+    first = model.lines.size();
+    push_request(6, 8, 0);
+    wait_quiet("four candidates");
+    show_lines(first);
+    if (model.lines.size() - first != 4) begin
+      fail($sformatf("four-candidate case gave %0d lines, expected 4", model.lines.size() - first));
+    end else begin
+      if (model.lines[first].events != 1 || model.lines[first].event_queues[0] != 41) begin
+        fail("four-candidate case: first line holds more than the level-7 event");
+      end
+      if (model.lines[first + 1].events != 2 || model.lines[first + 1].event_queues[0] != 42 ||
+          model.lines[first + 1].event_queues[1] != 45) begin
+        fail("four-candidate case: second line is not the level-6 and level-3 events");
+      end
+    end
+    set_levels(1);
+
+    // rotating one-line bursts
+    note("one-line bursts from rotating consumers");
+    spread_contexts(2, 64);
+    mixed_traffic(2500, 700, 1);
+    wait_quiet("rotating consumers");
+
+    // two consumers on one queue, one-line bursts back to back
+    note("two consumers sharing one queue");
+    write_context(8, ring_base(8, 3), 6, 0, 64, queue_bits(40));
+    write_context(9, ring_base(9, 3), 6, 0, 64, queue_bits(40));
+    push_events(40, depth);
+    wait_cycles(40);
+    req_consumers = '{8, 9};
+    set_line_pattern(1);
+    req_return_credit = 1;
+    enq_queue_set = '{40};
+    enq_generate_permille = 600;
+    req_generate = 1;
+    wait_cycles(1500);
+    stop_sources();
+    wait_quiet("shared queue");
+    if (lines_since(8, 0) == 0 || lines_since(9, 0) == 0) begin
+      fail("shared queue: one of the two consumers got no line");
+    end
+    check_registers("select");
+  endtask
+
+  // Memory test passes; contexts written after power-on and after the test
+
+  task automatic test_bist();
+    int cycles;
+    int first;
+    logic [31:0] data;
+    set_levels(1);
+    fabric_defaults();
+    spread_contexts(0, 64);
+    note("traffic after power-on");
+    mixed_traffic(600, 500, 1, 2);
+    wait_quiet("power-on traffic");
+
+    // a start while lines are in flight is ignored
+    note("memory test start while not idle");
+    u_fabric.b_hold = 1;
+    push_events(3, 4);
+    wait_cycles(10);
+    first = model.aw_count;
+    push_request(3, 2, 0);
+    while (lines_since(3, first) == 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_cycles(20);
+    reg_read(REG_STATUS, data);
+    if (data[1] || data[2] || data[0]) begin
+      fail($sformatf("STATUS %h after a start with lines in flight, expected busy with no test", data));
+    end
+    reg_expect(REG_BIST_DONE, 32'h0, 32'(ALL_MACROS));
+    u_fabric.b_hold = 0;
+    wait_quiet("start ignored");
+
+    // a write of 0 starts nothing
+    reg_write(REG_BIST_CTRL, 32'h0);
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h1, 32'hf);
+
+    // the memory test
+    note("memory test");
+    run_memory_test(cycles);
+    expect_bist_result('0);
+    for (int q = 0; q < queues; q++) begin
+      reg_expect(REG_QCOUNT + 12'(4 * q), 32'h0, 32'h7f);
+    end
+
+    // contexts again, then traffic
+    note("traffic after the memory test");
+    spread_contexts(1, 64);
+    mixed_traffic(800, 600, 1, 2);
+    wait_quiet("traffic after the memory test");
+    check_registers("after the memory test");
+
+    // core reset clears the memory-test state
+    note("core reset after the memory test");
+    assert_core_reset();
+    wait_cycles(10);
+    release_core_reset();
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h1, 32'hf);
+    reg_expect(REG_BIST_DONE, 32'h0, 32'(ALL_MACROS));
+
+    // context accesses wait for the memory test
+    note("memory test with a context read waiting");
+    push_events(5, 1);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    model.memory_test();
+    reg_write(REG_CTX_CMD, 32'h205);
+    reg_read(REG_STATUS, data);
+    if (!data[2] || data[1]) begin
+      fail($sformatf("context read returned before the memory test ended (STATUS %h)", data));
+    end
+    expect_bist_result('0);
+    for (int q = 0; q < queues; q++) begin
+      reg_expect(REG_QCOUNT + 12'(4 * q), 32'h0, 32'h7f);
+    end
+    spread_contexts(2, 64);
+    mixed_traffic(400, 600, 1);
+    wait_quiet("traffic after the second memory test");
+    check_registers("bist");
+  endtask
+
+  // Memory test with a flipped read bit in each kind of macro
+  task automatic test_bist_fault();
+    int cycles;
+    string kinds[3] = '{"fakeram_256x64", "fakeram_32x46", "fakeram7_64x256"};
+    int bits[3] = '{37, 12, 200};
+    logic [21:0] failing[3] = '{22'h00_ffff, 22'h0f_0000, 22'h30_0000};
+    fabric_defaults();
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("memory test with read bit %0d of every %s flipped", bits[k], kinds[k]));
+      dqp_macro_ctl_pkg::corrupt_type = kinds[k];
+      dqp_macro_ctl_pkg::corrupt_bit = bits[k];
+      run_memory_test(cycles);
+      expect_bist_result(failing[k]);
+    end
+    dqp_macro_ctl_pkg::corrupt_type = "";
+    note("memory test with no fault");
+    run_memory_test(cycles);
+    expect_bist_result('0);
+    set_levels(1);
+    spread_contexts(0, 64);
+    mixed_traffic(400, 600, 1, 2);
+    wait_quiet("traffic after the memory tests");
+    check_registers("bist_fault");
+  endtask
+
+  // Core reset alone in mid-traffic
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] resp;
+    context_t value;
+    int kept_consumer = 6;
+    logic [47:0] kept_base;
+    logic [MAX_QUEUES-1:0] kept_mask;
+    int kept_size;
+    set_levels(1);
+    fabric_defaults();
+    u_fabric.b_delay_max = 64;
+    spread_contexts(0, 64);
+    kept_base = model.base[kept_consumer];
+    kept_mask = model.mask[kept_consumer];
+    kept_size = model.size[kept_consumer];
+    reg_write(REG_DROP_COUNT, 0);
+
+    // traffic with a W beat, B responses and a credit message outstanding
+    note("traffic before the core reset");
+    all_consumers();
+    set_line_pattern(1, 2, 3);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    enq_generate_permille = 900;
+    req_generate = 1;
+    wait_cycles(1500);
+    req_generate = 0;
+    u_fabric.w_hold = 1;
+    crd_hold = 1;
+    wait_cycles(20);
+    enq_generate_permille = 0;
+    while (enq_list.size() != 0 || req_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+    if (model.aw_done_count <= model.w_count || model.acked_prefix <= model.next_retire || !crd_valid) begin
+      fail("bench: core reset not reached with an AW beat, a B response and a credit message outstanding");
+    end
+
+    // the reset, with an event and a request offered and a lite read reaching the core in reset
+    #(period_ns * 0.5 * 1ns);
+    push_request(kept_consumer, 3, 0);
+    push_event(9);
+    assert_core_reset();
+    if (!enq_valid || !req_valid) begin
+      fail("bench: enq_valid and req_valid not high when rst_n was asserted");
+    end
+    u_fabric.w_hold = 0;
+    crd_hold = 0;
+    fork
+      begin
+        wait_cycles(30);
+        release_core_reset();
+      end
+      begin
+        wait_cycles(4);
+        lite_read(REG_ID, data, resp);
+        if (resp !== 2'b00 || data[31:16] != 16'h4451) begin
+          fail($sformatf("ID read during the core reset returned %h (%b)", data, resp));
+        end
+        if (lite_read_responded < core_reset_release) begin
+          fail("register read completed while the core was in reset");
+        end
+      end
+    join
+
+    // the transfers offered through the reset complete in the first cycles after it
+    wait_quiet("after the core reset", 2000);
+    if (model.queue_count(9) != 1) begin
+      fail("event offered through the core reset not accepted once");
+    end
+    note("registers after the core reset");
+    reg_expect(REG_STATUS, 32'h1, 32'hf);
+    reg_expect(REG_DROP_COUNT, 32'(model.drops));
+    reg_expect(REG_BID_DROP_COUNT, 0);
+    reg_expect(REG_ERROR, 0);
+    for (int word = 0; word < (queues + 7) / 8; word++) begin
+      reg_expect(REG_LEVEL + 12'(4 * word), 0, 32'h7777_7777);
+    end
+    read_context(kept_consumer, value);
+    if (value.base !== kept_base || value.size != kept_size || value.mask !== kept_mask) begin
+      fail("static context fields changed by the core reset");
+    end
+    if (value.tail != 0 || value.credit != 0) begin
+      fail($sformatf("core reset left tail %0d credit %0d, expected 0 and 0", value.tail, value.credit));
+    end
+
+    // contexts again, then traffic from slot 0
+    note("traffic after the core reset");
+    set_levels(1);
+    spread_contexts(3, 64);
+    mixed_traffic(1500, 800, 1, 2);
+    wait_quiet("traffic after the core reset");
+    check_registers("reset_core");
+
+    // a second reset with a request offered in the first cycle after it
+    note("second core reset, request and event offered in the first cycle after it");
+    assert_core_reset();
+    wait_cycles(6);
+    @(posedge clk);
+    #(period_ns * 0.6 * 1ns);
+    rst_n = 1;
+    core_reset_release = cycle + 1;
+    push_request(2, 1, 0);
+    push_event(5);
+    wait_quiet("first cycle after the core reset", 2000);
+    reg_expect(REG_QCOUNT + 12'(4 * 5), 1, 32'h7f);
+  endtask
+
+  // AXI4-Lite reset alone while traffic runs
+
+  task automatic test_reset_lite();
+    logic [31:0] data;
+    logic [31:0] level_before;
+    logic [1:0] resp;
+    set_levels(1);
+    fabric_defaults();
+    u_fabric.b_delay_max = 40;
+    u_fabric.aw_stall_permille = 50;
+    u_fabric.w_stall_permille = 50;
+    spread_contexts(0, 64);
+    all_consumers();
+    set_line_pattern(1, 2);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    enq_generate_permille = 800;
+    req_generate = 1;
+    wait_cycles(300);
+
+    // write whose address was taken but whose data was not: no effect
+    note("lite reset between the address and the data of a write");
+    reg_read(REG_LEVEL + 12'h4, level_before);
+    lite_step();
+    lite_awaddr = REG_LEVEL + 12'h4;
+    lite_awvalid = 1;
+    lite_wdata = 32'h0;
+    lite_wstrb = 4'hf;
+    do lite_step(); while (!lite_aw_taken);
+    lite_awvalid = 0;
+    lite_wvalid = 1;
+    assert_lite_reset(0);
+    lite_wvalid = 0;
+    wait_cycles(10);
+    release_lite_reset();
+    reg_expect(REG_LEVEL + 12'h4, level_before);
+
+    // write with address and data taken, response pending: either outcome
+    note("lite reset with a write response pending");
+    model.level_written = 64'h7fff_ffff_ffff;
+    lite_step();
+    lite_awaddr = REG_LEVEL + 12'h8;
+    lite_awvalid = 1;
+    lite_wdata = 32'h0;
+    lite_wstrb = 4'hf;
+    lite_wvalid = 1;
+    lite_bready = 0;
+    while (lite_awvalid || lite_wvalid) begin
+      lite_step();
+      if (lite_aw_taken) begin
+        lite_awvalid = 0;
+      end
+      if (lite_w_taken) begin
+        lite_wvalid = 0;
+      end
+    end
+    lite_expect_b = 1;
+    assert_lite_reset();
+    lite_expect_b = 0;
+    wait_cycles(7);
+    release_lite_reset();
+    reg_read(REG_LEVEL + 12'h8, data);
+    note($sformatf("LEVEL[2] after the cut write reads %h", data));
+    set_levels(1);
+
+    // read with its data pending: abandoned, with no late response
+    note("lite reset with read data pending");
+    lite_step();
+    lite_araddr = REG_ID;
+    lite_arvalid = 1;
+    do lite_step(); while (!lite_ar_taken);
+    lite_arvalid = 0;
+    lite_expect_r = 1;
+    assert_lite_reset();
+    lite_expect_r = 0;
+    wait_cycles(5);
+
+    // an access offered in the first lite cycle after the release
+    note("read offered in the first cycle after the lite reset");
+    @(posedge lite_clk);
+    #(period_ns * 1.2 * 1ns);
+    lite_rst_n = 1;
+    lite_reset_release = cycle + 1;
+    lite_araddr = REG_ID;
+    lite_arvalid = 1;
+    lite_read(REG_ID, data, resp, 1);
+    if (resp !== 2'b00 || data[31:16] != 16'h4451) begin
+      fail($sformatf("first read after the lite reset returned %h (%b)", data, resp));
+    end
+
+    // write with AW and W valid through a reset, taken after it
+    note("write held through a lite reset");
+    lite_step();
+    lite_awaddr = REG_DROP_COUNT;
+    lite_awvalid = 1;
+    lite_wdata = 32'h0;
+    lite_wstrb = 4'hf;
+    lite_wvalid = 1;
+    #(period_ns * 0.4 * 1ns);
+    lite_rst_n = 0;
+    #(period_ns * 0.05 * 1ns);
+    if (!lite_handshakes_low()) begin
+      fail($sformatf("AXI4-Lite handshake outputs not low at once after lite_rst_n asserted: %s", lite_handshakes()));
+    end
+    wait_cycles(9);
+    @(posedge lite_clk);
+    #(period_ns * 1.3 * 1ns);
+    lite_rst_n = 1;
+    lite_reset_release = cycle + 1;
+    begin
+      longint start = cycle;
+      while ((lite_awvalid || lite_wvalid) && cycle - start < 200) begin
+        lite_step();
+        if (lite_aw_taken) begin
+          lite_awvalid = 0;
+        end
+        if (lite_w_taken) begin
+          lite_wvalid = 0;
+        end
+      end
+      if (lite_awvalid || lite_wvalid) begin
+        fail("write offered through the lite reset never accepted");
+        lite_awvalid = 0;
+        lite_wvalid = 0;
+      end
+      lite_expect_b = 1;
+      lite_bready = 1;
+      do lite_step(); while (!lite_b_taken && cycle - start < 400);
+      if (!lite_b_taken || lite_b_taken_resp !== 2'b00) begin
+        fail("write offered through the lite reset not answered with OKAY");
+      end
+      lite_bready = 0;
+      lite_expect_b = 0;
+    end
+
+    // traffic ran on throughout
+    wait_cycles(200);
+    stop_sources();
+    wait_quiet("lite resets");
+    reg_write(REG_DROP_COUNT, 0);
+    model.drops = 0;
+    model.drop_edges.delete();
+    check_registers("reset_lite");
+  endtask
+
+  // Write responses out of order, with errors and unknown IDs; the register map
+
+  task automatic test_bresp();
+    int first;
+    logic [11:0] unlisted[5] = '{12'h038, 12'h03c, 12'h04c, 12'h07c, 12'hffc};
+    logic [31:0] data;
+    logic [1:0] resp;
+    int injected = 0;
+    longint clear_accepted;
+    longint clear_responded;
+    set_levels(1);
+    fabric_defaults();
+    u_fabric.b_delay_min = 1;
+    u_fabric.b_delay_max = 64;
+    u_fabric.error_permille = 60;
+    spread_contexts(0, 64);
+
+    // register map
+    note("register map");
+    lite_write(REG_ID, 32'h1234_5678, resp);
+    if (resp !== 2'b10) begin
+      fail($sformatf("write of ID returned %b, expected SLVERR", resp));
+    end
+    reg_expect(REG_ID, {16'h4451, 8'(depth), 8'(queues)});
+    lite_write(REG_QCOUNT, 32'h1, resp);
+    if (resp !== 2'b10) begin
+      fail($sformatf("write of QCOUNT[0] returned %b, expected SLVERR", resp));
+    end
+    lite_write(REG_STATUS, 32'h0, resp);
+    if (resp !== 2'b10) begin
+      fail($sformatf("write of STATUS returned %b, expected SLVERR", resp));
+    end
+    foreach (unlisted[k]) begin
+      logic [11:0] address = unlisted[k];
+      lite_read(address, data, resp);
+      if (resp !== 2'b10) begin
+        fail($sformatf("read of unlisted %h returned %b, expected SLVERR", address, resp));
+      end
+      lite_write(address, 32'h5a5a_5a5a, resp);
+      if (resp !== 2'b10) begin
+        fail($sformatf("write of unlisted %h returned %b, expected SLVERR", address, resp));
+      end
+    end
+    lite_read(REG_LEVEL + 12'(4 * ((queues + 7) / 8)), data, resp);
+    if (resp !== 2'b10) begin
+      fail($sformatf("read of the LEVEL word past the last queue returned %b, expected SLVERR", resp));
+    end
+    lite_read(REG_QCOUNT + 12'(4 * queues), data, resp);
+    if (resp !== 2'b10) begin
+      fail($sformatf("read of QCOUNT past the last queue returned %b, expected SLVERR", resp));
+    end
+    lite_write(REG_LEVEL, 32'h7654_3210, resp, 4'b0001);
+    if (resp !== 2'b00) begin
+      fail("LEVEL[0] write with one byte strobe not OKAY");
+    end
+    model.set_level(0, 32'h7654_3210, lite_responded);
+    reg_expect(REG_LEVEL, 32'h7654_3210, 32'h7777_7777);
+    set_levels(1);
+
+    // out-of-order responses with errors
+    note("out-of-order B responses with errors and unknown IDs");
+    all_consumers();
+    set_line_pattern(1, 2, 4);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    enq_generate_permille = 800;
+    req_generate = 1;
+    for (int k = 0; k < 40; k++) begin
+      wait_cycles(50);
+
+      // an unknown ID: a slot retired long ago and far from the next one
+      if (!axi_awvalid && model.aw_count > 64 && model.next_retire > model.aw_count - 30) begin
+        int id = (model.aw_count + 32) % SLOTS;
+        u_fabric.inject_ids.push_back(id);
+        injected++;
+      end
+      if (k == 20) begin
+        lite_write(REG_ERROR, 32'hffff_ffff, resp);
+        clear_accepted = lite_accepted;
+        clear_responded = lite_responded;
+        model.error_cleared(32'hffff_ffff, clear_accepted, clear_responded);
+      end
+    end
+    stop_sources();
+    wait_quiet("B responses");
+    if (injected == 0) begin
+      fail("no unknown B ID was injected");
+    end
+
+    // duplicates of B responses, each right after the B it repeats
+    note("duplicate B responses");
+    u_fabric.error_permille = 0;
+    u_fabric.duplicate_permille = 200;
+    mixed_traffic(600, 600, 1, 2);
+    u_fabric.duplicate_permille = 0;
+    wait_quiet("duplicate B responses");
+
+    // a B for a line whose W has not transferred: dropped, and the line waits
+    note("B response before the W beat of its line");
+    u_fabric.w_hold = 1;
+    first = model.aw_count;
+    push_events(4, 2);
+    push_request(4, 1, 0);
+    while (model.aw_done_count <= first) begin
+      @(posedge clk);
+    end
+    u_fabric.inject_ids.push_back(model.lines[first].slot);
+    wait_cycles(30);
+    u_fabric.w_hold = 0;
+    wait_quiet("B before W");
+    note($sformatf("%0d B responses dropped so far", model.bid_drops));
+    reg_expect(REG_BID_DROP_COUNT, 32'(model.bid_drops));
+    u_fabric.inject_ids.push_back(17);
+    u_fabric.inject_ids.push_back(40);
+    wait_cycles(10);
+    check_registers("B responses");
+
+    // ERROR is write-one-to-clear
+    note("ERROR and the counters cleared by writes");
+    reg_read(REG_ERROR, data);
+    if (data == 0) begin
+      fail("no ERROR bit set after error responses");
+    end
+    reg_write(REG_ERROR, data & 32'h5555_5555);
+    model.error_cleared(data & 32'h5555_5555, lite_accepted, lite_responded);
+    reg_expect(REG_ERROR, data & 32'haaaa_aaaa);
+    reg_write(REG_ERROR, 32'hffff_ffff);
+    model.error_cleared(32'hffff_ffff, lite_accepted, lite_responded);
+    reg_expect(REG_ERROR, 0);
+    reg_write(REG_BID_DROP_COUNT, 32'h1234);
+    model.bid_drops = 0;
+    reg_expect(REG_BID_DROP_COUNT, 0);
+
+    // dropped events counted, and a clear racing with drops
+    note("events for queue numbers past the last queue");
+    for (int k = 0; k < 30; k++) begin
+      push_event(queues + k % (128 - queues));
+      push_event(k % queues);
+    end
+    wait_quiet("drops");
+    reg_expect(REG_DROP_COUNT, 32'(model.drops));
+    begin
+      int lower;
+      int upper;
+      enq_queue_set.delete();
+      for (int q = queues; q < 128; q++) begin
+        enq_queue_set.push_back(q);
+      end
+      enq_generate_permille = 1000;
+      wait_cycles(40);
+      reg_write(REG_DROP_COUNT, 32'hffff);
+      clear_accepted = lite_accepted;
+      clear_responded = lite_responded;
+      wait_cycles(40);
+      stop_sources();
+      wait_quiet("drops during a clear");
+      lower = model.drops_between(clear_responded + 1, cycle);
+      upper = model.drops_between(clear_accepted - 8, cycle);
+      reg_read(REG_DROP_COUNT, data);
+      if (int'(data) < lower || int'(data) > upper) begin
+        fail($sformatf("DROP_COUNT %0d after a clear during drops, expected %0d to %0d", data, lower, upper));
+      end
+      enq_queue_set.delete();
+    end
+    reg_write(REG_DROP_COUNT, 0);
+    model.drops = 0;
+    model.drop_edges.delete();
+    check_registers("bresp");
+  endtask
+
+  // Ring credit: back-to-back requests without returned credit, early ends,
+  // no hang behind a burst out of credit, context waits and reads
+
+  task automatic test_credit();
+    context_t value;
+    int first;
+    logic [MAX_QUEUES-1:0] full_mask;
+    set_levels(1);
+    fabric_defaults();
+    u_fabric.b_delay_min = 1;
+    u_fabric.b_delay_max = 64;
+    spread_contexts(0, 64);
+    full_mask = queue_range(0, 31);
+
+    // four 16-line requests of a 64-line ring with 64 credits, then a fifth
+    note("back-to-back requests of one consumer with no returned credit");
+    refill(0, 31);
+    write_context(1, ring_base(1, 1), 6, 0, 64, full_mask);
+    first = model.lines.size();
+    for (int k = 0; k < 5; k++) begin
+      push_request(1, 16, 0);
+    end
+    wait_quiet("back-to-back requests");
+    if (lines_since(1, first) != 64) begin
+      fail($sformatf("five 16-line requests against 64 credits gave %0d lines, expected 64", lines_since(1, first)));
+    end
+    expect_context(1, 64, 0);
+    refill(0, 31);
+    first = model.lines.size();
+    push_request(1, 16, 64);
+    wait_quiet("credit returned");
+    if (lines_since(1, first) != 16) begin
+      fail($sformatf("request returning 64 credits gave %0d lines, expected 16", lines_since(1, first)));
+    end
+
+    // a burst that runs out of credit ends early
+    note("burst ending early for credit");
+    refill(0, 31);
+    write_context(2, ring_base(2, 1), 4, 0, 3, full_mask);
+    first = model.lines.size();
+    push_request(2, 10, 0);
+    wait_quiet("out of credit");
+    if (lines_since(2, first) != 3) begin
+      fail($sformatf("10-line request with 3 credits gave %0d lines, expected 3", lines_since(2, first)));
+    end
+
+    // no hang: a burst out of credit while other requests fill the registers
+    note("burst out of credit with other consumers' requests waiting");
+    refill(0, 31);
+    write_context(2, ring_base(2, 2), 4, 0, 1, full_mask);
+    for (int c = 12; c < 16; c++) begin
+      write_context(c, ring_base(c, 1), 6, 0, 64, full_mask);
+    end
+    u_fabric.b_hold = 1;
+    first = model.lines.size();
+    push_request(2, 8, 0);
+    for (int c = 12; c < 16; c++) begin
+      push_request(c, 2, 0);
+    end
+    wait_cycles(200);
+    if (lines_since(2, first) != 1) begin
+      fail($sformatf("consumer 2 got %0d lines with one credit, expected 1", lines_since(2, first)));
+    end
+    for (int c = 12; c < 16; c++) begin
+      if (lines_since(c, first) != 2) begin
+        fail($sformatf("consumer %0d got %0d lines behind a burst out of credit, expected 2", c, lines_since(c, first)));
+      end
+    end
+    u_fabric.b_hold = 0;
+    wait_quiet("no hang");
+
+    // empty mask: the burst ends at once
+    note("consumer with an empty mask");
+    write_context(7, ring_base(7, 1), 6, 0, 64, '0);
+    first = model.lines.size();
+    push_request(7, 5, 0);
+    wait_quiet("empty mask");
+    if (lines_since(7, first) != 0) begin
+      fail("consumer with an empty mask got lines");
+    end
+
+    // credit saturates
+    note("credit saturating at 65535");
+    refill(0, 31);
+    write_context(9, 48'h2_0000_0000, 15, 10, 65500, full_mask);
+    push_request(9, 1, 100);
+    wait_quiet("credit saturation");
+    expect_context(9, 11, 65534);
+
+    // tail wraps at 16 bits in a ring of 4 lines
+    note("tail wrap");
+    write_context(10, ring_base(10, 1), 2, 65534, 4, full_mask);
+    push_request(10, 6, 0);
+    wait_quiet("tail wrap");
+    expect_context(10, 2, 0);
+
+    // a context write waits while lines are in flight
+    note("context write while lines are in flight");
+    refill(0, 31);
+    write_context(11, ring_base(11, 1), 6, 0, 64, full_mask);
+    u_fabric.b_hold = 1;
+    first = model.lines.size();
+    push_request(11, 2, 0);
+    while (lines_since(11, first) != 2) begin
+      @(posedge clk);
+    end
+    begin
+      bit written = 0;
+      longint released = 0;
+      fork
+        begin
+          write_context(11, ring_base(11, 2), 6, 5, 64, full_mask);
+          written = 1;
+        end
+        begin
+          wait_cycles(300);
+          if (written) begin
+            fail("context write completed while consumer 11 had lines in flight");
+          end
+          released = cycle;
+          u_fabric.b_hold = 0;
+        end
+      join
+    end
+    first = model.lines.size();
+    push_request(11, 2, 0);
+    wait_quiet("context write after lines");
+    if (lines_since(11, first) != 2) begin
+      fail("consumer 11 got no lines after its context write");
+    end
+
+    // context read while lines retire: tail and credit lie between the model's
+    // values before the read and those after it
+    note("context read during traffic");
+    refill(0, 31);
+    write_context(12, ring_base(12, 2), 6, 0, 8, full_mask);
+    u_fabric.b_delay_min = 20;
+    u_fabric.b_delay_max = 60;
+    for (int k = 0; k < 6; k++) begin
+      push_request(12, 4, 4);
+    end
+    wait_cycles(40);
+    begin
+      int tail_before = model.tail[12];
+      int credit_before = model.credit[12];
+      int retired_before = model.retired_sum[12];
+      int retired_after;
+      int credit_after;
+      read_context(12, value);
+      retired_after = model.retired_sum[12] + model.acked_unmessaged(12);
+      credit_after = model.credit[12];
+      note($sformatf("context read during traffic: tail %0d, credit %0d", value.tail, value.credit));
+      if (((value.tail - tail_before) & 16'hffff) > retired_after - retired_before) begin
+        fail($sformatf("context read during traffic: tail %0d, expected %0d to %0d", value.tail, tail_before,
+                       tail_before + retired_after - retired_before));
+      end
+      if (value.credit < credit_before - (retired_after - retired_before) ||
+          value.credit > credit_after + model.retired_sum[12] - retired_before) begin
+        fail($sformatf("context read during traffic: credit %0d, expected %0d to %0d", value.credit,
+                       credit_before - (retired_after - retired_before),
+                       credit_after + model.retired_sum[12] - retired_before));
+      end
+    end
+    wait_quiet("context read");
+    expect_context(12, model.tail[12], model.credit[12]);
+
+    // a one-line ring: every line at the base, each read before the next
+    note("ring of one line");
+    refill(0, 31);
+    write_context(14, ring_base(14, 1), 0, 0, 1, full_mask);
+    push_request(14, 3, 0);
+    wait_quiet("one-line ring");
+    for (int k = 0; k < 3; k++) begin
+      push_request(14, 1, 1);
+      wait_quiet("one-line ring");
+    end
+    expect_context(14, 4, 0);
+
+    // unserved lines of one message stay below 64: five one-line bursts of
+    // 16 retiring together leave 75
+    note("unserved lines of a run of bursts");
+    write_context(13, ring_base(13, 1), 6, 0, 64, queue_bits(queues - 2));
+    u_fabric.b_hold = 1;
+    first = model.lines.size();
+    for (int k = 0; k < 5; k++) begin
+      push_events(queues - 2, 1);
+      wait_cycles(12);
+      push_request(13, 16, 0);
+      while (lines_since(13, first) != k + 1 && cycle < lite_responded + 4000) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+    end
+    u_fabric.b_hold = 0;
+    wait_quiet("unserved run");
+
+    // a write and a read in one command, mask bits past the last queue dropped
+    note("context write and read in one command");
+    reg_write(REG_CTX_BASE_LO, 32'h0003_5000);
+    reg_write(REG_CTX_BASE_HI, 32'h0000_0002);
+    reg_write(REG_CTX_SIZE, 32'h5);
+    reg_write(REG_CTX_TAIL, 32'h1234);
+    reg_write(REG_CTX_CREDIT, 32'h0021);
+    reg_write(REG_CTX_MASK0, 32'hffff_ffff);
+    reg_write(REG_CTX_MASK0 + 12'h4, 32'hffff_ffff);
+    reg_write(REG_CTX_MASK0 + 12'h8, 32'hffff_ffff);
+    reg_write(REG_CTX_CMD, 32'h315);
+    model.write_context(21, 48'h2_0003_5000, 5, 16'h1234, 16'h21, '1, lite_responded);
+    reg_expect(REG_CTX_BASE_LO, 32'h0003_5000, 32'hffff_f000);
+    reg_expect(REG_CTX_BASE_HI, 32'h0000_0002, 32'h0000_ffff);
+    reg_expect(REG_CTX_SIZE, 32'h5, 32'hf);
+    reg_expect(REG_CTX_TAIL, 32'h1234, 32'hffff);
+    reg_expect(REG_CTX_CREDIT, 32'h0021, 32'hffff);
+    reg_expect(REG_CTX_MASK0, model.mask[21][31:0]);
+    reg_expect(REG_CTX_MASK0 + 12'h4, model.mask[21][63:32]);
+    reg_expect(REG_CTX_MASK0 + 12'h8, model.mask[21][95:64]);
+    check_registers("credit");
+  endtask
+
+  // AW, W and credit backpressure, the W backlog and its drain
+
+  task automatic test_backpressure();
+    int beats;
+    set_levels(1);
+    fabric_defaults();
+    u_fabric.b_delay_max = 48;
+    spread_contexts(0, 256);
+
+    // random backpressure on all three channels
+    note("random AW, W and credit backpressure");
+    u_fabric.aw_stall_permille = 300;
+    u_fabric.w_stall_permille = 300;
+    crd_stall_permille = 300;
+    mixed_traffic(2000, 900, 1, 2, 4);
+    wait_quiet("random backpressure");
+    u_fabric.aw_stall_permille = 0;
+    u_fabric.w_stall_permille = 0;
+    crd_stall_permille = 0;
+
+    // W held: lines wait in the line buffer while enqueues land in the banks
+    // of lines in flight
+    note("W stall with enqueues into the banks of lines in flight");
+    refill(0, queues - 1);
+    all_consumers();
+    set_line_pattern(4);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    enq_generate_permille = 1000;
+    req_generate = 1;
+    wait_cycles(30);
+    u_fabric.w_hold = 1;
+    wait_cycles(120);
+
+    // W released: once the backlog has drained the line rate must come back.
+    // A backlog that never drains halves the W beats, which this bound catches.
+    u_fabric.w_hold = 0;
+    wait_cycles(100);
+    beats = w_transfers;
+    wait_cycles(300);
+    beats = w_transfers - beats;
+    note($sformatf("%0d W beats in the 300 cycles after the backlog", beats));
+    if (beats < 225) begin
+      fail($sformatf("only %0d W beats in 300 cycles after a W stall, the direct path did not return", beats));
+    end
+    stop_sources();
+    wait_quiet("W stall");
+
+    // credit port held: retirement stops, then new lines once every slot is held
+    note("credit port held");
+    crd_hold = 1;
+    req_generate = 1;
+    enq_generate_permille = 1000;
+    wait_cycles(400);
+    if (model.aw_count - model.next_retire < SLOTS) begin
+      fail($sformatf("only %0d lines in flight with the credit port held", model.aw_count - model.next_retire));
+    end
+    crd_hold = 0;
+    wait_cycles(200);
+    stop_sources();
+    wait_quiet("credit port held");
+
+    // AW held while W flows
+    note("AW held");
+    u_fabric.aw_hold = 1;
+    req_generate = 1;
+    enq_generate_permille = 800;
+    wait_cycles(100);
+    u_fabric.aw_hold = 0;
+    wait_cycles(300);
+    stop_sources();
+    wait_quiet("AW held");
+    check_registers("backpressure");
+  endtask
+
+  // Full queues, refill after the head leaves, queue numbers past the last,
+  // enqueues into the bank being read
+
+  task automatic test_queues();
+    int waiting;
+    longint freed;
+    longint blocked_from;
+    longint line_first;
+    int first;
+    set_levels(1);
+    fabric_defaults();
+    spread_contexts(0, 64);
+    reg_write(REG_DROP_COUNT, 0);
+
+    // fill queue 5, then one more event for it and one for queue 6 behind it
+    note("full queue");
+    write_context(20, ring_base(20, 1), 6, 0, 64, queue_bits(5));
+    push_events(5, depth);
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    push_event(5);
+    push_event(6);
+    push_event(7);
+    push_event(8);
+    wait_cycles(4);
+    blocked_from = cycle;
+    wait_cycles(60);
+    note($sformatf("%0d of the 4 events from the one for the full queue on wait at the port", enq_list.size()));
+    if (enq_list.size() < 2) begin
+      fail($sformatf("%0d events accepted from the one for a full queue on; the port registers hold at most 2",
+                     4 - enq_list.size()));
+    end
+    waiting = enq_list.size();
+    reg_expect(REG_QCOUNT + 12'(4 * 5), 32'(depth), 32'h7f);
+
+    // one line takes the head: the waiting event is accepted right after
+    first = model.lines.size();
+    push_request(20, 1, 0);
+    while (enq_list.size() == waiting && cycle < blocked_from + 400) begin
+      @(posedge clk);
+    end
+    freed = enq_last_edge;
+    while (model.next_check <= first && cycle < blocked_from + 400) begin
+      @(posedge clk);
+    end
+    if (model.next_check <= first) begin
+      fail("no line for the full queue");
+    end else begin
+      line_first = model.lines[first].w_first;
+      note($sformatf("port accepted again at cycle %0d, the line for the full queue offered at cycle %0d",
+                     freed, line_first));
+      if (freed > line_first + 3) begin
+        fail($sformatf("port accepted again at cycle %0d, though the event of the full queue left before the W beat at cycle %0d",
+                       freed, line_first));
+      end
+    end
+    wait_quiet("full queue");
+
+    // refill in the cycle after the head leaves, over and over
+    note("full queue refilled as its events leave");
+    enq_queue_set = '{5};
+    enq_generate_permille = 1000;
+    req_consumers = '{20};
+    set_line_pattern(1);
+    req_return_credit = 1;
+    req_generate = 1;
+    wait_cycles(800);
+    stop_sources();
+    wait_quiet("refill");
+    enq_queue_set.delete();
+
+    // queue numbers past the last are dropped and counted
+    note("queue numbers past the last queue");
+    for (int q = queues; q < 128; q++) begin
+      push_event(q);
+    end
+    push_event(queues - 1);
+    wait_quiet("dropped events");
+    reg_expect(REG_DROP_COUNT, 32'(model.drops));
+    if (model.drops != 128 - queues) begin
+      fail($sformatf("model counted %0d drops, expected %0d", model.drops, 128 - queues));
+    end
+
+    // reads and enqueues on every edge, one queue shared by two consumers
+    note("enqueues into the banks being read");
+    write_context(21, ring_base(21, 1), 6, 0, 64, queue_bits(7));
+    write_context(22, ring_base(22, 1), 6, 0, 64, queue_bits(7, 15));
+    push_events(7, depth / 2);
+    enq_queue_set = '{7, 7, 7, 15};
+    enq_generate_permille = 1000;
+    req_consumers = '{21, 22};
+    set_line_pattern(1, 2);
+    req_return_credit = 1;
+    req_generate = 1;
+    wait_cycles(1500);
+    stop_sources();
+    wait_quiet("bank collisions");
+    enq_queue_set.delete();
+    check_registers("queues");
+  endtask
+
+  // Run selection
+
+  initial begin
+    enq_valid = 0;
+    enq_queue = '0;
+    enq_data = '0;
+    req_valid = 0;
+    req_data = '0;
+    lite_awvalid = 0;
+    lite_awaddr = '0;
+    lite_wvalid = 0;
+    lite_wdata = '0;
+    lite_wstrb = '0;
+    lite_bready = 0;
+    lite_arvalid = 0;
+    lite_araddr = '0;
+    lite_rready = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    queues = 64;
+    depth = 32;
+    lite_expect_b = 0;
+    lite_expect_r = 0;
+    lite_abandoned = 0;
+    lite_accepted = 0;
+    lite_responded = 0;
+    lite_read_accepted = 0;
+    lite_read_responded = 0;
+    lite_timeout = 30000;
+    lite_b_wait = 0;
+    lite_r_wait = 0;
+    enq_generate_permille = 0;
+    serial_next = 1;
+    enq_accepted_total = 0;
+    req_generate = 0;
+    req_return_credit = 0;
+    req_turn = 0;
+    req_size_turn = 0;
+    set_line_pattern(1);
+    crd_stall_permille = 0;
+    crd_hold = 0;
+    aw_wait = 0;
+    w_wait = 0;
+    crd_wait = 0;
+    crd_first = 0;
+    bready_seen = 0;
+    bist_watch = 0;
+    window_start = 64'h7fff_ffff_ffff;
+    window_end = 0;
+    first_request_edge = -1;
+    window_lines = 0;
+    window_events = 0;
+    aw_transfers = 0;
+    w_transfers = 0;
+    figure_lines = 0;
+    figure_events = 0;
+    figure_mbist = -1;
+    figure_window = 0;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    dqp_macro_ctl_pkg::corrupt_type = "";
+    #(period_ns * 0.25 * 1ns);
+    power_on();
+    case (test_name)
+      "workload":     test_workload();
+      "select":       test_select();
+      "bist":         test_bist();
+      "bist_fault":   test_bist_fault();
+      "reset_core":   test_reset_core();
+      "reset_lite":   test_reset_lite();
+      "bresp":        test_bresp();
+      "credit":       test_credit();
+      "backpressure": test_backpressure();
+      "queues":       test_queues();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
