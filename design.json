@@ -22,24 +22,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lite_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "herbarium_dqp_tb",
-    "files": ["tb/herbarium_dqp_tb.sv"],
+    "files": [
+      "sim/macros/dqp_macro_ctl_pkg.sv",
+      "tb/dqp_ref_model.sv",
+      "tb/dqp_fabric_model.sv",
+      "tb/herbarium_dqp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=select",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=bresp",
+      "+test=credit",
+      "+test=backpressure",
+      "+test=queues"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dqp_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_32x46", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sustained_lines_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
