@@ -19,7 +19,8 @@ test:
 
 # Ordering models and the workload rate model, outside CI
 model:
-	model/run.sh
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	model/run.sh --faults
 	python3 model/workload_rate.py
 
 # The testbench alone, as sign-off runs it
