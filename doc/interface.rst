@@ -5,8 +5,8 @@ Herbarium-DQP (``herbarium_dqp``) takes 16-byte events from producers into
 ``QUEUES`` queues and writes them, packed up to four to a 64-byte line, into
 the rings in memory of 32 consumers. This page gives what you see at the
 ports and in the registers, fully enough to verify the block from. The sizes
-below are for the planned ``QUEUES`` of 64. Every rule holds for any value
-from 48 to 96.
+below are for ``QUEUES`` of 48, the value set after trial synthesis. Every
+rule holds for any value from 48 to 96.
 
 Sizes
 -----
@@ -14,8 +14,8 @@ Sizes
 =========================  =========================================================
 Item                       Value
 =========================  =========================================================
-Queues                     ``QUEUES`` (parameter, 64)
-Queue depth ``DEPTH``      2,048 / ``QUEUES`` rounded down to a multiple of 8 (32)
+Queues                     ``QUEUES`` (parameter, 48)
+Queue depth ``DEPTH``      2,048 / ``QUEUES`` rounded down to a multiple of 8 (40)
 Consumers                  32
 Priority levels            8, level 7 highest
 Events in a line           1 to 4
@@ -182,10 +182,12 @@ First-line latency
 ------------------
 
 With the block idle and the consumer's context written, the first line of a
-burst has ``axi_awvalid`` high seven edges after the edge at which the request
-was accepted. The bound is eight. The testbench counts the cycles from the
-acceptance edge to the first edge at which ``axi_awvalid`` is sampled high for
-that line, and reports the figure ``first_line_cycles``.
+burst raises ``axi_awvalid`` at the seventh edge after the edge at which the
+request was accepted, so the fabric first samples it high at the eighth. The
+bound is eight. The testbench counts the edges from the acceptance edge to
+the edge that raises ``axi_awvalid`` for that line (one less than the edge at
+which it is first sampled high) and reports the largest count of a run as
+``first_line_cycles``.
 
 Write responses and retirement
 ------------------------------

@@ -19,7 +19,7 @@ Sizes
 ===============================  =====================================================
 Item                             Value
 ===============================  =====================================================
-Queues ``QUEUES``                64 planned; 48 to 96 accepted after trial synthesis
+Queues ``QUEUES``                48, set by trial synthesis from the range 48 to 96
 Queue depth                      2,048 / ``QUEUES``, rounded down to a multiple of 8
 Banks                            8, each two ``fakeram_256x64`` side by side
 Consumer context                 four ``fakeram_32x46``, one 184-bit word a consumer

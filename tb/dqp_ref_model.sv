@@ -505,7 +505,8 @@ package dqp_ref_pkg;
       // first-line latency
       if (measure_consumer >= 0) begin
         if (measure_consumer == consumer) begin
-          int latency = int'(edge_number - measure_edge);
+          // AWVALID rose at the edge before the one where it is first sampled
+          int latency = int'(edge_number - measure_edge) - 1;
           first_line_count++;
           if (latency > first_line_max) begin
             first_line_max = latency;
