@@ -394,7 +394,8 @@ Meeting                                   Outcome
 Enqueue into the bank that a line reads   The enqueue writes; the line does not take
 at the same edge                          an event from that bank
 Enqueue into a queue whose head leaves    both take effect; a full queue accepts again
-in the same cycle                         from the cycle after its event left
+in the same cycle                         at most three cycles after the line that took
+                                          its event was selected
 Two bursts of consumers sharing a queue   each event goes to exactly one of them, in
                                           queue order
 B responses in any order                  retirement in issue order
