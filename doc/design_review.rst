@@ -30,8 +30,8 @@ First review
      - Tail, credit and lines in flight live in working registers; the fourth
        macro is only written from them; a burst issues while credit exceeds
        lines in flight.
-     - ``credit`` (ring-overrun assertion in the memory model),
-       ``workload``
+     - ``credit`` (back-to-back requests with no returned credit, ring-overrun
+       check in the memory model), ``workload``
    * - R2
      - Stage B picks a head in bank 3 in cycle T; in T+1 an enqueue writes
        bank 3 at the same edge as the read and wins, so the line carries
@@ -39,8 +39,8 @@ First review
      - high
      - The enqueue registers its bank a cycle ahead; stage B counts that bank
        as taken at the read's own edge.
-     - ``banks`` (enqueue into the bank being read at every edge, refill of
-       a full queue)
+     - ``queues`` (enqueues into the banks being read, refill of a full
+       queue), ``backpressure``
    * - R3
      - W ready drops for one cycle at peak rate. Every later cycle either
        writes a new line or reads an old one, so the backlog never shrinks
@@ -56,7 +56,8 @@ First review
      - high
      - ``rst_n`` is the reset of both ends of the AXI4 write link and the
        credit link; a B with an ID not outstanding is dropped and counted.
-     - ordering model (reset of both link ends), ``resets``
+     - ordering model (reset of both link ends), ``reset_core`` (fabric model
+       reset with ``rst_n``)
    * - R5
      - About 820 ps of a cycle are left for logic at SS. The stage B loop
        over 64 entries is about 28 levels and stage A about 33.
@@ -73,15 +74,16 @@ First review
      - medium
      - Every handshake output is gated by its domain's reset, which asserts
        at once.
-     - ``resets`` (assertion that no handshake completes in reset), four-state
-       reset simulation
+     - ``reset_core``, ``reset_lite`` (no handshake completes in reset),
+       four-state reset check (``make xcheck``)
    * - R7
      - After power-on or BIST the fourth macro holds random data or the
        March background, so a credit reads as 0x2AAA or 0.
      - medium
      - Software writes the whole context, dynamic fields included, after
        power-on, a core reset and BIST.
-     - ``bist``, ``resets``; gate-level runs from random macro contents
+     - ``bist`` (traffic after power-on and after the memory test),
+       ``reset_core``; gate-level runs from random macro contents
    * - R8
      - Four level-7 queues with one event each in banks 0 to 3 and a level-0
        queue with four events: stage A offers the emptied queues again and
@@ -89,7 +91,7 @@ First review
      - medium
      - A queue that stage B empties leaves eligibility at once; an empty line
        is never issued.
-     - ``priority``, and the no-empty-line check in every run
+     - ``select``, and the no-empty-line check in every run
    * - R9
      - The bank channels, about 10 um wide, were soft-blocked where the 16
        wrappers were planned, so 3,600 cells would land at the mouths.
@@ -127,7 +129,7 @@ Second review
      - high
      - When A2 loads a candidate, head and count are forwarded from stage B's
        result, the pending write-back and the enqueue of the cycle.
-     - ``shared`` (back-to-back one-line bursts of consumers sharing queues),
+     - ``select`` (two consumers sharing one queue, rotating one-line bursts),
        exactly-once check in every run
    * - S3
      - A W backlog holds the line register while two selected lines are still
@@ -146,7 +148,8 @@ Second review
      - Registers with synchronous reset take a reset whose assertion is
        synchronized too; only the handshake-output gates see the reset at
        once.
-     - ``resets`` (``lite_rst_n`` in mid-transaction); crossing check
+     - ``reset_lite`` (reset between address and data, with a response
+       pending); crossing check of sign-off
    * - S5
      - A bank address bit stuck at 0 on the functional input of its BIST
        multiplexer is seen by neither scan nor BIST, because the bypass only
@@ -154,7 +157,8 @@ Second review
      - medium
      - The scan bypass folds each macro's address, chip enable and write
        enable into its bypassed read data.
-     - shift simulation of the routed netlist (not yet run)
+     - scan shift check (``make scan-shift``) on the placed netlist; a
+       capture test of the bypass is not run
    * - S6
      - At one event a cycle, full lines of four events give 250 lines a
        thousand cycles, half the bound; the plan did not fix the masks,
