@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS in
+the functional mode with 5% on-chip variation; before the clock tree it uses
+ideal clocks. Area is the standard-cell area without the 14,620 um2 of
+macros. A dash means the stage was not reached.
+
+====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
+Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
+====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
+001   synthesis                    48-80    --          --        --         --        --     7,431-8,547  001-trial-synthesis
+002   detailed placement           64       -16.0       -974      --         --        --     8,932.6      002-first-placement
+====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
