@@ -5,19 +5,22 @@ include tools/tools.mk
 endif
 
 FLOW_DIR ?= build/flow
-QUEUES ?= 64
+QUEUES ?= 48
 FLOW_TOP := herbarium_dqp
 FLOW_THREADS := $(shell sed -n 's/^set threads \([0-9]*\)$$/\1/p' flow/settings.tcl)
 FLOW_PERIOD := $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' constraints/func.sdc)
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC)
+FLOW_SDC_MAIN := $(shell sed -n 's/^set flow_sdc \(.*\)$$/\1/p' flow/settings.tcl)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) $(PLACE_AND_ROUTE_OPTIONS)
 FLOW_NETLIST := $(FLOW_DIR)/synth/synth.v
-FLOW_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST)
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) \
+	FLOW_TOOL_OPTIONS=$(PLACE_AND_ROUTE_OPTIONS)
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan grid scan place picture check-floorplan check-floorplan-cases \
-	equivalence-synth equivalence-place FORCE
+	equivalence-synth equivalence-place equivalence-final cts global-route route final gds views \
+	final-picture check-clocks check-clocks-cases check-vt check-vt-cases FORCE
 
 # Rerun a stage when the content of what it reads changes, not its date: the
 # stamp holds a hash of the inputs and settings and is rewritten only when
@@ -86,11 +89,89 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.sha
 $(FLOW_DIR)/2_3_scan.def: $(FLOW_DIR)/2_3_scan.odb
 $(FLOW_DIR)/3_3_place.def $(FLOW_DIR)/3_3_place.v: $(FLOW_DIR)/3_3_place.odb
 
+# Clock trees, the macros' own tree, and repair behind them
+cts: $(FLOW_DIR)/4_2_cts.odb
+$(FLOW_DIR)/4_2_cts.sha: $(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clocks.tcl \
+		flow/timing_report.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+$(FLOW_DIR)/4_2_cts.odb: $(FLOW_DIR)/4_2_cts.sha
+	$(call layout_stage,cts)
+
+# Global routing and repair on the routes
+global-route: $(FLOW_DIR)/5_1_grt.odb
+$(FLOW_DIR)/5_1_grt.sha: $(FLOW_DIR)/4_2_cts.odb flow/global_route.tcl flow/timing_report.tcl \
+		$(FLOW_COMMON) FORCE
+	$(call content_stamp)
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha
+	$(call layout_stage,global_route)
+
+# Detailed routing, which fails on any violation
+route: $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/5_2_route.sha: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.sha
+	$(call layout_stage,detail_route)
+
+# Fill, the final database, its DEF and netlist, and timing on extracted
+# wires
+final: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.sha: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/timing_report.tcl \
+		$(FLOW_COMMON) FORCE
+	$(call content_stamp)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha
+	$(call layout_stage,finish)
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+
+# GDS, the cells' layouts merged into the routed DEF; the macros have none
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_MACROS := $(shell sed -n 's/^set macro_masters {\(.*\)}$$/\1/p' flow/settings.tcl)
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	@mkdir -p $(FLOW_DIR)/logs
+	set -o pipefail; klayout -zz -r flow/gds.py -rd design_def=$< -rd gds=$@.tmp \
+		-rd platform=$(FLOW_PLATFORM) -rd macros="$(FLOW_MACROS)" -rd empty='fakeram.*' \
+		2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	mv $@.tmp $@
+
+# Hand-off views: a timing model for each corner, each in a session of its
+# own, and the abstract, parasitics, constraints, netlist and GDS
+FLOW_VIEWS := $(FLOW_DIR)/views
+FLOW_CORNERS := SS TT FF
+views: $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib) \
+	$(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).gds
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs
+	set -o pipefail; FLOW_VIEW=model FLOW_CORNER=$* $(FLOW_ENV) $(PLACE_AND_ROUTE) flow/views.tcl \
+		2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+$(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs
+	set -o pipefail; FLOW_VIEW=block FLOW_CORNER=SS $(FLOW_ENV) $(PLACE_AND_ROUTE) flow/views.tcl \
+		2>&1 | tee $(FLOW_DIR)/logs/views_block.log
+$(FLOW_VIEWS)/$(FLOW_TOP).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Picture of the placed layout
 picture: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ \
 		openroad -no_splash -exit flow/picture.tcl
+
+# Picture of the routed layout, about 600 pixels high, with the top straps
+# left out so that the wires show
+final-picture: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_HEIGHT=600 \
+		FLOW_PICTURE_HIDE="M8 M9 V7 V8" openroad -no_splash -exit flow/picture.tcl
+
+# Clock skew at the port registers and the macros' lead, at every corner
+check-clocks: $(FLOW_DIR)/6_final.def
+	python3 scripts/check_clocks.py --def $< --settings flow/settings.tcl \
+		--sdc $(FLOW_SDC_MAIN) --out $(FLOW_DIR)/clocks
+
+# SLVT share of the final cells
+check-vt: $(FLOW_DIR)/6_final.def
+	python3 scripts/check_vt.py --settings flow/settings.tcl $<
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW_DIR)/3_3_place.def $(FLOW_DIR)/2_3_scan.def
@@ -104,6 +185,9 @@ equivalence-synth: $(FLOW_NETLIST)
 equivalence-place: $(FLOW_DIR)/3_3_place.v
 	$(CHECK_EQUIVALENCE) $< $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence_place \
 		$(QUEUES) $(FLOW_RTL)
+equivalence-final: $(FLOW_DIR)/6_final.v
+	$(CHECK_EQUIVALENCE) $< $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence_final \
+		$(QUEUES) $(FLOW_RTL)
 
 # The floorplan check must fail on a pin on the wrong edge and on a DEF that
 # it cannot read
@@ -114,3 +198,18 @@ check-floorplan-cases:
 		--placed tests/cases/floorplan_pin_wrong_edge.def; test $$? -eq 1
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --only pins \
 		--placed tests/cases/floorplan_unreadable.def; test $$? -eq 2
+
+# The clock check must fail on a late macro and on a port register far from
+# the mean, and stop on arrivals that end early
+check-clocks-cases:
+	python3 scripts/check_clocks.py --arrivals tests/cases/clocks_good.tsv
+	python3 scripts/check_clocks.py --arrivals tests/cases/clocks_macro_late.tsv; test $$? -eq 1
+	python3 scripts/check_clocks.py --arrivals tests/cases/clocks_port_skew.tsv; test $$? -eq 1
+	python3 scripts/check_clocks.py --arrivals tests/cases/clocks_truncated.tsv; test $$? -eq 2
+
+# The threshold check must fail on too many SLVT cells and stop on a master
+# that it does not know
+check-vt-cases:
+	python3 scripts/check_vt.py --settings flow/settings.tcl tests/cases/vt_within.def
+	python3 scripts/check_vt.py --settings flow/settings.tcl tests/cases/vt_slvt_over.def; test $$? -eq 1
+	python3 scripts/check_vt.py --settings flow/settings.tcl tests/cases/vt_unknown_master.def; test $$? -eq 2

@@ -62,12 +62,8 @@ check_power_grid -net VSS
 
 # Time the slow corner in the functional mode, by path group
 estimate_parasitics -placement
-set banks [get_cells -filter "ref_name == $bank_master" *]
-group_path -name bank_to_line -from $banks
-group_path -name selector -to [get_cells $selector_cells]
-group_path -name ports -from [all_inputs]
-group_path -name ports -to [all_outputs]
 source flow/timing_report.tcl
+group_report_paths
 timing_report $flow_dir/place_timing.rpt
 
 # Views for sign-off's early check, the equivalence check and the picture

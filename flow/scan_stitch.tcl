@@ -125,7 +125,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set latch [new_cell $lockup_master scan_lockup_$chain $x $y]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-            set net [new_net scan_lockup_$chain]
+            set net [new_net scan_lockup_q_$chain]
             [$latch findITerm Q] connect $net
             incr lockups
         }

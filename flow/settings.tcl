@@ -1,7 +1,7 @@
 # Herbarium-DQP layout settings
 
 # Run
-set threads 4
+set threads 8
 set top herbarium_dqp
 set flow_sdc constraints/func.sdc
 
@@ -55,6 +55,8 @@ set pin_layers_vertical {M5 M7}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set mesh_layers {M8 M9}
+set routing_adjustment 0.25
+set route_seed 1
 
 # Power grid: width, pitch and offset of each strap layer in um
 set rail_width 0.018
@@ -74,10 +76,40 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_leaf_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 24
+set test_ports {scan_en test_mode}
 
 # Placement
 set place_density 0.60
 set slvt_cap 0.25
+
+# Timing from the clock tree on: setup at the slow corner, hold at both
+set repair_corners {SS FF}
+set hold_margin 20
+set limit_margin 15
+
+# Clock trees of BUFx12, estimated as M5 wire, with a skew bound in ps.
+# lite_clk's tree is delayed at its root by a chain of the delay buffer,
+# whose delay in ps is first guessed, to meet clk's.
+set clock_estimate_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 25
+set clock_max_skew 40
+
+# Macros get a tree of their own from clk's root, delayed there so that
+# they lead the registers that drive their inputs by this time (ps) on the
+# tree's estimate at the slow corner. Routing moves it by about 15 ps either
+# way, and the fast corner sees about 0.6 of it.
+set macro_clock_pin clk
+set macro_clock_lead 70
+
+# Fill: plain filler cells, which hold no metal but the rails, of every
+# threshold, since a gap takes the implant of the cells beside it
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Extraction: the kit's cut resistances in ohms, which its LEF leaves out
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # Path groups of the timing report
 set selector_cells {u_select.*}

@@ -1,5 +1,13 @@
 # Herbarium-DQP setup timing by path group
 
+# Path groups: bank reads into the line, the selector, and the ports
+proc group_report_paths {} {
+    group_path -name bank_to_line -from [get_cells -filter "ref_name == $::bank_master" *]
+    group_path -name selector -to [get_cells $::selector_cells]
+    group_path -name ports -from [all_inputs]
+    group_path -name ports -to [all_outputs]
+}
+
 # Cells on a path, the start's own output left out
 proc path_levels {path_end} {
     set levels 0
@@ -51,4 +59,34 @@ proc timing_report {file {count 10}} {
     }
     report_wns
     report_tns
+}
+
+# Write worst and total hold slack at each corner, with the worst ends
+proc hold_report {file corners {count 10}} {
+    set summary [format "%-8s %10s %12s %9s" corner whs_ps ths_ps failing]
+    set details ""
+    foreach corner $corners {
+        set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+            -endpoint_path_count 1 -sort_by_slack -slack_max 50]
+        set tns 0.0
+        set failing 0
+        foreach path_end $ends {
+            set slack [expr {[$path_end slack] * 1e12}]
+            if {$slack < 0} {
+                set tns [expr {$tns + $slack}]
+                incr failing
+            }
+        }
+        set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 100.0}]
+        append summary \n [format "%-8s %10.1f %12.1f %9d" $corner $worst $tns $failing]
+        append details "\n\n$corner: worst hold ends\n" [format "%9s  %s" slack_ps "start -> end"]
+        foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
+            append details \n [format "%9.1f  %s -> %s" [expr {[$path_end slack] * 1e12}] \
+                [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+        }
+    }
+    set report [open $file w]
+    puts $report $summary$details
+    close $report
+    puts $summary$details
 }
