@@ -10,8 +10,9 @@ SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
 
 .PHONY: all test model signoff bench
 
-# Build the layout and its hand-off views
-all: place picture
+# Build the layout and its hand-off views (GDS, LEF, Liberty, netlist,
+# SPEF and SDC)
+all: gds views picture final-picture
 
 # The checks of every landing
 test:
@@ -28,5 +29,5 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
 
 # Every level to GDS, the sign-off command and the project's own checks
-signoff: all xcheck scan-shift gate-bist
+signoff: all xcheck scan-shift gate-bist check-clocks check-vt check-floorplan equivalence-final
 	signoff run $(SIGNOFF_CONFIG)

@@ -244,11 +244,16 @@ Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 
 Clock gating is used throughout: each register group with an enable is
 clocked through ``dqp_clock_gate``, whose test enable is
-``test_mode | scan_en``. The macros are clocked about 60 ps before the
-registers that drive their inputs, so their 50 ps input hold time needs no
-delay buffers and their read paths gain that time. Their clock pins are taken
-off the net before clock tree synthesis and hung on the register tree at the
-depth that gives that offset.
+``test_mode | scan_en``.
+
+The macros are clocked ahead of the registers that drive their inputs, so
+their 50 ps input hold time needs few delay buffers and their read paths
+gain that time. Their clock pins are taken off the net before clock tree
+synthesis and given a tree of their own from the ``clk`` root, which leads
+the register tree by about 70 ps at SS (at least 30 ps at FF after
+routing). Hanging each macro on the register tree at a chosen depth was
+tried first and left up to 15 of the 22 macros more than 10 ps off their
+target.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -341,7 +346,8 @@ Power grid
 
 Rails run on M1 and M2, straps on M5 and M6 (M5 over the macros, joining their
 M4 pins), and a mesh on M8 and M9 whose M9 straps are the block's power pins.
-Signals route on M1 to M7. Static IR drop is at most 3% of the 0.63 V supply
+Signals route on M1 to M7; the router uses M2 to M7 and M1 only for pin
+access, since M1 carries the cell pins and rails. Static IR drop is at most 3% of the 0.63 V supply
 (18.9 mV) on each rail, taking 2 mW for each 256x64, 3 mW for each 64x256
 and 0.5 mW for each 32x46 macro, 40 mW for the macros in all. Cells are LVT
 and RVT, with SLVT at most 25% of the cells.
