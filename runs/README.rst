@@ -11,4 +11,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
 001   synthesis                    48-80    --          --        --         --        --     7,431-8,547  001-trial-synthesis
 002   detailed placement           64       -16.0       -974      --         --        --     8,932.6      002-first-placement
+003   GDS; sign-off timing         48       -49.2       -4,560    +13.9      0         0      see record   003-first-route
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
