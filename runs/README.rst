@@ -11,5 +11,6 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
 001   synthesis                    48-80    --          --        --         --        --     7,431-8,547  001-trial-synthesis
 002   detailed placement           64       -16.0       -974      --         --        --     8,932.6      002-first-placement
-003   GDS; sign-off timing         48       -49.2       -4,560    +13.9      0         0      see record   003-first-route
+003   GDS; sign-off timing         48       -49.2       -4,560    +13.9      0         0      9,041.7      003-first-route
+004   whole sign-off of run 003    48       -49.2       -4,564    +13.9      0         1,615  9,041.7      004-first-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
