@@ -46,3 +46,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk part to the lite_clk part"
+
+[[allow]]
+what = "unread_input"
+names = ["lite_wstrb", "req_data[9]", "req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]"]
+reason = "the interface page ignores AXI4-Lite byte strobes and reserves request bits 15:9"
+
+# Reset crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.async_stages"]
+reason = "the core reset input enters only its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lite_rst_n"]
+to = ["u_lite_reset.async_stages"]
+reason = "the AXI4-Lite reset input enters only its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+reason = "The synchronizer's first output asserts at once and gates each handshake output, so the registers that see a transfer through those gates take the assertion asynchronously. Every register reached lies in the same reset domain (u_lite for lite_rst_n; the core units for rst_n) and is reset synchronously two edges later by that domain's synchronized reset, and the release is synchronous, so a value caught during the assertion is cleared before it is used."
