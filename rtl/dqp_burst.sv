@@ -35,10 +35,15 @@ module dqp_burst #(
   output logic        a1_load,
   output logic        a2_load,
   output logic        cand_load,
+  output logic        cand_offer,
   output logic        a2_fresh,
 
-  // burst in stage B
+  // burst in stage B, and the consumer of the burst that enters it at
+  // this edge when cur_load is set
   output logic [4:0]  cur_consumer,
+  output logic [31:0] cur_select,
+  output logic [4:0]  next_consumer,
+  output logic        cur_load,
   input  logic        credit_one,
   input  logic        credit_two,
   input  logic [14:0] issue_index,
@@ -244,7 +249,8 @@ module dqp_burst #(
     end
   end
 
-  assign a2_fresh = (a2_age <= 2'd1);
+  assign a2_fresh   = (a2_age <= 2'd1);
+  assign cand_offer = a2_valid | cur_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,9 +300,11 @@ module dqp_burst #(
   logic a1_gclk;
   logic a2_gclk;
 
+  // Both pass registers are clocked whenever a pass may arrive or wait, so
+  // their gates do not wait for the end of the burst in stage B.
   dqp_clock_gate u_a1_gate (
     .clk     (clk),
-    .en      (a1_load | a1_valid),
+    .en      (read_valid | a1_valid),
     .test_en (test_en),
     .gclk    (a1_gclk)
   );
@@ -315,7 +323,7 @@ module dqp_burst #(
 
   dqp_clock_gate u_a2_gate (
     .clk     (clk),
-    .en      (a2_load | a2_valid),
+    .en      (a1_valid | a2_valid),
     .test_en (test_en),
     .gclk    (a2_gclk)
   );
@@ -354,6 +362,7 @@ module dqp_burst #(
       room <= (3'(queued_next) + 3'(line_valid | line_token) + 3'(b_issue | end_token)) <= 3'd2;
     end
   end
+
   // A candidate that ran empty while more queues were eligible than the
   // four candidates is replaced by a new pass before the next line, so that
   // every line is taken from the best four queues that hold events.
@@ -399,7 +408,7 @@ module dqp_burst #(
       cur_blocked   <= 2'd0;
       refresh_busy  <= 1'b0;
     end else begin
-      if (cand_load && !a2_refresh) begin
+      if (cur_load) begin
         cur_active    <= 1'b1;
         cur_remaining <= 5'(entry_lines[a2_slot]) + 5'd1;
         cur_issued    <= 1'b0;
@@ -429,17 +438,23 @@ module dqp_burst #(
 
   logic cur_gclk;
 
+  assign next_consumer = entry_consumer[a2_slot];
+  assign cur_load      = cand_load & ~a2_refresh;
+
   dqp_clock_gate u_cur_gate (
     .clk     (clk),
-    .en      (cand_load & ~a2_refresh),
+    .en      (a2_valid & ~a2_refresh),
     .test_en (test_en),
     .gclk    (cur_gclk)
   );
 
   always_ff @(posedge cur_gclk) begin
-    cur_consumer <= entry_consumer[a2_slot];
-    cur_base     <= a2_base;
-    cur_size     <= a2_size;
+    if (cur_load) begin
+      cur_consumer <= next_consumer;
+      cur_select   <= 32'd1 << next_consumer;
+      cur_base     <= a2_base;
+      cur_size     <= a2_size;
+    end
   end
 
   // line record

@@ -16,8 +16,12 @@ module dqp_context #(
   output logic [35:0]        ctx_base,
   output logic [3:0]         ctx_size,
 
-  // credit and issue position of the consumer in stage B
+  // credit and issue position of the consumer in stage B, and of the
+  // consumer whose burst enters stage B at this edge when cur_load is set
   input  logic [4:0]         cur_consumer,
+  input  logic [31:0]        cur_select,
+  input  logic [4:0]         next_consumer,
+  input  logic               cur_load,
   output logic               credit_one,
   output logic               credit_two,
   output logic [14:0]        issue_index,
@@ -30,10 +34,13 @@ module dqp_context #(
   input  logic               retire,
   input  logic [4:0]         retire_consumer,
   input  logic [3:0]         retire_count,
+  input  logic [15:0]        retire_tail,
 
-  // tail for credit messages
-  input  logic [4:0]         message_consumer,
-  output logic [15:0]        message_tail,
+  // tails for credit messages
+  input  logic [4:0]         run_consumer,
+  output logic [15:0]        run_tail,
+  input  logic [4:0]         inject_consumer,
+  output logic [15:0]        inject_tail,
 
   // no consumer has a line in flight
   output logic               flight_idle,
@@ -82,6 +89,21 @@ module dqp_context #(
       pick7 = pick7 | (value[c] & {7{index == 5'(c)}});
     end
   endfunction
+
+  // the same by a one-hot select
+  function automatic logic [15:0] select16(input logic [31:0][15:0] value, input logic [31:0] select);
+    select16 = '0;
+    for (int c = 0; c < 32; c++) begin
+      select16 = select16 | (value[c] & {16{select[c]}});
+    end
+  endfunction
+
+  function automatic logic [6:0] select7(input logic [31:0][6:0] value, input logic [31:0] select);
+    select7 = '0;
+    for (int c = 0; c < 32; c++) begin
+      select7 = select7 | (value[c] & {7{select[c]}});
+    end
+  endfunction
   logic [31:0]       dirty;
   logic [31:0]       in_flight;
 
@@ -119,11 +141,11 @@ module dqp_context #(
       credit_bus_retire = write_credit;
       flight_bus_retire = 7'd0;
     end else begin
-      tail_bus          = message_tail + 16'(retire_count);
+      tail_bus          = retire_tail;
       credit_bus_retire = credit_of_retire - 16'(retire_count);
       flight_bus_retire = flight_of_retire - 7'(retire_count);
     end
-    flight_bus_issue = cur_flight + 7'd1 - ((retire && retire_consumer == cur_consumer) ? 7'(retire_count) : 7'd0);
+    flight_bus_issue = cur_flight + 7'd1 - ((retire && cur_select[retire_consumer]) ? 7'(retire_count) : 7'd0);
   end
 
   for (genvar c = 0; c < 32; c++) begin : g_consumer
@@ -137,7 +159,7 @@ module dqp_context #(
     logic [6:0]  flight_q;
 
     assign add_here    = credit_add && (credit_add_consumer == 5'(c));
-    assign issue_here  = line_issue && (cur_consumer == 5'(c));
+    assign issue_here  = line_issue && cur_select[c];
     assign retire_here = retire && (retire_consumer == 5'(c));
     assign set_here    = set_context && (command_consumer == 5'(c));
 
@@ -172,17 +194,72 @@ module dqp_context #(
     assign in_flight[c] = (flight_q != 7'd0);
   end
 
-  // credit check and issue position of the consumer in stage B
+  // issue position of the consumer in stage B
   always_comb begin
-    cur_credit  = pick16(credit, cur_consumer);
-    cur_flight  = pick7(flight, cur_consumer);
-    cur_tail    = 15'(pick16(tail, cur_consumer));
-    credit_one  = (cur_credit > 16'(cur_flight));
-    credit_two  = (cur_credit > 16'(cur_flight) + 16'd1);
+    cur_credit  = select16(credit, cur_select);
+    cur_flight  = select7(flight, cur_select);
+    cur_tail    = 15'(select16(tail, cur_select));
     issue_index = cur_tail + 15'(cur_flight);
   end
 
-  assign message_tail = pick16(tail, message_consumer);
+  // Credit check of the consumer in stage B. The credit is compared with
+  // the lines in flight, plus one and plus two, a cycle ahead, for the
+  // consumer in stage B and for the one that may follow it. A retirement
+  // lowers both sides alike, and an issue or a credit add of the cycle is
+  // applied to the three results, which is exact because only whether the
+  // credit exceeds the lines in flight by more than 0, 1 or 2 is kept.
+  function automatic logic [2:0] margins(input logic [15:0] credit_value, input logic [6:0] flight_value);
+    margins[0] = credit_value > 16'(flight_value);
+    margins[1] = credit_value > 16'(flight_value) + 16'd1;
+    margins[2] = credit_value > 16'(flight_value) + 16'd2;
+  endfunction
+
+  // sum of two counts saturated at three, as thermometer codes
+  function automatic logic [2:0] therm_add3(input logic [2:0] a, input logic [2:0] b);
+    therm_add3[0] = a[0] | b[0];
+    therm_add3[1] = a[1] | b[1] | (a[0] & b[0]);
+    therm_add3[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+  endfunction
+
+  logic [2:0] cur_margin;
+  logic [2:0] next_margin;
+  logic [4:0] check_consumer;
+  logic [2:0] check_margin;
+  logic [2:0] add_margin;
+  logic [2:0] added_margin;
+  logic [2:0] margin_q;
+  logic       issued_q;
+
+  always_comb begin
+    cur_margin     = margins(cur_credit, cur_flight);
+    next_margin    = margins(pick16(credit, next_consumer), pick7(flight, next_consumer));
+    check_consumer = cur_load ? next_consumer : cur_consumer;
+    check_margin   = cur_load ? next_margin : cur_margin;
+    add_margin     = {credit_add_count > 16'd2, credit_add_count > 16'd1, credit_add_count > 16'd0};
+    added_margin   = therm_add3(check_margin, add_margin);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      margin_q <= 3'd0;
+      issued_q <= 1'b0;
+    end else begin
+      if (set_context && command_consumer == check_consumer) begin
+        margin_q <= margins(write_credit, 7'd0);
+      end else if (credit_add && credit_add_consumer == check_consumer) begin
+        margin_q <= added_margin;
+      end else begin
+        margin_q <= check_margin;
+      end
+      issued_q <= line_issue & (check_consumer == cur_consumer);
+    end
+  end
+
+  assign credit_one = issued_q ? margin_q[1] : margin_q[0];
+  assign credit_two = issued_q ? margin_q[2] : margin_q[1];
+
+  assign run_tail     = pick16(tail, run_consumer);
+  assign inject_tail  = pick16(tail, inject_consumer);
   assign flight_idle  = ~(|in_flight);
 
   // context macros
@@ -213,23 +290,41 @@ module dqp_context #(
   logic              dynamic_we;
   logic [4:0]        dynamic_addr;
   logic [45:0]       dynamic_wdata;
+  logic              clean_valid;
   logic [4:0]        clean_consumer;
   logic [4:0]        store_consumer;
   logic [31:0]       store_value;
-  logic              clean_any;
   logic              clean_write;
+  logic              clean_store;
 
   assign static_write = {{(138 - 40 - QUEUES){1'b0}}, write_mask[QUEUES-1:0], write_size, write_base};
 
-  // pick a consumer whose tail and credit changed since the last write
+  // Pick a consumer whose tail and credit changed since the last write,
+  // one cycle ahead of its write. The pick holds until the port is free,
+  // and the values are read in the cycle of the write.
+  logic [31:0] clean_others;
+  logic        clean_next_any;
+  logic [4:0]  clean_next;
+
   always_comb begin
-    clean_any      = 1'b0;
-    clean_consumer = 5'd0;
+    clean_others   = dirty & ~({32{clean_valid}} & (32'd1 << clean_consumer));
+    clean_next_any = 1'b0;
+    clean_next     = 5'd0;
     for (int c = 31; c >= 0; c--) begin
-      if (dirty[c]) begin
-        clean_any      = 1'b1;
-        clean_consumer = 5'(c);
+      if (clean_others[c]) begin
+        clean_next_any = 1'b1;
+        clean_next     = 5'(c);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clean_valid    <= 1'b0;
+      clean_consumer <= 5'd0;
+    end else if (!clean_valid || clean_store) begin
+      clean_valid    <= clean_next_any;
+      clean_consumer <= clean_next;
     end
   end
 
@@ -248,6 +343,7 @@ module dqp_context #(
     dynamic_addr     = clean_consumer;
     dynamic_wdata    = {14'd0, store_value};
     clean_write      = 1'b0;
+    clean_store      = 1'b0;
     burst_read_taken = 1'b0;
     case (state)
       WAIT_IDLE: begin
@@ -284,10 +380,11 @@ module dqp_context #(
       static_addr      = burst_consumer;
       burst_read_taken = 1'b1;
     end
-    if (!dynamic_ce && clean_any) begin
+    if (!dynamic_ce && clean_valid) begin
       dynamic_ce  = 1'b1;
       dynamic_we  = 1'b1;
       clean_write = 1'b1;
+      clean_store = 1'b1;
     end
   end
 
@@ -296,7 +393,7 @@ module dqp_context #(
 
   dqp_clock_gate u_dirty_gate (
     .clk     (clk),
-    .en      (credit_add | line_issue | retire | clean_write | set_context | ~rst_n),
+    .en      (credit_add | retire | clean_write | set_context | ~rst_n),
     .test_en (test_en),
     .gclk    (dirty_gclk)
   );

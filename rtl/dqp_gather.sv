@@ -44,9 +44,8 @@ module dqp_gather #(
 );
 
   // Slot s holds the event whose place in the line, counted over the
-  // candidates in order, is s.
-  logic [3:0]      slot_valid;
-  logic [3:0][2:0] slot_bank;
+  // candidates in order, is s. Its bank is formed one-hot at once.
+  logic [3:0][7:0] slot_select;
   logic [3:0][2:0] placed_before;
 
   always_comb begin
@@ -57,13 +56,12 @@ module dqp_gather #(
       sum = sum + 3'(line_taken[j][0]) + 3'(line_taken[j][1]) + 3'(line_taken[j][2]) + 3'(line_taken[j][3]);
     end
     for (int s = 0; s < 4; s++) begin
-      slot_valid[s] = 1'b0;
-      slot_bank[s]  = 3'd0;
-      for (int j = 0; j < 4; j++) begin
-        for (int m = 0; m < 4; m++) begin
-          if (line_taken[j][m] && (placed_before[j] + 3'(m) == 3'(s))) begin
-            slot_valid[s] = 1'b1;
-            slot_bank[s]  = slot_bank[s] | (line_bank[j] + 3'(m));
+      for (int b = 0; b < 8; b++) begin
+        slot_select[s][b] = 1'b0;
+        for (int j = 0; j < 4; j++) begin
+          for (int m = 0; m < 4; m++) begin
+            slot_select[s][b] = slot_select[s][b] | (line_taken[j][m] & (placed_before[j] + 3'(m) == 3'(s))
+                                & (line_bank[j] + 3'(m) == 3'(b)));
           end
         end
       end
@@ -106,7 +104,7 @@ module dqp_gather #(
   always_ff @(posedge read_gclk) begin
     for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < 8; b++) begin
-        read_select[s][b] <= line_valid & slot_valid[s] & (slot_bank[s] == 3'(b));
+        read_select[s][b] <= line_valid & slot_select[s][b];
       end
     end
     read_record <= {line_token, line_last, line_unserved, line_events, line_consumer, line_address};

@@ -20,8 +20,7 @@ module dqp_queue_state #(
   input  logic [6:0]                enq_queue,
 
   // events taken by the selector
-  input  logic [3:0]                wb_valid,
-  input  logic [3:0][6:0]           wb_queue,
+  input  logic [3:0][QUEUES-1:0]    wb_select,
   input  logic [3:0][2:0]           wb_head_bank,
   input  logic [3:0][RW-1:0]        wb_head_row,
   input  logic [3:0][2:0]           wb_taken,
@@ -41,17 +40,16 @@ module dqp_queue_state #(
   output logic [QUEUES-1:0][2:0]    queue_level
 );
 
-  // decode the queue numbers once
+  // decode the queue number of the append once, the write-backs come
+  // decoded
   logic [QUEUES-1:0]      add_onehot;
   logic [3:0][QUEUES-1:0] take_onehot;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       add_onehot[q] = enq_add && (enq_queue == 7'(q));
-      for (int w = 0; w < 4; w++) begin
-        take_onehot[w][q] = wb_valid[w] && (wb_queue[w] == 7'(q));
-      end
     end
+    take_onehot = wb_select;
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue

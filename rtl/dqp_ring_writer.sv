@@ -39,12 +39,17 @@ module dqp_ring_writer #(
   input  logic               crd_ready,
   output logic [63:0]        crd_data,
 
-  // retirement into the working registers
+  // retirement into the working registers, an edge after its message
   output logic               retire,
   output logic [4:0]         retire_consumer,
   output logic [3:0]         retire_count,
-  output logic [4:0]         message_consumer,
-  input  logic [15:0]        message_tail,
+  output logic [15:0]        retire_tail,
+
+  // tails of the consumers of the open run and of the waiting empty burst
+  output logic [4:0]         run_consumer,
+  input  logic [15:0]        run_tail,
+  output logic [4:0]         inject_consumer,
+  input  logic [15:0]        inject_tail,
 
   output logic               bid_drop_event,
   output logic               error_set,
@@ -98,6 +103,8 @@ module dqp_ring_writer #(
   // slot table
 
   logic [63:0]       slot_used;
+  logic [63:0]       slot_aw_done;
+  logic [63:0]       slot_w_done;
   logic [63:0]       slot_sent;
   logic [63:0]       slot_acked;
   logic [63:0]       slot_error;
@@ -118,8 +125,10 @@ module dqp_ring_writer #(
   logic [5:0]        b_id_q;
   logic [1:0]        b_resp_q;
   logic              b_hit;
-  logic              sent_event;
-  logic [5:0]        sent_slot;
+  logic              aw_sent;
+  logic [5:0]        aw_sent_slot;
+  logic              w_sent;
+  logic [5:0]        w_sent_slot;
 
   // write responses are registered at the port
   logic bready_q;
@@ -142,6 +151,7 @@ module dqp_ring_writer #(
 
   // An ID is outstanding from the edge after both its AW and its W have
   // transferred until its B arrives; any other B is dropped and counted.
+  assign slot_sent      = slot_aw_done & slot_w_done;
   assign b_hit          = b_valid_q & pick_bit(slot_sent, b_id_q) & ~pick_bit(slot_acked, b_id_q);
   assign bid_drop_event = b_valid_q & ~b_hit;
   assign error_set      = b_hit & (b_resp_q != 2'b00);
@@ -152,10 +162,12 @@ module dqp_ring_writer #(
     logic ack_here;
     logic patch_here;
     logic free_here;
-    logic sent_here;
+    logic aw_here;
+    logic w_here;
     logic slot_gclk;
     logic       used_q;
-    logic       sent_q;
+    logic       aw_done_q;
+    logic       w_done_q;
     logic       acked_q;
     logic       error_q;
     logic [4:0] consumer_q;
@@ -167,11 +179,12 @@ module dqp_ring_writer #(
     assign ack_here   = b_hit & (b_id_q == 6'(s));
     assign patch_here = patch & (newest_slot == 6'(s));
     assign free_here  = retire_one & (retire_slot == 6'(s));
-    assign sent_here  = sent_event & (sent_slot == 6'(s));
+    assign aw_here    = aw_sent & (aw_sent_slot == 6'(s));
+    assign w_here     = w_sent & (w_sent_slot == 6'(s));
 
     dqp_clock_gate u_gate (
       .clk     (clk),
-      .en      (alloc_here | ack_here | patch_here | free_here | sent_here | ~rst_n),
+      .en      (alloc_here | ack_here | patch_here | free_here | aw_here | w_here | ~rst_n),
       .test_en (test_en),
       .gclk    (slot_gclk)
     );
@@ -179,7 +192,8 @@ module dqp_ring_writer #(
     always_ff @(posedge slot_gclk) begin
       if (!rst_n) begin
         used_q     <= 1'b0;
-        sent_q     <= 1'b0;
+        aw_done_q  <= 1'b0;
+        w_done_q   <= 1'b0;
         acked_q    <= 1'b0;
         error_q    <= 1'b0;
         consumer_q <= '0;
@@ -188,7 +202,8 @@ module dqp_ring_writer #(
         unserved_q <= '0;
       end else if (alloc_here) begin
         used_q     <= 1'b1;
-        sent_q     <= 1'b0;
+        aw_done_q  <= 1'b0;
+        w_done_q   <= 1'b0;
         acked_q    <= 1'b0;
         error_q    <= 1'b0;
         consumer_q <= source_consumer;
@@ -196,8 +211,11 @@ module dqp_ring_writer #(
         last_q     <= source_last;
         unserved_q <= source_unserved[3:0];
       end else begin
-        if (sent_here) begin
-          sent_q <= 1'b1;
+        if (aw_here) begin
+          aw_done_q <= 1'b1;
+        end
+        if (w_here) begin
+          w_done_q <= 1'b1;
         end
         if (ack_here) begin
           acked_q <= 1'b1;
@@ -214,7 +232,8 @@ module dqp_ring_writer #(
     end
 
     assign slot_used[s]     = used_q;
-    assign slot_sent[s]     = sent_q;
+    assign slot_aw_done[s]  = aw_done_q;
+    assign slot_w_done[s]   = w_done_q;
     assign slot_acked[s]    = acked_q;
     assign slot_error[s]    = error_q;
     assign slot_consumer[s] = consumer_q;
@@ -225,16 +244,17 @@ module dqp_ring_writer #(
 
   // issue, direct or through the backlog
 
-  // A line is offered on AW and W at one edge. While an older line waits
-  // on either channel and another line waits in the line queue, the queued
-  // line still takes a slot: its data goes into the line buffer and its
-  // address into the backlog, which drains with priority over new lines,
-  // one line a cycle. A line that only waits for the drain stays queued.
+  // A line is pushed into the AW and W output stages at one edge, while
+  // both of their skid entries are empty. Otherwise a line waiting in the
+  // line queue still takes a slot: its data goes into the line buffer and
+  // its address into the backlog, which drains with priority over new
+  // lines, one line a cycle. A line that only waits for the drain stays
+  // queued.
   logic [BACKLOG-1:0][5:0]  backlog_slot;
   logic [BACKLOG-1:0][41:0] backlog_address;
   logic [BACKLOG-1:0][1:0]  backlog_events;
   logic [2:0]               backlog_count;
-  logic                     out_free;
+  logic                     room;
   logic                     drain_ready;
   logic                     drain_present;
   logic                     drain_read;
@@ -249,20 +269,24 @@ module dqp_ring_writer #(
   logic                     inject_full;
   logic                     backlog_push;
   logic                     backlog_pop;
+  logic                     aw_skid_valid;
+  logic                     w_skid_valid;
 
-  assign out_free      = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
+  // The ready inputs reach only the output registers, so the issue
+  // decision sees the registered room of the skid entries.
+  assign room          = ~aw_skid_valid & ~w_skid_valid;
   assign slot_free     = (used_count != 7'd64);
-  assign drain_present = drain_ready & out_free;
+  assign drain_present = drain_ready & room;
   assign backlog_pop   = drain_present;
 
-  // Read the oldest backlogged line not being offered now: behind a line
-  // that is offered, or when both channels are free. A read whose line
-  // finds a channel busy is made again once both are free.
-  assign drain_read = (backlog_count > 3'(drain_present)) & (drain_present | (out_free & ~drain_ready));
+  // Read the oldest backlogged line not being pushed now: behind a line
+  // that is pushed, or when there is room. A read whose line finds no room
+  // is made again once there is.
+  assign drain_read = (backlog_count > 3'(drain_present)) & (drain_present | (room & ~drain_ready));
 
   assign line_ok    = source_valid & ~source_token & slot_free;
-  assign direct     = line_ok & out_free & ~drain_ready & ~drain_read & (backlog_count == 3'd0);
-  assign to_backlog = line_ok & head_valid & ~out_free & ~drain_read & (backlog_count < 3'(BACKLOG));
+  assign direct     = line_ok & room & ~drain_ready & ~drain_read & (backlog_count == 3'd0);
+  assign to_backlog = line_ok & head_valid & ~room & ~drain_read & (backlog_count < 3'(BACKLOG));
   assign allocate   = direct | to_backlog;
 
   // tokens: close the burst's newest line, or send a message of their own
@@ -357,63 +381,128 @@ module dqp_ring_writer #(
     .bist_done (bist_done[1])
   );
 
-  // output registers
-  logic out_load;
-  logic out_gclk;
-  logic aw_valid_q;
-  logic w_valid_q;
+  // line pushed into the output stages
+  logic         push;
+  logic [5:0]   push_slot;
+  logic [41:0]  push_address;
+  logic [1:0]   push_events;
+  logic [511:0] push_data;
 
-  assign out_load = drain_present | direct;
+  assign push         = drain_present | direct;
+  assign push_slot    = drain_present ? backlog_slot[0] : alloc_slot;
+  assign push_address = drain_present ? backlog_address[0] : source_address;
+  assign push_events  = drain_present ? backlog_events[0] : source_events;
+  assign push_data    = drain_present ? buffer_rdata : source_data;
+
+  // AW output register and skid entry
+  logic        aw_valid_q;
+  logic        aw_free;
+  logic [5:0]  skid_slot;
+  logic [41:0] aw_skid_address;
+  logic        aw_gclk;
+  logic        skid_gclk;
+
+  assign aw_free = ~aw_valid_q | axi_awready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_valid_q <= 1'b0;
-      w_valid_q  <= 1'b0;
+      aw_valid_q    <= 1'b0;
+      aw_skid_valid <= 1'b0;
     end else begin
-      aw_valid_q <= out_load | (aw_valid_q & ~axi_awready);
-      w_valid_q  <= out_load | (w_valid_q & ~axi_wready);
+      aw_valid_q    <= aw_skid_valid | push | ~aw_free;
+      aw_skid_valid <= (aw_skid_valid | push) & ~aw_free;
     end
   end
 
   assign axi_awvalid = aw_valid_q & rst_async_n;
 
-  // the line in the output registers has both channels transferred
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sent_event <= 1'b0;
-      sent_slot  <= 6'd0;
-    end else begin
-      sent_event <= (aw_valid_q | w_valid_q) & out_free;
-      sent_slot  <= axi_awid;
-    end
-  end
-  assign axi_wvalid  = w_valid_q & rst_async_n;
-
-  dqp_clock_gate u_out_gate (
+  dqp_clock_gate u_aw_gate (
     .clk     (clk),
-    .en      (out_load),
+    .en      (push | aw_skid_valid),
     .test_en (test_en),
-    .gclk    (out_gclk)
+    .gclk    (aw_gclk)
   );
 
-  always_ff @(posedge out_gclk) begin
-    if (drain_present) begin
-      axi_awid   <= backlog_slot[0];
-      axi_awaddr <= {backlog_address[0], 6'd0};
-      axi_wdata  <= buffer_rdata;
-      axi_wstrb  <= strobes(backlog_events[0]);
+  always_ff @(posedge aw_gclk) begin
+    if (aw_free) begin
+      axi_awid   <= aw_skid_valid ? skid_slot : push_slot;
+      axi_awaddr <= {aw_skid_valid ? aw_skid_address : push_address, 6'd0};
+    end
+  end
+
+  // W output register and skid entry
+  logic         w_valid_q;
+  logic         w_free;
+  logic [5:0]   w_slot;
+  logic [1:0]   w_skid_events;
+  logic [511:0] w_skid_data;
+  logic         w_gclk;
+
+  assign w_free = ~w_valid_q | axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid_q    <= 1'b0;
+      w_skid_valid <= 1'b0;
     end else begin
-      axi_awid   <= alloc_slot;
-      axi_awaddr <= {source_address, 6'd0};
-      axi_wdata  <= source_data;
-      axi_wstrb  <= strobes(source_events);
+      w_valid_q    <= w_skid_valid | push | ~w_free;
+      w_skid_valid <= (w_skid_valid | push) & ~w_free;
+    end
+  end
+
+  assign axi_wvalid = w_valid_q & rst_async_n;
+
+  dqp_clock_gate u_w_gate (
+    .clk     (clk),
+    .en      (push | w_skid_valid),
+    .test_en (test_en),
+    .gclk    (w_gclk)
+  );
+
+  always_ff @(posedge w_gclk) begin
+    if (w_free) begin
+      w_slot    <= w_skid_valid ? skid_slot : push_slot;
+      axi_wdata <= w_skid_valid ? w_skid_data : push_data;
+      axi_wstrb <= strobes(w_skid_valid ? w_skid_events : push_events);
+    end
+  end
+
+  // Both skid entries take every pushed line. A push needs room, so an
+  // entry is only overwritten while it is empty, and it holds the line
+  // only when its output register does not take it at the same edge. Both
+  // entries therefore always hold the same line, and share its slot.
+  dqp_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (test_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge skid_gclk) begin
+    skid_slot       <= push_slot;
+    aw_skid_address <= push_address;
+    w_skid_events   <= push_events;
+    w_skid_data     <= push_data;
+  end
+
+  // AW and W transfers, marked in the slot table at the next edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_sent      <= 1'b0;
+      aw_sent_slot <= 6'd0;
+      w_sent       <= 1'b0;
+      w_sent_slot  <= 6'd0;
+    end else begin
+      aw_sent      <= aw_valid_q & axi_awready;
+      aw_sent_slot <= axi_awid;
+      w_sent       <= w_valid_q & axi_wready;
+      w_sent_slot  <= w_slot;
     end
   end
 
   // retirement in issue order
 
   logic        run_valid;
-  logic [4:0]  run_consumer;
   logic [3:0]  run_count;
   logic [15:0] run_events;
   logic        run_error;
@@ -427,7 +516,6 @@ module dqp_ring_writer #(
   logic [6:0]  unserved_sum;
 
   logic        inject_valid;
-  logic [4:0]  inject_consumer;
   logic [4:0]  inject_unserved;
 
   // oldest slot
@@ -462,7 +550,6 @@ module dqp_ring_writer #(
   assign unserved_sum = 7'(run_unserved) + (oldest_last ? 7'(oldest_unserved) : 7'd0);
   assign joins        = run_valid & ready_one & (oldest_consumer == run_consumer)
                         & (run_count != 4'd8) & (unserved_sum < 7'd64);
-  assign message_free = ~crd_valid | crd_ready;
   assign send_run     = run_valid & ~joins & message_free;
   assign send_inject  = inject_valid & ~send_run & message_free;
   assign retire_one   = ready_one & (joins | ~run_valid | send_run);
@@ -531,20 +618,59 @@ module dqp_ring_writer #(
     end
   end
 
-  // credit message register
-  assign message_consumer = send_run ? run_consumer : inject_consumer;
-  assign retire           = send_run;
-  assign retire_consumer  = run_consumer;
-  assign retire_count     = run_count;
+  // credit output register and skid entry
+  logic        push_message;
+  logic [63:0] message;
+  logic        crd_valid_q;
+  logic        crd_free;
+  logic        crd_skid_valid;
+  logic [63:0] crd_skid_data;
+  logic        crd_gclk;
+  logic        crd_skid_gclk;
 
-  logic crd_valid_q;
-  logic crd_gclk;
+  // The working registers take a retirement, with the new tail of its
+  // message, an edge after the message leaves, which keeps the run logic
+  // off their buses and clock gates. A message adds to its tail the
+  // retirement still on its way.
+  logic [15:0] run_tail_now;
+  logic [15:0] run_tail_after;
+  logic [15:0] inject_tail_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      crd_valid_q <= 1'b0;
+      retire          <= 1'b0;
+      retire_consumer <= 5'd0;
+      retire_count    <= 4'd0;
+      retire_tail     <= 16'd0;
     end else begin
-      crd_valid_q <= send_run | send_inject | (crd_valid_q & ~crd_ready);
+      retire          <= send_run;
+      retire_consumer <= run_consumer;
+      retire_count    <= run_count;
+      retire_tail     <= run_tail_after;
+    end
+  end
+
+  assign run_tail_now    = run_tail + ((retire && retire_consumer == run_consumer) ? 16'(retire_count) : 16'd0);
+  assign run_tail_after  = run_tail_now + 16'(run_count);
+  assign inject_tail_now = inject_tail + ((retire && retire_consumer == inject_consumer) ? 16'(retire_count) : 16'd0);
+
+  assign push_message = send_run | send_inject;
+  assign message      = send_run ? {12'd0, run_bursts, run_events, run_tail_after, run_unserved,
+                                    run_count, run_error, run_consumer}
+                                 : {12'd0, 4'd1, 16'd0, inject_tail_now, 1'b0, inject_unserved, 4'd0, 1'b0,
+                                    inject_consumer};
+  assign crd_free     = ~crd_valid_q | crd_ready;
+
+  // Retirement sees the room of the skid entry, never crd_ready itself.
+  assign message_free = ~crd_skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crd_valid_q    <= 1'b0;
+      crd_skid_valid <= 1'b0;
+    end else begin
+      crd_valid_q    <= crd_skid_valid | push_message | ~crd_free;
+      crd_skid_valid <= (crd_skid_valid | push_message) & ~crd_free;
     end
   end
 
@@ -552,21 +678,30 @@ module dqp_ring_writer #(
 
   dqp_clock_gate u_crd_gate (
     .clk     (clk),
-    .en      (send_run | send_inject),
+    .en      (push_message | crd_skid_valid),
     .test_en (test_en),
     .gclk    (crd_gclk)
   );
 
   always_ff @(posedge crd_gclk) begin
-    if (send_run) begin
-      crd_data <= {12'd0, run_bursts, run_events, message_tail + 16'(run_count), run_unserved, run_count,
-                   run_error, run_consumer};
-    end else begin
-      crd_data <= {12'd0, 4'd1, 16'd0, message_tail, 1'b0, inject_unserved, 4'd0, 1'b0, inject_consumer};
+    if (crd_free) begin
+      crd_data <= crd_skid_valid ? crd_skid_data : message;
     end
   end
 
-  assign ring_idle = (used_count == 7'd0) & ~run_valid & ~inject_valid & ~crd_valid_q & ~aw_valid_q
-                     & ~w_valid_q & ~source_valid & (backlog_count == 3'd0);
+  dqp_clock_gate u_crd_skid_gate (
+    .clk     (clk),
+    .en      (push_message),
+    .test_en (test_en),
+    .gclk    (crd_skid_gclk)
+  );
+
+  always_ff @(posedge crd_skid_gclk) begin
+    crd_skid_data <= message;
+  end
+
+  assign ring_idle = (used_count == 7'd0) & ~run_valid & ~retire & ~inject_valid & ~crd_valid_q
+                     & ~crd_skid_valid & ~aw_valid_q & ~aw_skid_valid & ~w_valid_q & ~w_skid_valid
+                     & ~source_valid & (backlog_count == 3'd0);
 
 endmodule

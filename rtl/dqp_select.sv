@@ -20,9 +20,9 @@ module dqp_select #(
   input  logic [QUEUES-1:0][RW-1:0]      queue_head_row,
   input  logic [QUEUES-1:0][2:0]         queue_level,
 
-  // events taken, written back to the queue state a cycle later
-  output logic [3:0]                     wb_valid,
-  output logic [3:0][6:0]                wb_queue,
+  // events taken, written back to the queue state a cycle later, each
+  // with its queue one-hot
+  output logic [3:0][QUEUES-1:0]         wb_select,
   output logic [3:0][2:0]                wb_head_bank,
   output logic [3:0][RW-1:0]             wb_head_row,
   output logic [3:0][2:0]                wb_taken,
@@ -35,10 +35,11 @@ module dqp_select #(
   // context mask on the macro outputs
   input  logic [QUEUES-1:0]              ctx_mask,
 
-  // pass control
+  // pass control, and whether a candidate load or a line may come
   input  logic                           a1_load,
   input  logic                           a2_load,
   input  logic                           cand_load,
+  input  logic                           cand_offer,
   input  logic                           a2_fresh,
 
   // stage B control
@@ -120,6 +121,8 @@ module dqp_select #(
   // pending enqueue and write-back matches
 
   logic [3:0]          wb_emptied;
+  logic [3:0]          wb_valid;
+  logic [3:0][6:0]     wb_queue;
   logic [3:0][CW-1:0]  wb_count;
   logic [3:0][2:0]     wb_level;
   logic [3:0]          wb_pend_hit;
@@ -130,11 +133,13 @@ module dqp_select #(
     for (int w = 0; w < 4; w++) begin
       wb_pend_hit[w] = pend_valid && (pend_queue == wb_queue[w]);
     end
-    for (int q = 0; q < QPAD; q++) begin
-      emptied_now[q] = 1'b0;
+    emptied_now = '0;
+    for (int q = 0; q < QUEUES; q++) begin
       for (int w = 0; w < 4; w++) begin
-        emptied_now[q] = emptied_now[q] | (wb_valid[w] & wb_emptied[w] & (wb_queue[w] == 7'(q)));
+        emptied_now[q] = emptied_now[q] | (wb_select[w][q] & wb_emptied[w]);
       end
+    end
+    for (int q = 0; q < QPAD; q++) begin
       pend_hit[q] = pend_valid && (pend_queue == 7'(q));
     end
   end
@@ -266,12 +271,26 @@ module dqp_select #(
     end
   end
 
+  // rank of each queue among the eligible ones, from the offset of its
+  // level and group
+  logic [QPAD-1:0][3:0]             rank;
+
+  always_comb begin
+    for (int q = 0; q < QPAD; q++) begin
+      logic [3:0] base;
+      base = 4'b0000;
+      if (q < QUEUES) begin
+        base = rank_offset[queue_level[q]][q / 8];
+      end
+      rank[q] = therm_add(base, local_rank[q]);
+    end
+  end
+
   logic                             a2_gclk;
   logic [QPAD-1:0]                  a2_eligible;
-  logic [7:0][GROUPS-1:0][3:0]      a2_rank_offset;
+  logic [QPAD-1:0][3:0]             a2_rank;
   logic [7:0][3:0]                  a2_level_start;
   logic [7:0][3:0]                  a2_level_total;
-  logic [QPAD-1:0][3:0]             a2_local_rank;
 
   dqp_clock_gate u_a2_gate (
     .clk     (clk),
@@ -282,33 +301,22 @@ module dqp_select #(
 
   always_ff @(posedge a2_gclk) begin
     a2_eligible    <= a1_eligible;
-    a2_rank_offset <= rank_offset;
+    a2_rank        <= rank;
     a2_level_start <= level_start;
     a2_level_total <= level_total;
-    a2_local_rank  <= local_rank;
   end
 
-  // stage A3, candidates and their state
-
-  logic [QPAD-1:0][3:0]   rank;
+  // stage A3, the first four queues by rank
   logic [3:0][QPAD-1:0]   pick;
   logic                   a3_more;
 
   always_comb begin
-    for (int q = 0; q < QPAD; q++) begin
-      logic [3:0] base;
-      base = 4'b0000;
-      if (q < QUEUES) begin
-        base = a2_rank_offset[queue_level[q]][q / 8];
-      end
-      rank[q] = therm_add(base, a2_local_rank[q]);
-    end
     a3_more = 1'b0;
     for (int q = 0; q < QPAD; q++) begin
       for (int k = 0; k < 4; k++) begin
-        pick[k][q] = a2_eligible[q] & therm_is(rank[q], k);
+        pick[k][q] = a2_eligible[q] & therm_is(a2_rank[q], k);
       end
-      a3_more = a3_more | (a2_eligible[q] & rank[q][3]);
+      a3_more = a3_more | (a2_eligible[q] & a2_rank[q][3]);
     end
   end
 
@@ -423,9 +431,12 @@ module dqp_select #(
 
   logic cand_gclk;
 
+  // Loads and lines happen only with a pass in A2 or a burst in stage B, so
+  // the gate opens on those registered states rather than on the load or
+  // the line.
   dqp_clock_gate u_cand_gate (
     .clk     (clk),
-    .en      (cand_load | pend_valid | b_issue | flush | ~rst_n),
+    .en      (cand_offer | pend_valid | flush | ~rst_n),
     .test_en (test_en),
     .gclk    (cand_gclk)
   );
@@ -561,11 +572,42 @@ module dqp_select #(
     end
   end
 
-  assign b_issue   = take[0][0] | take[1][0] | take[2][0] | take[3][0];
+  // The first candidate whose head event is free always takes it, so a line
+  // issues whenever any candidate has such an event. Written this way,
+  // b_issue and the burst control behind it do not wait for the placement
+  // of the events.
+  assign b_issue   = b_ok & (free_run[0][0] | free_run[1][0] | free_run[2][0] | free_run[3][0]);
   assign b_empty   = ~(has[0][0] | has[1][0] | has[2][0] | has[3][0]);
   assign b_hole    = (cand_valid[0] & ~has[0][0]) | (cand_valid[1] & ~has[1][0])
                      | (cand_valid[2] & ~has[2][0]) | (cand_valid[3] & ~has[3][0]);
   assign b_blocked = b_ok & ~b_empty & ~b_issue;
+
+  // Every candidate gives all its events to the line exactly when the
+  // events fit the line, their banks all differ, none is the enqueue's bank
+  // and no enqueue adds to a candidate, because each candidate gives from
+  // its head until a taken or written bank or a full line. Written this way,
+  // the end of a burst does not wait for the placement of the events.
+  always_comb begin
+    logic [3:0][2:0] events;
+    logic [4:0]      total;
+    total       = 5'd0;
+    b_exhausted = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] to_enqueue;
+      events[j]   = 3'(has[j][0]) + 3'(has[j][1]) + 3'(has[j][2]) + 3'(has[j][3]);
+      to_enqueue  = pend_bank - cand_bank[j];
+      total       = total + 5'(events[j]);
+      b_exhausted = b_exhausted & ~(cand_valid[j] & (cand_pend_hit[j] | (cand_count[j] > CW'(4))))
+                    & (~pend_valid | (to_enqueue >= events[j]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        b_exhausted = b_exhausted & ((events[i] == 3'd0) | (events[j] == 3'd0)
+                      | ((head_distance[i][j] >= events[i]) & (head_distance[j][i] >= events[j])));
+      end
+    end
+    b_exhausted = b_exhausted & (total <= 5'd4);
+  end
 
   // New head and count of every candidate, prepared for each number of
   // events taken and then selected.
@@ -598,18 +640,6 @@ module dqp_select #(
         new_bank[j]  = new_bank[j] | ({3{taken_is[j][k]}} & bank_after[j][k]);
         new_row[j]   = new_row[j] | ({RW{taken_is[j][k]}} & row_after[j][k]);
       end
-    end
-  end
-
-  always_comb begin
-    b_exhausted = 1'b1;
-    for (int j = 0; j < 4; j++) begin
-      logic now_zero;
-      now_zero = 1'b0;
-      for (int k = 0; k <= 4; k++) begin
-        now_zero = now_zero | (taken_is[j][k] & (count_after[j][k] == '0));
-      end
-      b_exhausted = b_exhausted & (~cand_valid[j] | now_zero);
     end
   end
 
@@ -647,12 +677,18 @@ module dqp_select #(
     .gclk    (wb_gclk)
   );
 
+  // Each write-back also names its queue one-hot, decoded here from the
+  // candidate register so that the queue table does not decode it.
   always_ff @(posedge wb_gclk) begin
     if (!rst_n || flush) begin
-      wb_valid <= '0;
+      wb_valid  <= '0;
+      wb_select <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
         wb_valid[j] <= take[j][0];
+        for (int q = 0; q < QUEUES; q++) begin
+          wb_select[j][q] <= take[j][0] & (cand_queue[j] == 7'(q));
+        end
       end
     end
   end

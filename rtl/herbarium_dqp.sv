@@ -157,8 +157,7 @@ module herbarium_dqp #(
   logic [QUEUES-1:0][2:0]    queue_level;
   logic                      enq_add;
   logic [6:0]                enq_add_queue;
-  logic [3:0]                wb_valid;
-  logic [3:0][6:0]           wb_queue;
+  logic [3:0][QUEUES-1:0]    wb_select;
   logic [3:0][2:0]           wb_head_bank;
   logic [3:0][RW-1:0]        wb_head_row;
   logic [3:0][2:0]           wb_taken;
@@ -175,8 +174,7 @@ module herbarium_dqp #(
     .flush           (bist_busy),
     .enq_add         (enq_add),
     .enq_queue       (enq_add_queue),
-    .wb_valid        (wb_valid),
-    .wb_queue        (wb_queue),
+    .wb_select       (wb_select),
     .wb_head_bank    (wb_head_bank),
     .wb_head_row     (wb_head_row),
     .wb_taken        (wb_taken),
@@ -232,6 +230,9 @@ module herbarium_dqp #(
   logic [35:0]       ctx_base;
   logic [3:0]        ctx_size;
   logic [4:0]        cur_consumer;
+  logic [31:0]       cur_select;
+  logic [4:0]        next_consumer;
+  logic              cur_load;
   logic              credit_one;
   logic              credit_two;
   logic [14:0]       issue_index;
@@ -241,8 +242,11 @@ module herbarium_dqp #(
   logic              retire;
   logic [4:0]        retire_consumer;
   logic [3:0]        retire_count;
-  logic [4:0]        message_consumer;
-  logic [15:0]       message_tail;
+  logic [15:0]       retire_tail;
+  logic [4:0]        run_consumer;
+  logic [15:0]       run_tail;
+  logic [4:0]        inject_consumer;
+  logic [15:0]       inject_tail;
   logic              flight_idle;
   logic              command;
   logic              command_write;
@@ -275,6 +279,9 @@ module herbarium_dqp #(
     .ctx_base            (ctx_base),
     .ctx_size            (ctx_size),
     .cur_consumer        (cur_consumer),
+    .cur_select          (cur_select),
+    .next_consumer       (next_consumer),
+    .cur_load            (cur_load),
     .credit_one          (credit_one),
     .credit_two          (credit_two),
     .issue_index         (issue_index),
@@ -285,8 +292,11 @@ module herbarium_dqp #(
     .retire              (retire),
     .retire_consumer     (retire_consumer),
     .retire_count        (retire_count),
-    .message_consumer    (message_consumer),
-    .message_tail        (message_tail),
+    .retire_tail         (retire_tail),
+    .run_consumer        (run_consumer),
+    .run_tail            (run_tail),
+    .inject_consumer     (inject_consumer),
+    .inject_tail         (inject_tail),
     .flight_idle         (flight_idle),
     .command             (command),
     .command_write       (command_write),
@@ -312,6 +322,7 @@ module herbarium_dqp #(
   logic            a1_load;
   logic            a2_load;
   logic            cand_load;
+  logic            cand_offer;
   logic            a2_fresh;
   logic            b_ok;
   logic            b_empty;
@@ -338,8 +349,7 @@ module herbarium_dqp #(
     .queue_head_bank (queue_head_bank),
     .queue_head_row  (queue_head_row),
     .queue_level     (queue_level),
-    .wb_valid        (wb_valid),
-    .wb_queue        (wb_queue),
+    .wb_select       (wb_select),
     .wb_head_bank    (wb_head_bank),
     .wb_head_row     (wb_head_row),
     .wb_taken        (wb_taken),
@@ -350,6 +360,7 @@ module herbarium_dqp #(
     .a1_load         (a1_load),
     .a2_load         (a2_load),
     .cand_load       (cand_load),
+    .cand_offer      (cand_offer),
     .a2_fresh        (a2_fresh),
     .b_ok            (b_ok),
     .b_issue         (b_issue),
@@ -399,8 +410,12 @@ module herbarium_dqp #(
     .a1_load             (a1_load),
     .a2_load             (a2_load),
     .cand_load           (cand_load),
+    .cand_offer          (cand_offer),
     .a2_fresh            (a2_fresh),
     .cur_consumer        (cur_consumer),
+    .cur_select          (cur_select),
+    .next_consumer       (next_consumer),
+    .cur_load            (cur_load),
     .credit_one          (credit_one),
     .credit_two          (credit_two),
     .issue_index         (issue_index),
@@ -524,8 +539,11 @@ module herbarium_dqp #(
     .retire           (retire),
     .retire_consumer  (retire_consumer),
     .retire_count     (retire_count),
-    .message_consumer (message_consumer),
-    .message_tail     (message_tail),
+    .retire_tail      (retire_tail),
+    .run_consumer     (run_consumer),
+    .run_tail         (run_tail),
+    .inject_consumer  (inject_consumer),
+    .inject_tail      (inject_tail),
     .bid_drop_event   (bid_drop_event),
     .error_set        (error_set),
     .error_consumer   (error_consumer),
