@@ -66,7 +66,8 @@
       "+test=bresp",
       "+test=credit",
       "+test=backpressure",
-      "+test=queues"
+      "+test=queues",
+      "+test=candidates"
     ]
   },
   "spec": "doc/interface.rst",

@@ -341,6 +341,11 @@ package dqp_ref_pkg;
         drop_edges.push_back(edge_number);
         return;
       end
+      // An enqueue wins its bank, so one that lands while a first line is
+      // being measured is contention that the bound of eight does not cover.
+      if (measure_consumer >= 0 && edge_number > measure_edge) begin
+        measure_consumer = -1;
+      end
       item = new();
       item.serial = longint'(data[31:0]);
       item.queue_number = queue_number;

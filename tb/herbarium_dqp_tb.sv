@@ -945,6 +945,7 @@ module herbarium_dqp_tb;
     reg_expect(REG_DROP_COUNT, 32'(model.drops));
     reg_expect(REG_BID_DROP_COUNT, 32'(model.bid_drops));
     check_error_register(name);
+    check_contexts(name);
     for (int q = 0; q < queues; q++) begin
       int held;
       held = model.queue_count(q);
@@ -967,6 +968,28 @@ module herbarium_dqp_tb;
       end
       if (!may && data[c]) begin
         fail($sformatf("%s: ERROR bit %0d set with no error response of consumer %0d since it was cleared", name, c, c));
+      end
+    end
+  endtask
+
+  // Tail and credit of one consumer from a context read on a quiet block
+  task automatic expect_tail_credit(string name, int consumer);
+    logic [31:0] tail_value;
+    logic [31:0] credit_value;
+    reg_write(REG_CTX_CMD, 32'(consumer) | 32'h200);
+    reg_read(REG_CTX_TAIL, tail_value);
+    reg_read(REG_CTX_CREDIT, credit_value);
+    if (tail_value[15:0] != 16'(model.tail[consumer]) || credit_value[15:0] != 16'(model.credit[consumer])) begin
+      fail($sformatf("%s: context read of consumer %0d gives tail %0d credit %0d, expected tail %0d credit %0d", name,
+                     consumer, tail_value[15:0], credit_value[15:0], model.tail[consumer], model.credit[consumer]));
+    end
+  endtask
+
+  // Every written context on a quiet block
+  task automatic check_contexts(string name);
+    for (int c = 0; c < CONSUMERS; c++) begin
+      if (model.ctx_written[c] && !model.credit_unsure[c]) begin
+        expect_tail_credit(name, c);
       end
     end
   endtask
@@ -1709,11 +1732,121 @@ module herbarium_dqp_tb;
     check_registers("reset_lite");
   endtask
 
+  // Lines of rotating requests until a number of lines has been offered
+  task automatic traffic_lines(int lines, string name);
+    int first = model.aw_count;
+    longint start = cycle;
+    all_consumers();
+    set_line_pattern(1, 2, 4);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    enq_generate_permille = 800;
+    req_generate = 1;
+    while (model.aw_count - first < lines && cycle - start < 20 * lines) begin
+      @(posedge clk);
+    end
+    stop_sources();
+    wait_quiet(name);
+    if (model.aw_count - first < lines) begin
+      fail($sformatf("%s: %0d lines offered, at least %0d wanted", name, model.aw_count - first, lines));
+    end
+  endtask
+
+  // Writes offered back to back: each write's address and data are offered
+  // in the cycle its response is taken
+  task automatic lite_write_stream(input logic [11:0] address, input int count);
+    lite_step();
+    for (int k = 0; k < count; k++) begin
+      bit address_done = 0;
+      bit data_done = 0;
+      longint start = cycle;
+      lite_awaddr = address;
+      lite_awvalid = 1;
+      lite_wdata = 32'(k);
+      lite_wstrb = 4'hf;
+      lite_wvalid = 1;
+      while (!(address_done && data_done) && cycle - start < lite_timeout) begin
+        lite_step();
+        if (lite_aw_taken) begin
+          address_done = 1;
+          lite_awvalid = 0;
+        end
+        if (lite_w_taken) begin
+          data_done = 1;
+          lite_wvalid = 0;
+        end
+      end
+      lite_expect_b = 1;
+      lite_bready = 1;
+      do begin
+        lite_step();
+      end while (!lite_b_taken && cycle - start < lite_timeout);
+      lite_bready = 0;
+      lite_expect_b = 0;
+      lite_responded = cycle;
+      if (!lite_b_taken || lite_b_taken_resp !== 2'b00) begin
+        fail($sformatf("write %0d of a stream to %h not answered with OKAY", k, address));
+        lite_awvalid = 0;
+        lite_wvalid = 0;
+        return;
+      end
+    end
+  endtask
+
+  // Write whose address and data are first offered some lite_clk cycles apart
+  task automatic lite_write_skewed(input logic [11:0] address, input logic [31:0] data, input int address_delay,
+                                   input int data_delay);
+    bit address_done = 0;
+    bit data_done = 0;
+    longint start = cycle;
+    int steps = 0;
+    lite_awaddr = address;
+    lite_wdata = data;
+    lite_wstrb = 4'hf;
+    while (!(address_done && data_done) && cycle - start < 400) begin
+      lite_step();
+      if (lite_aw_taken && lite_awvalid) begin
+        address_done = 1;
+        lite_awvalid = 0;
+      end
+      if (lite_w_taken && lite_wvalid) begin
+        data_done = 1;
+        lite_wvalid = 0;
+      end
+      if (steps == address_delay) begin
+        lite_awvalid = 1;
+      end
+      if (steps == data_delay) begin
+        lite_wvalid = 1;
+      end
+      steps++;
+    end
+    if (!(address_done && data_done)) begin
+      fail($sformatf("write to %h with address and data %0d and %0d cycles apart not accepted", address,
+                     address_delay, data_delay));
+      lite_awvalid = 0;
+      lite_wvalid = 0;
+      return;
+    end
+    lite_expect_b = 1;
+    lite_bready = 1;
+    do begin
+      lite_step();
+    end while (!lite_b_taken && cycle - start < 400);
+    lite_bready = 0;
+    lite_expect_b = 0;
+    lite_responded = cycle;
+    if (!lite_b_taken || lite_b_taken_resp !== 2'b00) begin
+      fail($sformatf("write to %h with address and data apart not answered with OKAY", address));
+    end
+  endtask
+
   // Write responses out of order, with errors and unknown IDs; the register map
 
   task automatic test_bresp();
     int first;
     logic [11:0] unlisted[5] = '{12'h038, 12'h03c, 12'h04c, 12'h07c, 12'hffc};
+    int lone[4] = '{0, 31, 10, 21};
     logic [31:0] data;
     logic [1:0] resp;
     int injected = 0;
@@ -1767,6 +1900,47 @@ module herbarium_dqp_tb;
     model.set_level(0, 32'h7654_3210, lite_responded);
     reg_expect(REG_LEVEL, 32'h7654_3210, 32'h7777_7777);
     set_levels(1);
+
+    // The write address and data channels are independent: a write whose
+    // address comes first and one whose data comes first, each right after
+    // a plain write to another register, write their own register.
+    note("writes with address and data offered apart");
+    reg_write(REG_LEVEL + 12'h4, 32'h1111_1111);
+    lite_write_skewed(REG_LEVEL + 12'h8, 32'h2222_2222, 0, 3);
+    model.set_level(2, 32'h2222_2222, lite_responded);
+    reg_write(REG_LEVEL + 12'h4, 32'h3333_3333);
+    lite_write_skewed(REG_LEVEL + 12'hc, 32'h4444_4444, 3, 0);
+    model.set_level(1, 32'h3333_3333, lite_responded);
+    model.set_level(3, 32'h4444_4444, lite_responded);
+    reg_expect(REG_LEVEL + 12'h4, 32'h3333_3333, 32'h7777_7777);
+    reg_expect(REG_LEVEL + 12'h8, 32'h2222_2222, 32'h7777_7777);
+    reg_expect(REG_LEVEL + 12'hc, 32'h4444_4444, 32'h7777_7777);
+    set_levels(1);
+
+    // Reads and writes each complete while the other kind is offered
+    // without a gap: a read offered during a stream of 16 writes to a
+    // staging register is answered before the stream ends.
+    note("read offered during a stream of writes");
+    begin
+      longint stream_end;
+      fork
+        begin
+          lite_write_stream(REG_CTX_SIZE, 16);
+          stream_end = lite_responded;
+        end
+        begin
+          wait_cycles(8);
+          lite_read(REG_ID, data, resp);
+          if (resp !== 2'b00 || data[31:16] != 16'h4451) begin
+            fail($sformatf("ID read during a write stream returned %h (%b)", data, resp));
+          end
+        end
+      join
+      if (lite_read_responded >= stream_end) begin
+        fail($sformatf("read offered during a stream of writes answered at cycle %0d, after the stream ended at %0d",
+                       lite_read_responded, stream_end));
+      end
+    end
 
     // out-of-order responses with errors
     note("out-of-order B responses with errors and unknown IDs");
@@ -1842,6 +2016,32 @@ module herbarium_dqp_tb;
     model.bid_drops = 0;
     reg_expect(REG_BID_DROP_COUNT, 0);
 
+    // ERROR holds exactly the bits of the consumers that had an error
+    // response: one consumer at a time, numbers chosen so that each of the
+    // five bits of the consumer number is seen at 0 and at 1
+    note("ERROR bits of one consumer at a time");
+    u_fabric.error_permille = 1000;
+    foreach (lone[k]) begin
+      int consumer = lone[k];
+      reg_write(REG_ERROR, 32'hffff_ffff);
+      model.error_cleared(32'hffff_ffff, lite_accepted, lite_responded);
+      push_events(consumer, 2);
+      wait_cycles(8);
+      push_request(consumer, 2, model.retired_since_request[consumer]);
+      model.retired_since_request[consumer] = 0;
+      wait_quiet("error of one consumer");
+      reg_expect(REG_ERROR, 32'(1) << consumer);
+    end
+
+    // Every slot takes error responses, then OKAY ones: the error flag of
+    // each credit message follows the responses of its own lines.
+    note("error responses on every slot, then OKAY on every slot");
+    traffic_lines(2 * SLOTS + 8, "error responses on every slot");
+    u_fabric.error_permille = 0;
+    traffic_lines(2 * SLOTS + 8, "OKAY responses on every slot");
+    reg_write(REG_ERROR, 32'hffff_ffff);
+    model.error_cleared(32'hffff_ffff, lite_accepted, lite_responded);
+
     // dropped events counted, and a clear racing with drops
     note("events for queue numbers past the last queue");
     for (int k = 0; k < 30; k++) begin
@@ -1883,6 +2083,7 @@ module herbarium_dqp_tb;
   // no hang behind a burst out of credit, context waits and reads
 
   task automatic test_credit();
+    int sweep_consumers[2] = '{3, 30};
     context_t value;
     int first;
     logic [MAX_QUEUES-1:0] full_mask;
@@ -2095,6 +2296,32 @@ module herbarium_dqp_tb;
     reg_expect(REG_CTX_MASK0, model.mask[21][31:0]);
     reg_expect(REG_CTX_MASK0 + 12'h4, model.mask[21][63:32]);
     reg_expect(REG_CTX_MASK0 + 12'h8, model.mask[21][95:64]);
+
+    // A context read returns the current tail and credit. Two returned
+    // credits, two cycles apart, are swept across the edge at which a
+    // context read reaches the core; a second read on the quiet block must
+    // show both.
+    note("context reads across returned credits");
+    if (model.queue_count(40) != 0) begin
+      fail("bench: queue 40 not empty for the context read sweep");
+    end
+    foreach (sweep_consumers[k]) begin
+      int consumer = sweep_consumers[k];
+      write_context(consumer, ring_base(consumer, 3), 6, 100 + consumer, 10, queue_bits(40));
+      for (int offset = 0; offset < 24; offset++) begin
+        fork
+          begin
+            wait_cycles(offset);
+            push_request(consumer, 1, 1);
+            wait_cycles(2);
+            push_request(consumer, 1, 2);
+          end
+          reg_write(REG_CTX_CMD, 32'(consumer) | 32'h200);
+        join
+        wait_quiet("context reads across returned credits", 2000);
+        expect_tail_credit("context reads across returned credits", consumer);
+      end
+    end
     check_registers("credit");
   endtask
 
@@ -2146,11 +2373,16 @@ module herbarium_dqp_tb;
     stop_sources();
     wait_quiet("W stall");
 
-    // credit port held: retirement stops, then new lines once every slot is held
+    // Credit port held: retirement stops, then new lines once every slot is
+    // held. Fill the queues and let lines flow first, because a burst that
+    // finds no event needs the credit port for its own message and would
+    // stop the burst engine before any slot fills.
     note("credit port held");
-    crd_hold = 1;
+    refill(0, queues - 1);
     req_generate = 1;
     enq_generate_permille = 1000;
+    wait_cycles(30);
+    crd_hold = 1;
     wait_cycles(400);
     if (model.aw_count - model.next_retire < SLOTS) begin
       fail($sformatf("only %0d lines in flight with the credit port held", model.aw_count - model.next_retire));
@@ -2276,6 +2508,415 @@ module herbarium_dqp_tb;
     check_registers("queues");
   endtask
 
+  // Candidates: sets of queues filled before each request, drawn so that
+  // every queue's head goes through all its rows
+
+  int candidate_deck[$];
+  int candidate_pushed[MAX_QUEUES];
+
+  // Next queue from a shuffled deck of all queues, not yet in the set and,
+  // where asked, with its next event in a bank that the set leaves free
+  function automatic int draw_queue(bit [7:0] banks, logic [MAX_QUEUES-1:0] chosen, bit free_bank);
+    if (candidate_deck.size() == 0) begin
+      for (int q = 0; q < queues; q++) begin
+        candidate_deck.push_back(q);
+      end
+      candidate_deck.shuffle();
+    end
+    foreach (candidate_deck[k]) begin
+      int q = candidate_deck[k];
+      if (!chosen[q] && !(free_bank && banks[model.enq_count[q] % 8])) begin
+        candidate_deck.delete(k);
+        return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Levels of a phase: one level for all queues, two levels, or any level
+  task automatic set_phase_levels(int phase);
+    int low = $urandom_range(7);
+    int high = $urandom_range(7);
+    for (int word = 0; word < (queues + 7) / 8; word++) begin
+      logic [31:0] value = '0;
+      for (int k = 0; k < 8; k++) begin
+        int value_level;
+        case (phase % 3)
+          0:       value_level = (3 * phase) % 8;
+          1:       value_level = $urandom_range(1) ? high : low;
+          default: value_level = $urandom_range(7);
+        endcase
+        value[4 * k +: 3] = 3'(value_level);
+      end
+      set_level_word(word, value);
+    end
+  endtask
+
+  // Wait for every line of a consumer's requests to be checked
+  task automatic wait_burst(int consumer, string name);
+    longint start = cycle;
+    do begin
+      @(posedge clk);
+    end while ((req_list.size() != 0 || req_valid || model.open_requests[consumer].size() != 0 ||
+                model.next_check != model.aw_count) && cycle - start < 400);
+    if (cycle - start >= 400) begin
+      fail($sformatf("%s: burst of consumer %0d not complete after 400 cycles", name, consumer));
+    end
+  endtask
+
+  // Give the queues of a set, all empty, next events in different banks:
+  // a queue that would share a bank takes events that a burst then takes
+  // first. Returns whether any queue was moved.
+  task automatic spread_banks(int set[$], int consumer, output bit moved);
+    bit [7:0] banks = '0;
+    moved = 0;
+    foreach (set[k]) begin
+      int q = set[k];
+      int count = 0;
+      while (banks[(model.enq_count[q] + count) % 8]) begin
+        count++;
+      end
+      banks[(model.enq_count[q] + count) % 8] = 1;
+      if (count != 0) begin
+        push_events(q, count);
+        candidate_pushed[q] += count;
+        moved = 1;
+      end
+    end
+    if (moved) begin
+      while (enq_list.size() != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(2);
+      push_request(consumer, 16, model.retired_since_request[consumer]);
+      model.retired_since_request[consumer] = 0;
+      wait_burst(consumer, "bank spread");
+    end
+  endtask
+
+  // One request of one line for a set of queues that hold one event each,
+  // filled before the request. Every queue of a set of at most four is a
+  // candidate, so the line holds one event for each bank of the set, from
+  // queues of the set.
+  task automatic single_event_line(int consumer, int set[$], output bit done);
+    logic [MAX_QUEUES-1:0] chosen = '0;
+    logic [MAX_QUEUES-1:0] seen = '0;
+    bit [7:0] banks = '0;
+    int first;
+    longint start;
+    done = 0;
+    foreach (set[k]) begin
+      chosen[set[k]] = 1;
+      banks[model.enq_count[set[k]] % 8] = 1;
+      push_events(set[k], 1);
+      candidate_pushed[set[k]]++;
+    end
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(5);
+    first = model.aw_count;
+    push_request(consumer, 1, model.retired_since_request[consumer]);
+    model.retired_since_request[consumer] = 0;
+    start = cycle;
+    do begin
+      @(posedge clk);
+    end while ((model.aw_count == first || model.next_check != model.aw_count) && cycle - start < 200);
+    if (model.aw_count == first || model.next_check != model.aw_count) begin
+      fail($sformatf("candidates: no line for %0d queues holding one event each", set.size()));
+      return;
+    end
+    for (int k = 0; k < model.lines[first].events; k++) begin
+      seen[model.lines[first].event_queues[k]] = 1;
+    end
+    if (model.lines[first].events != $countones(banks) || (seen & ~chosen) != '0) begin
+      fail($sformatf("candidates: line %0d holds %0d events of queues %h, expected one for each of the %0d banks of queues %h",
+                     first, model.lines[first].events, seen, $countones(banks), chosen));
+      return;
+    end
+
+    // take what lost its bank to another queue of the set
+    begin
+      int left = 0;
+      foreach (set[k]) begin
+        left += model.queue_count(set[k]);
+      end
+      if (left != 0) begin
+        first = model.aw_count;
+        push_request(consumer, 4, 0);
+        start = cycle;
+        do begin
+          @(posedge clk);
+          left = 0;
+          foreach (set[k]) begin
+            left += model.queue_count(set[k]);
+          end
+        end while ((left != 0 || model.next_check != model.aw_count) && cycle - start < 200);
+        if (left != 0) begin
+          fail($sformatf("candidates: %0d events left in queues %p after a second request", left, set));
+          return;
+        end
+      end
+    end
+    done = 1;
+  endtask
+
+  // Rank sweep: for each level with all queues at it, and each group of
+  // eight queues, patterns of one to three queues of the group with further
+  // queues of the groups on either side, four queues in all
+  task automatic rank_sweep();
+    int patterns[$] = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80,
+                        8'h03, 8'h0c, 8'h30, 8'hc0, 8'h05, 8'h0a, 8'h50, 8'ha0, 8'h11, 8'h22,
+                        8'h07, 8'h70, 8'h13, 8'h31};
+    int groups = (queues + 7) / 8;
+    int lines = 0;
+    int fixes = 0;
+    note("rank sweep over levels, groups and patterns of queues in a group");
+    for (int sweep_level = 7; sweep_level >= 0; sweep_level--) begin
+      for (int word = 0; word < groups; word++) begin
+        set_level_word(word, {8{1'b0, 3'(sweep_level)}});
+      end
+      wait_cycles(4);
+
+      // open the level with a line from the next-to-last group
+      begin
+        int mover[$] = '{8 * (groups - 2)};
+        bit done;
+        single_event_line(0, mover, done);
+      end
+      for (int group = groups - 1; group >= 0; group--) begin
+        foreach (patterns[p]) begin
+          int set[$];
+          bit [7:0] banks = '0;
+          bit done;
+          int side = p % 2;
+          bit moved;
+          for (int i = 0; i < 8; i++) begin
+            if (patterns[p][i] && 8 * group + i < queues) begin
+              set.push_back(8 * group + i);
+            end
+          end
+          if (set.size() == 0) begin
+            continue;
+          end
+
+          // Queues of the pattern in different banks; a line from the group
+          // before follows any move, so that the round-robin order does not
+          // start at the group after the pattern's.
+          spread_banks(set, lines % 4, moved);
+          if (moved) begin
+            int mover[$] = '{8 * ((group + groups - 1) % groups)};
+            single_event_line((lines + 1) % 4, mover, done);
+            fixes++;
+          end
+          foreach (set[k]) begin
+            banks[model.enq_count[set[k]] % 8] = 1;
+          end
+
+          // the other queues from the neighbouring groups, in free banks
+          while (set.size() < 4 && side < 18) begin
+            int other = (group + ((side % 2) ? groups - 1 : 1)) % groups;
+            for (int i = 0; i < 8; i++) begin
+              int q = 8 * other + (i + 3 * p + side) % 8;
+              if (q < queues && !banks[model.enq_count[q] % 8] && !(q inside {set})) begin
+                set.push_back(q);
+                banks[model.enq_count[q] % 8] = 1;
+                break;
+              end
+            end
+            side++;
+          end
+          single_event_line(lines % 4, set, done);
+          lines++;
+          if (!done || model.errors != 0) begin
+            return;
+          end
+        end
+      end
+    end
+    note($sformatf("rank sweep: %0d lines, %0d patterns moved to free banks first", lines, fixes));
+  endtask
+
+  // Full groups: each queue of a group of eight holds one event, in a
+  // bank of its own, or five to seven of them do. The first line takes
+  // four events, one from each candidate, and the second line the rest.
+  task automatic group_trials();
+    int groups = queues / 8;
+    int trials = 0;
+    note("groups with five to eight queues holding an event");
+    for (int group = 0; group < groups; group++) begin
+      int members[$];
+      for (int i = 0; i < 8; i++) begin
+        members.push_back(8 * group + i);
+      end
+      for (int trial = 0; trial < 12; trial++) begin
+        int set[$];
+        int consumer = trial % 4;
+        int first;
+        bit moved;
+        spread_banks(members, consumer, moved);
+
+        // a line elsewhere between trials varies the order inside the groups
+        begin
+          int other[$] = '{8 * ((group + 1) % groups) + trial % 8};
+          bit done;
+          single_event_line((consumer + 1) % 4, other, done);
+        end
+        set = members;
+        set.shuffle();
+        while (set.size() > ((trial < 8) ? 8 : 5 + trial % 3)) begin
+          void'(set.pop_back());
+        end
+        foreach (set[k]) begin
+          push_events(set[k], 1);
+          candidate_pushed[set[k]]++;
+        end
+        while (enq_list.size() != 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(5);
+        first = model.aw_count;
+        push_request(consumer, 2, model.retired_since_request[consumer]);
+        model.retired_since_request[consumer] = 0;
+        wait_burst(consumer, "full group");
+        trials++;
+        if (model.aw_count - first != 2 || model.lines[first].events != 4 ||
+            model.lines[first + 1].events != set.size() - 4) begin
+          fail($sformatf("full group: %0d queues of group %0d with one event each in different banks gave %0d lines",
+                         set.size(), group, model.aw_count - first));
+          show_lines(first);
+        end
+        if (model.errors != 0) begin
+          return;
+        end
+      end
+    end
+    note($sformatf("%0d full-group trials", trials));
+  endtask
+
+  task automatic test_candidates();
+    int iterations = 640;
+    int single_lines = 0;
+    int full_lines = 0;
+    fabric_defaults();
+    u_fabric.b_delay_max = 4;
+    for (int c = 0; c < 4; c++) begin
+      write_context(c, ring_base(c, 0), 6, 0, 64, queue_range(0, queues - 1));
+    end
+    foreach (candidate_pushed[q]) begin
+      candidate_pushed[q] = 0;
+    end
+
+    note("random queue sets, each filled before its request");
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      int set[$];
+      logic [MAX_QUEUES-1:0] chosen = '0;
+      bit [7:0] banks = '0;
+      int kind;
+      int size;
+      int consumer = iteration % 4;
+      int wanted;
+      int first;
+      longint start;
+      if (iteration % 40 == 0) begin
+        set_phase_levels(iteration / 40);
+        wait_cycles(4);
+      end
+
+      // kind 0: one to four queues of one event each, all in different
+      // banks; kind 1: runs of one to four events; kind 2: five to eight
+      // queues of one event each, all in different banks
+      kind = $urandom_range(99);
+      kind = (kind < 55) ? 0 : (kind < 80) ? 1 : 2;
+      size = (kind == 2) ? $urandom_range(8, 5) : $urandom_range(4, 1);
+      for (int j = 0; j < size; j++) begin
+        int q = draw_queue(banks, chosen, kind != 1);
+        int count = (kind == 1) ? $urandom_range(4, 1) : 1;
+        if (q < 0) begin
+          break;
+        end
+        for (int e = 0; e < count; e++) begin
+          banks[(model.enq_count[q] + e) % 8] = 1;
+        end
+        chosen[q] = 1;
+        set.push_back(q);
+        push_events(q, count);
+        candidate_pushed[q] += count;
+      end
+      while (enq_list.size() != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(5);
+
+      // request, then wait for its burst to complete
+      wanted = (kind == 0) ? 1 : 16;
+      first = model.aw_count;
+      push_request(consumer, wanted, model.retired_since_request[consumer]);
+      model.retired_since_request[consumer] = 0;
+      start = cycle;
+      do begin
+        @(posedge clk);
+      end while ((req_list.size() != 0 || req_valid || model.open_requests[consumer].size() != 0 ||
+                  model.next_check != model.aw_count) && cycle - start < 400);
+      if (cycle - start >= 400) begin
+        fail($sformatf("candidates: burst of consumer %0d not complete after 400 cycles", consumer));
+        break;
+      end
+
+      // With at most four queues holding one event each, all in different
+      // banks, every queue is a candidate and gives its event to the first
+      // line. With more, the first line takes four, one from each candidate.
+      if (kind != 1) begin
+        if (model.aw_count == first) begin
+          fail($sformatf("candidates: no line for %0d queues with events", set.size()));
+        end else if (kind == 0) begin
+          logic [MAX_QUEUES-1:0] seen = '0;
+          for (int k = 0; k < model.lines[first].events; k++) begin
+            seen[model.lines[first].event_queues[k]] = 1;
+          end
+          single_lines++;
+          if (model.lines[first].events != set.size() || seen != chosen) begin
+            fail($sformatf("candidates: line %0d holds %0d events of queues %h, expected one from each of queues %h",
+                           first, model.lines[first].events, seen, chosen));
+          end
+        end else if (set.size() >= 4) begin
+          full_lines++;
+          if (model.lines[first].events != 4) begin
+            fail($sformatf("candidates: line %0d holds %0d events, though %0d queues hold one each in different banks",
+                           first, model.lines[first].events, set.size()));
+          end
+        end
+      end
+      foreach (set[k]) begin
+        if (model.queue_count(set[k]) != 0) begin
+          fail($sformatf("candidates: queue %0d still holds %0d events after the burst", set[k],
+                         model.queue_count(set[k])));
+          push_request(consumer, 16, 0);
+          wait_quiet("candidates drain");
+        end
+      end
+      if (model.errors != 0) begin
+        break;
+      end
+    end
+    note($sformatf("%0d one-line sets and %0d sets of five or more checked exactly", single_lines, full_lines));
+    if (model.errors == 0) begin
+      rank_sweep();
+    end
+    if (model.errors == 0) begin
+      group_trials();
+    end
+
+    // every queue's head has gone through all its rows
+    for (int q = 0; q < queues; q++) begin
+      if (candidate_pushed[q] <= depth && model.errors == 0) begin
+        fail($sformatf("bench: only %0d events went through queue %0d", candidate_pushed[q], q));
+      end
+    end
+    wait_quiet("candidates");
+    check_registers("candidates");
+  endtask
+
   // Run selection
 
   initial begin
@@ -2351,6 +2992,7 @@ module herbarium_dqp_tb;
       "credit":       test_credit();
       "backpressure": test_backpressure();
       "queues":       test_queues();
+      "candidates":   test_candidates();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
