@@ -46,8 +46,9 @@ First review
        writes a new line or reads an old one, so the backlog never shrinks
        and the rate settles near 485 lines a thousand cycles.
      - high
-     - Line-buffer reads take priority and the line register and selector
-       stall, so a backlog of k lines drains in k cycles.
+     - Backlogged lines are read from the line buffer ahead of any new line
+       while the selector stalls, so a backlog of k lines drains in about
+       k + 1 cycles and the direct path returns.
      - ``workload``, ``backpressure``
    * - R4
      - AW for slot 21 is accepted while its W waits, and ``rst_n`` asserts.
@@ -136,8 +137,9 @@ Second review
        at the banks. Postponing a bank read moves it to an edge for which the
        enqueue bank was never checked.
      - high
-     - A two-entry line queue behind the crossbar takes every line in flight;
-       stage B stops while the queue could not hold them.
+     - A three-entry line queue behind the crossbar takes every line in
+       flight; stage B stops, on a registered count, while the queue could
+       not hold them.
      - ``backpressure`` (W stalls with enqueues into the banks of lines in
        flight)
    * - S4

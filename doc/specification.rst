@@ -62,8 +62,8 @@ Module                        Job
 ``dqp_queue_state``           head, count and level of each queue in flip-flops
 ``dqp_bank``                  one bank: two 256x64 wrappers
 ``dqp_select``                priority selector, stages A1, A2 and B
-``dqp_gather``                crossbar of four 128-bit 8-to-1 selects into the line
-                              register, and the line queue behind it
+``dqp_gather``                crossbar of four 128-bit 8-to-1 selects, and the
+                              three-entry line queue behind it
 ``dqp_burst``                 request skid buffer and burst engine
 ``dqp_context``               the four context macros and the working registers
 ``dqp_ring_writer``           slots, AW and W issue, W backlog, B handling,
@@ -136,21 +136,27 @@ Ring writer
 ~~~~~~~~~~~
 
 Each line takes the next slot in issue order, is written into the line buffer
-at that slot, and is offered on AW and W together. W data comes straight from
-the line register when no older W beat waits. Otherwise the older beats are
-read from the line buffer first, in issue order, and the line register holds.
-Lines that stage B has already selected when the line register holds (one at
-the macro inputs and one on the bank outputs) go into a two-entry line queue
-behind the crossbar, and stage B stops while the queue would not hold the
-lines in flight. Every bank read therefore happens at the edge for which
-stage B checked the enqueue bank. A backlog of ``k`` lines drains in ``k``
-cycles and the direct path returns.
+at that slot, and goes into the AW and W output stages at one edge, so both
+are offered together when both channels are free. Each output stage, and the
+credit output, is a skid buffer (an output register and one skid entry), so
+``axi_awready``, ``axi_wready`` and ``crd_ready`` reach only their own
+stage and every other decision sees a registered room flag. When a line
+cannot go straight out, it waits in the line buffer; up to four such lines
+form a backlog, read back in issue order ahead of any new line, and a
+backlog of ``k`` lines drains in about ``k + 1`` cycles once both channels
+are free. Lines that stage B has already selected when the output is held go
+into a three-entry line queue behind the crossbar, and stage B stops, on a
+registered count, while the queue could not hold the lines in flight. Every
+bank read therefore happens at the edge for which stage B checked the
+enqueue bank.
 
 Retirement walks the slots in issue order and retires a slot once its B has
 arrived. A run of retiring slots of one consumer, at most eight, becomes one
-tail update and one credit message. The ordering of AW, W, B, retirement and
-slot reuse was model-checked before this unit was written; the Herbarium-DQP
-ordering model page gives the models and results.
+credit message; the working tail, credit and lines in flight take the
+retirement one edge after the message leaves. The ordering of AW, W, B,
+retirement and slot reuse is model-checked; the Herbarium-DQP ordering model
+page gives the models and results. The models leave out the skid entries of
+the output stages, which keep order and hold each transfer once.
 
 Bursts and credit
 ~~~~~~~~~~~~~~~~~
