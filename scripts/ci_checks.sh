@@ -28,8 +28,8 @@ step() {
     fi
 }
 
-# Specification lock, design description and testbench
-step function signoff run "$config" --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/signoff_function
+# Specification lock, design description, testbench, coverage and mutants
+step function signoff run "$config" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_function
 
 # Flow through placement, which stops on an unconstrained endpoint, an
 # unmatched constraint, an illegal macro or an unconnected supply
