@@ -320,6 +320,25 @@ With about 8,000 um2 of cells the core is (8,000 + 14,620) / 0.56 = 40,400
 um2, about 159 um by 254 um. The outline is fixed at RTL freeze from the
 synthesized cell area with scan flip-flops.
 
+The frozen RTL (commit 732d8a2, ``QUEUES`` = 48) synthesizes to 60,085
+cells, whose area with scan flip-flops is 8,811.0 um2 (run 005). The outline
+follows from it:
+
+=============================================  ===========================
+Step                                           Value
+=============================================  ===========================
+Cells with scan flip-flops plus macros         8,811.0 + 14,620.4
+                                               = 23,431.4 um2
+Core area at 56%                               23,431.4 / 0.56
+                                               = 41,841.8 um2
+Core width, height = 1.6 x width               161.71 um, 258.74 um
+Core on the placement grid                     161.730 x 258.660 um
+                                               (41,833.1 um2)
+Die, with a 2.16 um margin on each side        166.050 x 262.980 um
+Die area                                       43,667.8 um2
+=============================================  ===========================
+
+
 ==================  ==============================================================
 Region              Contents
 ==================  ==============================================================
