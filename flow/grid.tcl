@@ -14,32 +14,38 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and
-# M9 whose M9 straps are the block's supply pins
+# M9 whose M9 straps are the block's supply pins. M7 straps lie under the
+# M9 straps.
+lassign $strap_m9 width pitch offset spacing
+set strap_m7 [list $strap_m7_width $pitch $offset [expr {$width + $spacing - $strap_m7_width}]]
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $mesh_layers 1]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
-    lassign $strap width pitch offset
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+    lassign $strap width pitch offset spacing
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+        -spacing $spacing
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so the M6 straps join the mesh where
-# they cross the M9 straps. The V6 and V8 cuts that pdngen spaces by
-# default break the kit's spacing rules, so these stacks get a wider cut
-# pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_mesh
+# Widen the V6, V7 and V8 cuts' pitch: the spacing that pdngen gives by
+# default breaks the kit's rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_mesh
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_mesh
 
 # Macros: M5 straps over each one land on its M4 supply pins
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-lassign $strap_m5 width pitch offset
-add_pdn_stripe -grid macros -layer M5 -width $width -pitch $pitch -offset $offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+foreach {grid masters strap} [list macros [list $bank_master $line_master] $strap_m5 \
+        context [list $context_master] $strap_m5_context] {
+    define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE -halo $grid_halo
+    lassign $strap width pitch offset spacing
+    add_pdn_stripe -grid $grid -layer M5 -width $width -pitch $pitch -offset $offset \
+        -spacing $spacing
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 

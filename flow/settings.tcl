@@ -58,13 +58,29 @@ set mesh_layers {M8 M9}
 set routing_adjustment 0.25
 set route_seed 1
 
-# Power grid: width, pitch and offset of each strap layer in um
+# Power grid: width, pitch, offset and the gap from each VSS strap to the
+# VDD strap after it, in um
 set rail_width 0.018
-set strap_m5 {0.12 2.16 1.5}
-set strap_m6 {0.288 4.32 1.504}
-set strap_m8 {1.6 12.0 3.0}
-set strap_m9 {1.6 12.0 3.0}
+set strap_m5 {0.12 2.16 1.5 0.96}
+set strap_m6 {0.288 4.32 1.504 1.872}
+set strap_m8 {1.6 8.64 3.0 2.72}
+set cut_pitch_m7 0.078
 set cut_pitch_mesh 0.114
+
+# Each VDD strap on M9 stands 3.6 um east of its VSS strap, so that both
+# supplies run over the context macros along the west edge
+set strap_m9 {1.6 12.0 1.04 2.0}
+
+# M6 joins the mesh through M7 straps under the M9 straps. A via stack from
+# M6 straight to M9 leaves pads on M7 wider than the 0.64 um that the kit
+# allows, and pads on M8 within the 1 um that it wants beside the M8 straps.
+set strap_m7_width 0.544
+
+# The context macros draw about 3.3 mW each on 68 um2, so their M5 straps
+# stand at half the pitch of the other macros'. The macro grids keep a row's
+# height clear, so that the core straps reach the rails beside the cut rows.
+set strap_m5_context {0.12 1.08 0.42 0.42}
+set grid_halo 0.27
 
 # Scan
 set scan_chains 16
