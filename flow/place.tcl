@@ -10,13 +10,40 @@ source flow/load.tcl
 global_placement -timing_driven -skip_initial_place -density $place_density \
     -keep_resize_below_overflow 0
 estimate_parasitics -placement
+
+# Remember the cells of each wrapper's fence
+set fenced {}
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        dict set fenced [$inst getName] 1
+    }
+}
+
+# Take foreign buffers out of the fences. Repair puts a buffer into the
+# group of the module where it lands, so a buffer on a net that several
+# wrappers share, such as test_mode, would tie one fence to another. Cells
+# named after the wrapper itself stay.
+proc release_new_buffers {block fenced} {
+    foreach group [$block getGroups] {
+        set prefix "[$group getName]."
+        foreach inst [$group getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {![dict exists $fenced [$inst getName]] && [string first $prefix $name] != 0} {
+                $group removeInst $inst
+            }
+        }
+    }
+}
+
 buffer_ports
 repair_design
+release_new_buffers $block $fenced
 
 # Legalize before timing repair: placement lets other cells into the fences,
 # and legalization moves them out by up to some 50 um
 detailed_placement
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
+release_new_buffers $block $fenced
 detailed_placement
 check_placement -verbose
 
