@@ -1793,6 +1793,65 @@ module herbarium_dqp_tb;
     end
   endtask
 
+  // Let a held AW or W channel make exactly one transfer. The fabric takes
+  // its hold at each edge, so the hold is changed between edges.
+  task automatic release_one(bit on_aw);
+    @(posedge clk);
+    #(period_ns * 0.2 * 1ns);
+    if (on_aw) begin
+      u_fabric.aw_hold = 0;
+    end else begin
+      u_fabric.w_hold = 0;
+    end
+    @(posedge clk);
+    #(period_ns * 0.2 * 1ns);
+    if (on_aw) begin
+      u_fabric.aw_hold = 1;
+    end else begin
+      u_fabric.w_hold = 1;
+    end
+  endtask
+
+  // A B response for the second of two lines whose W (or AW) has
+  // transferred while the other channel is held and has let only the first
+  // line through: the ID is not outstanding, so the response is dropped and
+  // counted, and the line retires only after its own response. Slots follow
+  // issue order from slot 0 after the core reset, so the slot of a line is
+  // known before its AW is offered.
+  task automatic early_response(bit on_aw, int consumer, inout bit [SLOTS-1:0] tested);
+    int first = model.aw_count;
+    longint start;
+    if (on_aw) begin
+      u_fabric.aw_hold = 1;
+    end else begin
+      u_fabric.w_hold = 1;
+    end
+    push_events(consumer, 8);
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(3);
+    push_request(consumer, 2, model.retired_since_request[consumer]);
+    model.retired_since_request[consumer] = 0;
+    start = cycle;
+    while ((on_aw ? model.w_count : model.aw_done_count) < first + 2 && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    release_one(on_aw);
+    wait_cycles(3);
+    if (model.lines.size() >= first + 2) begin
+      dqp_line item = model.lines[first + 1];
+      if (on_aw ? (item.w_taken && item.aw_done == NEVER) : (item.aw_done != NEVER && !item.w_taken)) begin
+        u_fabric.inject_ids.push_back((first + 1) % SLOTS);
+        tested[(first + 1) % SLOTS] = 1;
+      end
+    end
+    wait_cycles(4);
+    u_fabric.aw_hold = 0;
+    u_fabric.w_hold = 0;
+    wait_burst(consumer, on_aw ? "B response before AW" : "B response before W");
+  endtask
+
   // Write whose address and data are first offered some lite_clk cycles apart
   task automatic lite_write_skewed(input logic [11:0] address, input logic [31:0] data, input int address_delay,
                                    input int data_delay);
@@ -1993,6 +2052,33 @@ module herbarium_dqp_tb;
     wait_cycles(30);
     u_fabric.w_hold = 0;
     wait_quiet("B before W");
+
+    // the same for lines in every slot, with either channel held
+    note("B responses before the AW or the W beat of lines in every slot");
+    u_fabric.b_delay_max = 4;
+    for (int channel = 0; channel < 2; channel++) begin
+      bit [SLOTS-1:0] tested = '0;
+      int rounds = 0;
+      while (rounds < 96 && tested != '1) begin
+        early_response(channel == 0, (5 * rounds + 3) % CONSUMERS, tested);
+        rounds++;
+
+        // a line of its own moves the pairs of lines on by one slot
+        if (rounds == 32) begin
+          push_events(3, 1);
+          wait_cycles(4);
+          push_request(3, 1, model.retired_since_request[3]);
+          model.retired_since_request[3] = 0;
+          wait_burst(3, "B responses before AW or W");
+        end
+      end
+      note($sformatf("%0d rounds with %s held", rounds, (channel == 0) ? "AW" : "W"));
+      if (tested != '1) begin
+        fail($sformatf("bench: early B responses reached only slots %h with %s held", tested,
+                       (channel == 0) ? "AW" : "W"));
+      end
+    end
+    u_fabric.b_delay_max = 64;
     note($sformatf("%0d B responses dropped so far", model.bid_drops));
     reg_expect(REG_BID_DROP_COUNT, 32'(model.bid_drops));
     u_fabric.inject_ids.push_back(17);
@@ -2322,6 +2408,37 @@ module herbarium_dqp_tb;
         expect_tail_credit("context reads across returned credits", consumer);
       end
     end
+
+    // A burst ends for credit exactly when the consumer's credit is not
+    // above its lines in flight: with events to spare, a request of 16 lines
+    // by a consumer with credit k gets k lines. Half the consumers are tested
+    // at a time, with small credits, while the other half hold the largest.
+    note("bursts ending on credit, every consumer");
+    write_context(0, ring_base(0, 4), 6, 0, 1, queue_range(0, queues - 1));
+    for (int round = 0; round < 2; round++) begin
+      int credit_of[CONSUMERS];
+      refill(0, queues - 1);
+      for (int c = 0; c < CONSUMERS; c++) begin
+        credit_of[c] = (c % 2 == round) ? 1 + (3 * c + round) % 7 : 65535;
+        reg_write(REG_CTX_BASE_LO, 32'(ring_base(c, 4 + round)));
+        reg_write(REG_CTX_CREDIT, 32'(credit_of[c]));
+        reg_write(REG_CTX_CMD, 32'(c) | 32'h100);
+        model.write_context(c, ring_base(c, 4 + round), 6, 0, credit_of[c], queue_range(0, queues - 1),
+                            lite_responded);
+      end
+      first = model.lines.size();
+      for (int c = round; c < CONSUMERS; c += 2) begin
+        push_request(c, 16, 0);
+      end
+      wait_quiet("bursts ending on credit");
+      for (int c = round; c < CONSUMERS; c += 2) begin
+        if (lines_since(c, first) != credit_of[c]) begin
+          fail($sformatf("16-line request of consumer %0d with credit %0d gave %0d lines", c, credit_of[c],
+                         lines_since(c, first)));
+        end
+      end
+    end
+
     check_registers("credit");
   endtask
 
@@ -2737,61 +2854,192 @@ module herbarium_dqp_tb;
     note($sformatf("rank sweep: %0d lines, %0d patterns moved to free banks first", lines, fixes));
   endtask
 
-  // Full groups: each queue of a group of eight holds one event, in a
-  // bank of its own, or five to seven of them do. The first line takes
-  // four events, one from each candidate, and the second line the rest.
+  // Groups of eight queues of one level: all eight, or five to seven of
+  // them without the lowest positions of one half, hold one event each,
+  // in banks of their own. The first line takes four events, one from each
+  // candidate, and the second line the rest. Each set is tried eight times
+  // in a row with a line elsewhere in between, so that the order inside the
+  // group turns between tries.
   task automatic group_trials();
     int groups = queues / 8;
     int trials = 0;
+    byte shapes[7] = '{8'hff, 8'hfe, 8'hfc, 8'hf8, 8'hef, 8'hcf, 8'h8f};
     note("groups with five to eight queues holding an event");
     for (int group = 0; group < groups; group++) begin
-      int members[$];
-      for (int i = 0; i < 8; i++) begin
-        members.push_back(8 * group + i);
-      end
-      for (int trial = 0; trial < 12; trial++) begin
+      foreach (shapes[n]) begin
         int set[$];
-        int consumer = trial % 4;
-        int first;
         bit moved;
-        spread_banks(members, consumer, moved);
+        for (int i = 0; i < 8; i++) begin
+          if (shapes[n][i]) begin
+            set.push_back(8 * group + i);
+          end
+        end
+        spread_banks(set, 0, moved);
+        for (int trial = 0; trial < 8; trial++) begin
+          int consumer = trial % 4;
+          int first;
+          begin
+            int other[$] = '{8 * ((group + 1) % groups) + trial % 8};
+            bit done;
+            single_event_line((consumer + 1) % 4, other, done);
+          end
+          foreach (set[k]) begin
+            push_events(set[k], 1);
+            candidate_pushed[set[k]]++;
+          end
+          while (enq_list.size() != 0) begin
+            @(posedge clk);
+          end
+          wait_cycles(5);
+          first = model.aw_count;
+          push_request(consumer, 2, model.retired_since_request[consumer]);
+          model.retired_since_request[consumer] = 0;
+          wait_burst(consumer, "group trial");
+          trials++;
+          if (model.aw_count - first != 2 || model.lines[first].events != 4 ||
+              model.lines[first + 1].events != set.size() - 4) begin
+            fail($sformatf("group trial: %0d queues of group %0d with one event each in different banks gave %0d lines",
+                           set.size(), group, model.aw_count - first));
+            show_lines(first);
+          end
+          if (model.errors != 0) begin
+            return;
+          end
+        end
+      end
+    end
+    note($sformatf("%0d group trials", trials));
+  endtask
 
-        // a line elsewhere between trials varies the order inside the groups
-        begin
-          int other[$] = '{8 * ((group + 1) % groups) + trial % 8};
-          bit done;
-          single_event_line((consumer + 1) % 4, other, done);
+  // More than four queues of one level, each filled before the bursts. The
+  // page fixes no order within a level, so what is checked is that the
+  // bursts serve every queue and take every event; the longest run of lines
+  // that passed over a queue holding events is reported.
+  task automatic level_drain(int set[$], int events, int consumer);
+    int held[MAX_QUEUES];
+    int passed[MAX_QUEUES];
+    int first;
+    int worst = 0;
+    foreach (set[k]) begin
+      push_events(set[k], events);
+      candidate_pushed[set[k]] += events;
+      held[set[k]] = events;
+      passed[set[k]] = 0;
+    end
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(5);
+    first = model.aw_count;
+    repeat ((set.size() * events + 15) / 16 + 1) begin
+      push_request(consumer, 16, model.retired_since_request[consumer]);
+      model.retired_since_request[consumer] = 0;
+      wait_burst(consumer, "level drain");
+    end
+    for (int k = first; k < model.aw_count; k++) begin
+      logic [MAX_QUEUES-1:0] served = '0;
+      for (int j = 0; j < model.lines[k].events; j++) begin
+        served[model.lines[k].event_queues[j]] = 1;
+        held[model.lines[k].event_queues[j]]--;
+      end
+      foreach (set[n]) begin
+        if (served[set[n]]) begin
+          passed[set[n]] = 0;
+        end else if (held[set[n]] > 0) begin
+          passed[set[n]]++;
+          worst = (passed[set[n]] > worst) ? passed[set[n]] : worst;
         end
-        set = members;
-        set.shuffle();
-        while (set.size() > ((trial < 8) ? 8 : 5 + trial % 3)) begin
-          void'(set.pop_back());
+      end
+    end
+    foreach (set[k]) begin
+      if (model.queue_count(set[k]) != 0) begin
+        fail($sformatf("level drain: queue %0d still holds %0d events after the bursts", set[k],
+                       model.queue_count(set[k])));
+      end
+    end
+    note($sformatf("%0d queues of one level drained; at most %0d lines in a row passed over a queue with events",
+                   set.size(), worst));
+  endtask
+
+  // A burst ends early only when no queue of its mask holds an event that
+  // the line could take. Enqueues into queues outside the mask, one a
+  // cycle, take the banks of the consumer's events one edge each; swept
+  // over the timing of a burst, the burst must still take every event.
+  task automatic enqueue_beside_burst();
+    int half = queues / 2;
+    int checked = 0;
+    note("enqueues outside the mask swept over bursts");
+    write_context(5, ring_base(5, 2), 6, 0, 64, queue_range(0, half - 1));
+    write_context(6, ring_base(6, 2), 6, 0, 64, queue_range(half, queues - 1));
+    for (int round = 0; round < 8; round++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        int set[$];
+        int banks_of[$];
+        int foreign[$];
+        bit [7:0] banks = '0;
+        int count = round % 2 + 1;
+        logic [MAX_QUEUES-1:0] chosen = '0;
+
+        // four queues of one event or two of two, in different banks
+        while (set.size() < 4 / count) begin
+          int q = $urandom_range(half - 1);
+          bit free = !chosen[q];
+          for (int e = 0; e < count; e++) begin
+            free = free && !banks[(model.enq_count[q] + e) % 8];
+          end
+          if (free) begin
+            chosen[q] = 1;
+            set.push_back(q);
+            for (int e = 0; e < count; e++) begin
+              banks[(model.enq_count[q] + e) % 8] = 1;
+              banks_of.push_back((model.enq_count[q] + e) % 8);
+            end
+            push_events(q, count);
+          end
         end
-        foreach (set[k]) begin
-          push_events(set[k], 1);
-          candidate_pushed[set[k]]++;
+
+        // queues outside the mask whose next events fall in those banks
+        banks_of.shuffle();
+        foreach (banks_of[k]) begin
+          for (int q = half; q < queues; q++) begin
+            if (model.enq_count[q] % 8 == banks_of[k] && model.queue_count(q) < depth - 1 &&
+                !(q inside {foreign})) begin
+              foreign.push_back(q);
+              break;
+            end
+          end
         end
         while (enq_list.size() != 0) begin
           @(posedge clk);
         end
-        wait_cycles(5);
-        first = model.aw_count;
-        push_request(consumer, 2, model.retired_since_request[consumer]);
-        model.retired_since_request[consumer] = 0;
-        wait_burst(consumer, "full group");
-        trials++;
-        if (model.aw_count - first != 2 || model.lines[first].events != 4 ||
-            model.lines[first + 1].events != set.size() - 4) begin
-          fail($sformatf("full group: %0d queues of group %0d with one event each in different banks gave %0d lines",
-                         set.size(), group, model.aw_count - first));
-          show_lines(first);
+        wait_cycles(4);
+        push_request(5, 16, model.retired_since_request[5]);
+        model.retired_since_request[5] = 0;
+        wait_cycles(offset);
+        foreach (foreign[k]) begin
+          push_event(foreign[k]);
+        end
+        wait_burst(5, "enqueues beside a burst");
+        checked++;
+        foreach (set[k]) begin
+          if (model.queue_count(set[k]) != 0) begin
+            fail($sformatf("enqueues beside a burst: queue %0d holds %0d events after a burst of 16 lines ended",
+                           set[k], model.queue_count(set[k])));
+          end
         end
         if (model.errors != 0) begin
           return;
         end
+
+        // take the enqueued events now and then
+        if (checked % 8 == 0) begin
+          push_request(6, 16, model.retired_since_request[6]);
+          model.retired_since_request[6] = 0;
+          wait_burst(6, "enqueues beside a burst");
+        end
       end
     end
-    note($sformatf("%0d full-group trials", trials));
+    note($sformatf("%0d bursts beside enqueues", checked));
   endtask
 
   task automatic test_candidates();
@@ -2905,6 +3153,20 @@ module herbarium_dqp_tb;
     end
     if (model.errors == 0) begin
       group_trials();
+    end
+
+    // one queue in each group, then six queues of one group and two of others
+    if (model.errors == 0) begin
+      int spread_set[$];
+      int packed_set[$] = '{8, 9, 11, 12, 14, 15, 30, 41};
+      for (int group = 0; group < queues / 8; group++) begin
+        spread_set.push_back(8 * group + (3 * group) % 8);
+      end
+      level_drain(spread_set, 12, 1);
+      level_drain(packed_set, 10, 2);
+    end
+    if (model.errors == 0) begin
+      enqueue_beside_burst();
     end
 
     // every queue's head has gone through all its rows
