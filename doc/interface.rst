@@ -189,6 +189,11 @@ the edge that raises ``axi_awvalid`` for that line (one less than the edge at
 which it is first sampled high) and reports the largest count of a run as
 ``first_line_cycles``.
 
+The bound holds without contention. An enqueue wins its bank, so one that
+writes the bank of the line's event at the edge of the line's read delays
+the line by a cycle or more, and the testbench does not measure a first line
+while events are being accepted.
+
 Write responses and retirement
 ------------------------------
 
@@ -248,7 +253,8 @@ A message for a burst that issued no line can leave before or after the
 messages that retire earlier lines of the same consumer; the order between
 them is free. Messages that retire lines leave in issue order. A message that
 cannot leave (``crd_ready`` low) holds up retirement, and once all 64 slots
-are held it holds up new lines.
+are held it holds up new lines. A message of a burst that issued no line
+waits in a register of its own; while it waits, no new line is issued.
 
 Context
 -------
