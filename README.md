@@ -9,34 +9,39 @@ lines are acknowledged. It is a flat ASAP7 block at 1.0 GHz at the SS
 corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
 16 scan chains.
 
-![Routed layout, run 003](doc/layout.png)
+![Routed layout, run 006](doc/layout.png)
 
-The picture is the routed layout of run 003, drawn by `make final-picture`.
+The picture is the routed layout of run 006, drawn by `make final-picture`.
 
-**Status: not signed off.** The last whole run of the sign-off command
-(run 004) ended in SIGNOFF FAIL. Each open item stands in `signoff/pending`
-with its figure and cause; the main ones are setup at SS (fixed in the RTL
-since, not yet through a whole sign-off), static IR drop and DRC markers in
-the power grid's via stacks.
+**Status: not signed off.** The last whole run of the sign-off command (run
+004, on an earlier layout) ended in SIGNOFF FAIL. The layout of the frozen
+RTL (run 006) fixes its setup, IR-drop and DRC failures by the flow's own
+timing and by partial sign-off runs, but has not been through a whole
+sign-off run. Each open item stands in `signoff/pending` with its figure
+and cause.
+
+**RTL freeze:** the RTL is frozen at commit 732d8a2 (`QUEUES` = 48). The
+frozen outline is a die of 166.050 x 262.980 um (43,667.8 um2) around a
+core of 161.730 x 258.660 um; `doc/specification.rst` derives it.
 
 ## Targets and results
 
 | Target | Bound | Result | Run |
 |---|---|---|---|
-| Setup, SS, all modes | slack at least 0 | -49.2 ps routed (run 004); +25.9 ps at placement after the RTL fix | 004, 005 |
-| Hold, SS and FF, all modes | slack at least 0 | +13.9 ps at FF | 004 |
-| Cells | at most 100,000 (planned 50,000) | 60,085 after synthesis | 005 |
-| Utilization at floorplan | 56% | 56.0% | 005 |
-| Outline | 1.6 times taller than wide | core 161.73 x 258.66 um | 005 |
-| Static IR drop | at most 3% | 6.19% (estimate) | 004 |
-| SLVT share | at most 25% | 8.6% at placement | 005 |
-| Sustained lines a thousand cycles | at least 500 | 599 | bench `workload`, 005 |
-| Sustained events a thousand cycles | at least 1,000 | 1,000 | bench `workload`, 005 |
-| First line, request to AWVALID | at most 8 cycles | 7 | every bench run, 005 |
-| Memory test | at most 20,000 cycles | 5,136 (RTL and netlists) | bench `bist`, 004 |
-| Scan | 16 chains within 10% | 575 to 576 cells | 002 |
+| Setup, SS, all modes | slack at least 0 | +21.1 ps routed (flow's timing, func); sign-off -49.2 ps on the earlier layout | 006, 004 |
+| Hold, SS and FF, all modes | slack at least 0 | +16.0 ps at FF (flow), +13.9 ps (sign-off, run 004) | 006, 004 |
+| Cells | at most 100,000 (planned 50,000) | 60,085 after synthesis, 64,932 placed | 006 |
+| Utilization at floorplan | 56% | 56.01% | 006 |
+| Outline | 1.6 times taller than wide | core 161.73 x 258.66 um | 006 |
+| Static IR drop, each rail | at most 3% | 1.01% VDD, 0.72% VSS (estimate) | 006 |
+| SLVT share | at most 25% | 6.5% | 006 |
+| Sustained lines a thousand cycles | at least 500 | 599 | bench `workload` |
+| Sustained events a thousand cycles | at least 1,000 | 1,000 | bench `workload` |
+| First line, request to AWVALID | at most 8 cycles | 7 | every bench run |
+| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL, synthesized and routed netlists | bench `bist`, 006 |
+| Scan | 16 chains within 10% | 588 to 589 cells, shift passes on the routed netlist | 006 |
 | Coverage | 90% of lines and branches | 99.8% and 97.8% | 004 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passed | 005 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 (seed 1), 26 and 19 (seed 2) | landing check |
 
 Figures of power, IR drop and the macro paths rest on the abstract SRAM
 models and are estimates.
