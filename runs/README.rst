@@ -15,4 +15,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 004   whole sign-off of run 003    48       -49.2       -4,564    +13.9      0         1,615  9,041.7      004-first-signoff
 005   detailed placement (CI)      48       +25.9       0         --         --        --     8,811.0      005-registered-ports
 006   GDS, views, own checks       48       +21.1       0         +16.0      0         --     see record   006-grid-and-final-layout
+007   sign-off timing of run 006   48       +23.0       0         +12.0      0         --     see 006      007-frozen-layout-timing
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

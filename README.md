@@ -15,9 +15,9 @@ The picture is the routed layout of run 006, drawn by `make final-picture`.
 
 **Status: not signed off.** The last whole run of the sign-off command (run
 004, on an earlier layout) ended in SIGNOFF FAIL. The layout of the frozen
-RTL (run 006) fixes its setup, IR-drop and DRC failures by the flow's own
-timing and by partial sign-off runs, but has not been through a whole
-sign-off run. Each open item stands in `signoff/pending` with its figure
+RTL (run 006) passes the sign-off command's slack, electrical and power
+checks in every mode and corner (run 007) and fixes the IR-drop and grid DRC
+failures by a partial run, but has not been through a whole sign-off run. Each open item stands in `signoff/pending` with its figure
 and cause.
 
 **RTL freeze:** the RTL is frozen at commit 732d8a2 (`QUEUES` = 48). The
@@ -28,8 +28,8 @@ core of 161.730 x 258.660 um; `doc/specification.rst` derives it.
 
 | Target | Bound | Result | Run |
 |---|---|---|---|
-| Setup, SS, all modes | slack at least 0 | +21.1 ps routed (flow's timing, func); sign-off -49.2 ps on the earlier layout | 006, 004 |
-| Hold, SS and FF, all modes | slack at least 0 | +16.0 ps at FF (flow), +13.9 ps (sign-off, run 004) | 006, 004 |
+| Setup, SS, all modes | slack at least 0 | +23.0 ps (sign-off slack check, func and mbist) | 007 |
+| Hold, SS and FF, all modes | slack at least 0 | +12.0 ps at FF (sign-off slack check) | 007 |
 | Cells | at most 100,000 (planned 50,000) | 60,085 after synthesis, 64,932 placed | 006 |
 | Utilization at floorplan | 56% | 56.01% | 006 |
 | Outline | 1.6 times taller than wide | core 161.73 x 258.66 um | 006 |
