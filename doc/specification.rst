@@ -95,8 +95,13 @@ E6     crossbar output in the line register
 E7     AW and W valid at the output registers
 =====  ==========================================================
 
-The first line of a burst to an idle block has ``axi_awvalid`` high seven
-cycles after the request is accepted, one inside the bound of eight. A stage
+The RTL splits stage A into three registered stages (A1, A2 and A3),
+because the two-stage split measured 24 to 28 logic levels at SS. The cycle
+is made up after the banks: the crossbar output loads the AW and W output
+registers directly, and the line queue takes only lines that cannot go
+straight out. The first line of a burst to an idle block has
+``axi_awvalid`` high seven cycles after the request is accepted, one inside
+the bound of eight. A stage
 added anywhere on this path must be taken out elsewhere. The next request's
 context read and stage A run while the current burst is in stage B, so
 bursts follow each other with at most one idle cycle.
