@@ -28,6 +28,11 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
 
-# Every level to GDS, the sign-off command and the project's own checks
-signoff: all xcheck scan-shift gate-bist check-clocks check-vt check-floorplan equivalence-final
+# Every level to GDS, the project's own checks on the routed netlist, and the
+# sign-off command
+ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
+
+signoff: all
+	$(MAKE) xcheck xcheck-gates scan-shift gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) check-clocks check-vt check-floorplan equivalence-final
 	signoff run $(SIGNOFF_CONFIG)

@@ -6,6 +6,9 @@ the functional mode with 5% on-chip variation; before the clock tree it uses
 ideal clocks. Area is the standard-cell area without the 14,620 um2 of
 macros. A dash means the stage was not reached.
 
+``signoff.csv`` is generated: the sign-off command writes it with
+``--record`` (run 008), and later runs compare their figures with it.
+
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
 Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
@@ -16,4 +19,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 005   detailed placement (CI)      48       +25.9       0         --         --        --     8,811.0      005-registered-ports
 006   GDS, views, own checks       48       +21.1       0         +16.0      0         --     see record   006-grid-and-final-layout
 007   sign-off timing of run 006   48       +23.0       0         +12.0      0         --     see 006      007-frozen-layout-timing
+008   whole sign-off of run 006    48       +23.0       0         +12.0      0         0      9,532.2      008-whole-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

@@ -11,14 +11,14 @@ corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
 
 ![Routed layout, run 006](doc/layout.png)
 
-The picture is the routed layout of run 006, drawn by `make final-picture`.
+The picture is the routed layout of run 006, signed off in run 008, drawn
+by `make final-picture`.
 
-**Status: not signed off.** The last whole run of the sign-off command (run
-004, on an earlier layout) ended in SIGNOFF FAIL. The layout of the frozen
-RTL (run 006) passes the sign-off command's slack, electrical and power
-checks in every mode and corner (run 007) and fixes the IR-drop and grid DRC
-failures by a partial run, but has not been through a whole sign-off run. Each open item stands in `signoff/pending` with its figure
-and cause.
+**Status: SIGNOFF PASS (run 008).** A whole run of the sign-off command on
+the routed layout of the frozen RTL passed every check, with nothing
+pending. `signoff/pending` lists anything that a later run finds open, with
+its figure and cause. The project's own checks passed on the same routed
+netlist (run 006).
 
 **RTL freeze:** the RTL is frozen at commit 732d8a2 (`QUEUES` = 48). The
 frozen outline is a die of 166.050 x 262.980 um (43,667.8 um2) around a
@@ -28,20 +28,21 @@ core of 161.730 x 258.660 um; `doc/specification.rst` derives it.
 
 | Target | Bound | Result | Run |
 |---|---|---|---|
-| Setup, SS, all modes | slack at least 0 | +23.0 ps (sign-off slack check, func and mbist) | 007 |
-| Hold, SS and FF, all modes | slack at least 0 | +12.0 ps at FF (sign-off slack check) | 007 |
-| Cells | at most 100,000 (planned 50,000) | 60,085 after synthesis, 64,932 placed | 006 |
+| Setup, SS, all modes | slack at least 0 | +23.0 ps (func and mbist) | 008 |
+| Hold, SS, TT and FF, all modes | slack at least 0 | +12.0 ps at FF | 008 |
+| Cells | at most 100,000 (planned 50,000) | 60,063 after synthesis, 71,564 placed with taps and fill | 008 |
 | Utilization at floorplan | 56% | 56.01% | 006 |
-| Outline | 1.6 times taller than wide | core 161.73 x 258.66 um | 006 |
-| Static IR drop, each rail | at most 3% | 1.01% VDD, 0.72% VSS (estimate) | 006 |
+| Outline | 1.6 times taller than wide | core 161.73 x 258.66 um | 008 |
+| Static IR drop, each rail | at most 3% | 1.01% (estimate) | 008 |
+| DRC | no class beyond a stock block's | 0 judged, 92 of 459 windows | 008 |
 | SLVT share | at most 25% | 6.5% | 006 |
-| Sustained lines a thousand cycles | at least 500 | 599 | bench `workload` |
-| Sustained events a thousand cycles | at least 1,000 | 1,000 | bench `workload` |
-| First line, request to AWVALID | at most 8 cycles | 7 | every bench run |
-| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL, synthesized and routed netlists | bench `bist`, 006 |
+| Sustained lines a thousand cycles | at least 500 | 599 | 008, bench `workload` |
+| Sustained events a thousand cycles | at least 1,000 | 1,000 | 008, bench `workload` |
+| First line, request to AWVALID | at most 8 cycles | 7 | 008, every bench run |
+| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL, synthesized and routed netlists | 008, 006 |
 | Scan | 16 chains within 10% | 588 to 589 cells, shift passes on the routed netlist | 006 |
-| Coverage | 90% of lines and branches | 99.8% and 97.8% | 004 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 (seed 1), 26 and 19 (seed 2) | landing check |
+| Coverage | 90% of lines and branches | 99.9% and 98.0% | 008 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 | 008 |
 
 Figures of power, IR drop and the macro paths rest on the abstract SRAM
 models and are estimates.
@@ -53,7 +54,7 @@ models and are estimates.
 | `make test` | the landing checks that CI runs: testbench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check |
 | `make` | synthesis and layout to GDS, the hand-off views (LEF, Liberty by corner, netlist, SPEF, SDC) and the pictures |
 | `make model` | the ordering models of the ring writer and the workload rate model (outside CI) |
-| `make signoff` | the whole flow, the project's own checks and the sign-off command |
+| `make signoff` | the whole flow, the project's own checks on the routed netlist and the sign-off command |
 
 `build/` holds every result; make it a link to a folder outside the
 checkout. The tools that the flow needs, and which step each runs, are
