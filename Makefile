@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/sim.mk
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all test model signoff bench
 
@@ -35,4 +36,4 @@ ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 signoff: all
 	$(MAKE) xcheck xcheck-gates scan-shift gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) check-clocks check-vt check-floorplan equivalence-final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
