@@ -21,6 +21,10 @@ DFT_TB := $(shell cat tb/files.f)
 SCAN_DIR := $(DFT_DIR)/scan_$(basename $(notdir $(SCAN_NETLIST)))
 XCHECK_CASES := $(sort $(wildcard tests/cases/xcheck_*.patch))
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_*.case))
+CAPTURE_CASES := $(sort $(wildcard tests/cases/capture_*.case))
+CAPTURE_NETLIST ?= build/flow/6_final.v
+CAPTURE_PATTERNS ?= 512
+CAPTURE_DIR := $(DFT_DIR)/capture_$(basename $(notdir $(CAPTURE_NETLIST)))
 
 # Four states with every register from X, and the kit's cell models without
 # their timing
@@ -29,8 +33,12 @@ DFT_SIM_GATES = $(DFT_SIM) -nospecify $(addprefix -v ,$(DFT_CELLS))
 DFT_SIM_XCHECK = $(DFT_SIM) --top herbarium_dqp_xcheck_tb $(DFT_MACROS) -v $(DFT_ICG)
 DFT_SIM_SCAN = $(DFT_SIM_GATES) --top herbarium_dqp_scan_tb $(DFT_MACROS) +shift_period_ns=$(SHIFT_PERIOD_NS)
 DFT_SIM_BIST = $(DFT_SIM_GATES) --top herbarium_dqp_tb $(DFT_MACROS)
+DFT_SIM_CAPTURE = $(DFT_SIM_GATES) --top herbarium_dqp_capture_tb $(DFT_MACROS) +capture_patterns=$(CAPTURE_PATTERNS)
+CAPTURE_FAULTS = python3 tests/scan/capture_faults.py --report $(SCAN_REPORT) --cells $(DFT_CELLS) \
+	--macros $(filter-out %_pkg.sv,$(DFT_MACROS)) --package rtl/dqp_pkg.sv
 
-.PHONY: xcheck xcheck-gates xcheck-cases scan-shift scan-shift-cases gate-bist gate-bist-cases dft-inputs
+.PHONY: xcheck xcheck-gates xcheck-cases scan-shift scan-shift-cases scan-capture scan-capture-cases gate-bist \
+	gate-bist-cases dft-inputs
 
 # Stop at once without the kit's models or the shift period
 dft-inputs:
@@ -87,6 +95,45 @@ scan-shift: $(SCAN_DIR)/vt_wrappers.v
 		--output $(SCAN_DIR)/scan_chains.svh
 	$(call simulate,$(DFT_SIM_SCAN) -I $(SCAN_DIR) $(SCAN_DIR)/vt_wrappers.v $(SCAN_NETLIST) \
 		tests/scan/herbarium_dqp_scan_tb.sv,$(SCAN_DIR)/shift.log,^SCAN PASS)
+
+$(CAPTURE_DIR)/vt_wrappers.v: $(CAPTURE_NETLIST) scripts/vt_wrappers.py | dft-inputs
+	python3 scripts/vt_wrappers.py --models $(DFT_CELLS) --netlist $(CAPTURE_NETLIST) --output $@
+
+# Invert the net at each address, enable and write-enable pin of every macro
+# in capture, and see the change in the scan cells through the bypass
+scan-capture: $(CAPTURE_DIR)/vt_wrappers.v
+	$(CAPTURE_FAULTS) --netlist $(CAPTURE_NETLIST) --output $(CAPTURE_DIR)/capture_faults.svh \
+		> $(CAPTURE_DIR)/faults.log || { tail -5 $(CAPTURE_DIR)/faults.log; exit 1; }
+	@grep -E 'scan cells|NOTE|wrote' $(CAPTURE_DIR)/faults.log
+	@echo "simulation log $(CAPTURE_DIR)/capture.log"
+	@set -o pipefail; $(DFT_SIM_CAPTURE) -I $(CAPTURE_DIR) $(CAPTURE_DIR)/vt_wrappers.v $(CAPTURE_NETLIST) \
+		tests/scan/capture_tb.sv 2>&1 | tee $(CAPTURE_DIR)/capture.log \
+		| { grep -E '^(CAPTURE [0-9]|CAPTURE (PASS|FAIL)|FIGURE|ERROR)' || true; }
+	@grep -q '^CAPTURE PASS' $(CAPTURE_DIR)/capture.log || { echo "no 'CAPTURE PASS' line in $(CAPTURE_DIR)/capture.log"; exit 1; }
+
+# Each case cuts a bypass in a copy of the netlist, which must then fail the
+# capture at that pin, or gives a fault net a path around the bypass, which
+# the fault list must refuse
+scan-capture-cases: $(CAPTURE_DIR)/vt_wrappers.v
+	@test -n "$(CAPTURE_CASES)" || { echo "no tests/cases/capture_*.case"; exit 1; }
+	@set -e; for case in $(CAPTURE_CASES); do \
+		name=$$(basename $$case .case); folder=$(DFT_DIR)/cases/$$name; \
+		echo "case $$name: $$case applied to a copy of $(CAPTURE_NETLIST) in $$folder"; \
+		rm -rf $$folder; \
+		python3 scripts/netlist_case.py --netlist $(CAPTURE_NETLIST) --case $$case --output $$folder/netlist.v; \
+		status=0; $(CAPTURE_FAULTS) --netlist $$folder/netlist.v --output $$folder/capture_faults.svh \
+			> $$folder/faults.log || status=$$?; \
+		if [ $$status -ne 0 ]; then \
+			python3 scripts/expect_failure.py --name $$name --case $$case --log $$folder/faults.log \
+				--status $$status --verdict 'other than through the bypass'; \
+			continue; \
+		fi; \
+		grep NOTE $$folder/faults.log || true; \
+		status=0; $(DFT_SIM_CAPTURE) -I $$folder $(CAPTURE_DIR)/vt_wrappers.v $$folder/netlist.v \
+			tests/scan/capture_tb.sv > $$folder/sim.log 2>&1 || status=$$?; \
+		python3 scripts/expect_failure.py --name $$name --case $$case --log $$folder/sim.log \
+			--status $$status --verdict 'CAPTURE FAIL:'; \
+	done
 
 # Each case breaks, crosses or reorders chains in a copy of the netlist,
 # which must then fail the shift
