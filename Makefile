@@ -34,6 +34,7 @@ bench:
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 
 signoff: all
-	$(MAKE) xcheck xcheck-gates scan-shift gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
+		SCAN_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) check-clocks check-vt check-floorplan equivalence-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

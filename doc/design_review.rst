@@ -159,8 +159,11 @@ Second review
      - medium
      - The scan bypass folds each macro's address, chip enable and write
        enable into its bypassed read data.
-     - scan shift check (``make scan-shift``) on the placed netlist; a
-       capture test of the bypass is not run
+     - scan capture test (``make scan-capture``) on the routed netlist: a
+       stuck-at 0 and 1 on the net at every address, chip-enable and
+       write-enable pin of the 22 macros changes the captured scan state
+       through the bypass alone (204 pins). Faults on the multiplexer's
+       functional input itself are not injected.
    * - S6
      - At one event a cycle, full lines of four events give 250 lines a
        thousand cycles, half the bound; the plan did not fix the masks,

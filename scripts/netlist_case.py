@@ -8,6 +8,7 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 PIN = re.compile(r"\.(\w+)\s*\(")
+OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 PASS_THROUGH = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y"), "DLL": ("D", "Q"), "DHL": ("D", "Q")}
 
 
@@ -136,6 +137,33 @@ def cell(chains, chain, position):
     return chains[chain][position]
 
 
+# The net of one macro pin, such as addr_in[3]
+def macro_net(netlist, macro, pin):
+    bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    name, index = (bit.group(1), int(bit.group(2))) if bit else (pin, None)
+    if macro not in netlist.instances or name not in netlist.instances[macro][1]:
+        fail(f"no pin {name} on {macro}")
+    net = netlist.net(macro, name)
+    if index is None:
+        return net
+    parts = [part.strip() for part in net.strip("{} ").split(",")] if net.startswith("{") else []
+    if not 0 <= index < len(parts) or any(":" in part for part in parts):
+        fail(f"{macro} pin {name} has no single-bit net {index}")
+    return parts[len(parts) - 1 - index]
+
+
+# Every load of a macro pin's net other than the macro, which is the bypass
+# side of the split. A case ties them low to cut the bypass while the macro
+# keeps its input.
+def bypass_loads(netlist, macro, pin):
+    net = macro_net(netlist, macro, pin)
+    loads = [(instance, load) for instance, load in netlist.loads().get(net, [])
+             if instance != macro and load not in OUTPUTS]
+    if not loads:
+        fail(f"{macro} {pin}: net {net} has no load beside the macro")
+    return loads
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, required=True)
@@ -178,6 +206,17 @@ def main():
         if len(actions) != 1 or not actions[0]:
             fail(f"{args.case}: {len(actions)} 'Action:' lines, expected one")
         words = actions[0]
+        if words[0] in ("bypass", "tap"):
+            if words[0] == "bypass" and len(words) == 3:
+                for instance, load in bypass_loads(netlist, *words[1:]):
+                    netlist.connect(edits, instance, load, "1'b0")
+            elif words[0] == "tap" and len(words) == 4:
+                net = macro_net(netlist, *words[1:3])
+                netlist.connect(edits, words[3], "D", net + " " if net.startswith("\\") else net)
+            else:
+                fail(f"{args.case}: action '{' '.join(words)}' not understood")
+            netlist.write(edits, args.output)
+            return
         action, numbers = words[0], [int(word) for word in words[1:]]
         chains = netlist.chains(args.chains)
         print(f"netlist_case: traced {args.chains} chains of {', '.join(str(len(c)) for c in chains)} cells")

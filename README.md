@@ -62,7 +62,8 @@ listed in `tools/README.rst`. The sign-off command `signoff`, installed on
 the machine, is the project's sign-off, and only its SIGNOFF PASS signs the
 block off. The project's own scripts cover what it does not measure:
 `make xcheck` (four-state reset), `make scan-shift` (shift through every
-chain), `make gate-bist` (memory test on the netlists), `make check-clocks`
+chain), `make scan-capture` (each macro's address and enable pins seen by a
+scan capture through the bypass), `make gate-bist` (memory test on the netlists), `make check-clocks`
 (skew and insertion delay at the port registers and macros), `make
 check-vt` (SLVT share) and `make check-floorplan` (utilization, keep-outs,
 pin sides, macro orientation, chains, layers); each has a `-cases` target
