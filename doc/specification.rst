@@ -37,7 +37,10 @@ in consecutive banks, so four consecutive events never share a bank.
 
 The three static context macros hold the ring base (36 bits), the ring size
 (4 bits) and the queue mask (``QUEUES`` bits), 104 of their 138 bits at 64
-queues and 136 at 96. The fourth macro holds the tail and the credit (32 of
+queues and 136 at 96. At 48 queues the fields take 88 bits and fit in the
+first two, so the third holds no field. It stays in place, so that the macro
+count and the floorplan do not depend on ``QUEUES``, and the memory test and
+scan still reach it. The fourth macro holds the tail and the credit (32 of
 46 bits).
 
 Data flow

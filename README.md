@@ -11,14 +11,14 @@ corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
 
 ![Routed layout, run 006](doc/layout.png)
 
-The picture is the routed layout of run 006, signed off in run 008, drawn
-by `make final-picture`.
+The picture is the routed layout of run 006, signed off in runs 008 and
+009, drawn by `make final-picture`.
 
-**Status: SIGNOFF PASS (run 008).** A whole run of the sign-off command on
-the routed layout of the frozen RTL passed every check, with nothing
-pending. `signoff/pending` lists anything that a later run finds open, with
-its figure and cause. The project's own checks passed on the same routed
-netlist (run 006).
+**Status: signed off.** `make signoff` from a clean checkout (run 009)
+rebuilt the layout bit for bit, passed the project's own checks on the
+routed netlist and ended in SIGNOFF PASS, with nothing pending. The first
+whole run on this layout (run 008) also passed. `signoff/pending` lists
+anything that a later run finds open, with its figure and cause.
 
 **RTL freeze:** the RTL is frozen at commit 732d8a2 (`QUEUES` = 48). The
 frozen outline is a die of 166.050 x 262.980 um (43,667.8 um2) around a
@@ -34,13 +34,13 @@ core of 161.730 x 258.660 um; `doc/specification.rst` derives it.
 | Utilization at floorplan | 56% | 56.01% | 006 |
 | Outline | 1.6 times taller than wide | core 161.73 x 258.66 um | 008 |
 | Static IR drop, each rail | at most 3% | 1.01% (estimate) | 008 |
-| DRC | no class beyond a stock block's | 0 judged, 92 of 459 windows | 008 |
-| SLVT share | at most 25% | 6.5% | 006 |
+| DRC | no class beyond a stock block's | 0 judged in three draws of 92 of 459 windows | 008, 009 |
+| SLVT share | at most 25% | 6.5% | 009 |
 | Sustained lines a thousand cycles | at least 500 | 599 | 008, bench `workload` |
 | Sustained events a thousand cycles | at least 1,000 | 1,000 | 008, bench `workload` |
 | First line, request to AWVALID | at most 8 cycles | 7 | 008, every bench run |
-| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL, synthesized and routed netlists | 008, 006 |
-| Scan | 16 chains within 10% | 588 to 589 cells, shift passes on the routed netlist | 006 |
+| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL, synthesized and routed netlists | 008, 009 |
+| Scan | 16 chains within 10% | 588 to 589 cells, shift and bypass capture pass on the routed netlist | 009 |
 | Coverage | 90% of lines and branches | 99.9% and 98.0% | 008 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 | 008 |
 
