@@ -28,7 +28,7 @@ CAPTURE_DIR := $(DFT_DIR)/capture_$(basename $(notdir $(CAPTURE_NETLIST)))
 
 # Four states with every register from X, and the kit's cell models without
 # their timing
-DFT_SIM = $(SIMULATE) --timescale 1ns/1ps --threads 4 --seed 1
+DFT_SIM = $(SIMULATE) --timescale 1ns/1ps --threads 4 --seed 1 -I tests/common
 DFT_SIM_GATES = $(DFT_SIM) -nospecify $(addprefix -v ,$(DFT_CELLS))
 DFT_SIM_XCHECK = $(DFT_SIM) --top herbarium_dqp_xcheck_tb $(DFT_MACROS) -v $(DFT_ICG)
 DFT_SIM_SCAN = $(DFT_SIM_GATES) --top herbarium_dqp_scan_tb $(DFT_MACROS) +shift_period_ns=$(SHIFT_PERIOD_NS)
