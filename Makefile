@@ -9,7 +9,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test model signoff bench
+.PHONY: all test model signoff bench cases
 
 # Build the layout and its hand-off views (GDS, LEF, Liberty, netlist,
 # SPEF and SDC)
@@ -37,4 +37,11 @@ signoff: all
 	$(MAKE) xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
 		SCAN_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) check-clocks check-vt check-floorplan equivalence-final
+	$(MAKE) cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Feed each own check its bad inputs, every one of which must fail it
+cases: all
+	$(MAKE) xcheck-cases scan-shift-cases scan-capture-cases gate-bist-cases SCAN_NETLIST=$(ROUTED_NETLIST) \
+		CAPTURE_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) check-clocks-cases check-vt-cases check-floorplan-cases

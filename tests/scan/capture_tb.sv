@@ -2,55 +2,7 @@
 
 module herbarium_dqp_capture_tb;
 
-  logic         clk;
-  logic         lite_clk;
-  logic         rst_n;
-  logic         lite_rst_n;
-  logic         enq_valid;
-  logic         enq_ready;
-  logic [6:0]   enq_queue;
-  logic [127:0] enq_data;
-  logic         req_valid;
-  logic         req_ready;
-  logic [31:0]  req_data;
-  logic         axi_awvalid;
-  logic         axi_awready;
-  logic [5:0]   axi_awid;
-  logic [47:0]  axi_awaddr;
-  logic         axi_wvalid;
-  logic         axi_wready;
-  logic [511:0] axi_wdata;
-  logic [63:0]  axi_wstrb;
-  logic         axi_bvalid;
-  logic         axi_bready;
-  logic [5:0]   axi_bid;
-  logic [1:0]   axi_bresp;
-  logic         crd_valid;
-  logic         crd_ready;
-  logic [63:0]  crd_data;
-  logic         lite_awvalid;
-  logic         lite_awready;
-  logic [11:0]  lite_awaddr;
-  logic         lite_wvalid;
-  logic         lite_wready;
-  logic [31:0]  lite_wdata;
-  logic [3:0]   lite_wstrb;
-  logic         lite_bvalid;
-  logic         lite_bready;
-  logic [1:0]   lite_bresp;
-  logic         lite_arvalid;
-  logic         lite_arready;
-  logic [11:0]  lite_araddr;
-  logic         lite_rvalid;
-  logic         lite_rready;
-  logic [31:0]  lite_rdata;
-  logic [1:0]   lite_rresp;
-  logic         test_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-
-  herbarium_dqp dut (.*);
+  `include "herbarium_dqp_dut.svh"
 
   `include "capture_faults.svh"
 

@@ -54,7 +54,8 @@ models and are estimates.
 | `make test` | the landing checks that CI runs: testbench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check |
 | `make` | synthesis and layout to GDS, the hand-off views (LEF, Liberty by corner, netlist, SPEF, SDC) and the pictures |
 | `make model` | the ordering models of the ring writer and the workload rate model (outside CI) |
-| `make signoff` | the whole flow, the project's own checks on the routed netlist and the sign-off command |
+| `make signoff` | the whole flow, the project's own checks on the routed netlist and on their bad inputs, and the sign-off command |
+| `make cases` | each own check on its bad inputs, every one of which must fail it |
 
 `build/` holds every result; make it a link to a folder outside the
 checkout. The tools that the flow needs, and which step each runs, are
@@ -67,7 +68,7 @@ scan capture through the bypass), `make gate-bist` (memory test on the netlists)
 (skew and insertion delay at the port registers and macros), `make
 check-vt` (SLVT share) and `make check-floorplan` (utilization, keep-outs,
 pin sides, macro orientation, chains, layers); each has a `-cases` target
-that shows it failing on bad inputs.
+that shows it failing on bad inputs, and `make cases` runs them all.
 
 ## Documents
 
