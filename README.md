@@ -47,6 +47,27 @@ core of 161.730 x 258.660 um; `doc/specification.rst` derives it.
 Figures of power, IR drop and the macro paths rest on the abstract SRAM
 models and are estimates.
 
+## Known weaknesses
+
+- The handshake gates take the reset assertion at once, so registers behind
+  them see it asynchronously. The crossing check accepts this on the
+  written reason in the sign-off configuration and does not verify it.
+- A full queue reopens up to three cycles after its event is selected, and
+  round robin within a level advances once a candidate pass, so a queue can
+  wait up to about 15 lines. The interface page states both.
+- The DRC deck judges a sample of the die's windows (three draws of 92 of
+  459). About 88,000 markers a draw lie in 15 rules that stock blocks also
+  break, which the check does not judge. Most are the via rules V2.M3.AUX.2
+  to V7.M8.AUX.2, at signal and grid vias alike (run 008).
+- LVS traces the GDS's metal and vias to the cells' pins; the kit has no
+  LVS deck, so no device is extracted.
+- At 48 queues the third static context macro holds no field. Its pins reach
+  scan only through its memory-test comparator, which random patterns seldom
+  arm; the capture test needs directed patterns for it.
+- The capture test faults the net at each macro pin behind the BIST
+  multiplexer, not the multiplexer's functional input, and no ATPG pattern
+  set is in the repository.
+
 ## Using the repository
 
 | Command | What it does |
