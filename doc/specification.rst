@@ -107,7 +107,10 @@ straight out. The first line of a burst to an idle block has
 the bound of eight. A stage
 added anywhere on this path must be taken out elsewhere. The next request's
 context read and stage A run while the current burst is in stage B, so
-bursts follow each other with at most one idle cycle.
+bursts normally follow each other with at most one idle cycle. A refresh
+pass of stage A, taken when a burst's candidates run dry before its lines
+are served, can add idle cycles beyond that one; the testbench does not
+measure the gap between bursts.
 
 Selector
 ~~~~~~~~

@@ -1585,6 +1585,73 @@ module herbarium_dqp_tb;
     push_event(5);
     wait_quiet("first cycle after the core reset", 2000);
     reg_expect(REG_QCOUNT + 12'(4 * 5), 1, 32'h7f);
+
+    // A response that the AXI4-Lite master holds back belongs to the lite
+    // link, so a core reset while it waits changes neither an error read
+    // response nor an error write response.
+    note("AXI4-Lite error read response held through a core reset");
+    lite_step();
+    lite_araddr = 12'h038;
+    lite_arvalid = 1;
+    do lite_step(); while (!lite_ar_taken);
+    lite_arvalid = 0;
+    lite_expect_r = 1;
+    wait_lite_output(1);
+    assert_core_reset();
+    wait_cycles(12);
+    release_core_reset();
+    wait_cycles(24);
+    lite_step();
+    lite_rready = 1;
+    lite_step();
+    lite_rready = 0;
+    lite_expect_r = 0;
+    if (!lite_r_taken || lite_r_taken_resp !== 2'b10) begin
+      fail($sformatf("read of unlisted 038 held through a core reset answered %b, expected SLVERR", lite_r_taken_resp));
+    end
+
+    note("AXI4-Lite write error response held through a core reset");
+    lite_step();
+    lite_awaddr = REG_ID;
+    lite_awvalid = 1;
+    lite_wdata = 32'h1234_5678;
+    lite_wstrb = 4'hf;
+    lite_wvalid = 1;
+    while (lite_awvalid || lite_wvalid) begin
+      lite_step();
+      if (lite_aw_taken) begin
+        lite_awvalid = 0;
+      end
+      if (lite_w_taken) begin
+        lite_wvalid = 0;
+      end
+    end
+    lite_expect_b = 1;
+    wait_lite_output(0);
+    assert_core_reset();
+    wait_cycles(12);
+    release_core_reset();
+    wait_cycles(24);
+    lite_step();
+    lite_bready = 1;
+    lite_step();
+    lite_bready = 0;
+    lite_expect_b = 0;
+    if (!lite_b_taken || lite_b_taken_resp !== 2'b10) begin
+      fail($sformatf("write of ID held through a core reset answered %b, expected SLVERR", lite_b_taken_resp));
+    end
+    reg_expect(REG_ID, {16'h4451, 8'(depth), 8'(queues)});
+  endtask
+
+  // Wait until the AXI4-Lite slave offers a read (or write) response
+  task automatic wait_lite_output(bit read);
+    longint start = cycle;
+    while (!(read ? lite_rvalid : lite_bvalid) && cycle - start < 400) begin
+      lite_step();
+    end
+    if (!(read ? lite_rvalid : lite_bvalid)) begin
+      fail($sformatf("AXI4-Lite %s response not offered within 400 cycles", read ? "read" : "write"));
+    end
   endtask
 
   // AXI4-Lite reset alone while traffic runs
@@ -2855,15 +2922,16 @@ module herbarium_dqp_tb;
   endtask
 
   // Groups of eight queues of one level: all eight, or five to seven of
-  // them without the lowest positions of one half, hold one event each,
-  // in banks of their own. The first line takes four events, one from each
-  // candidate, and the second line the rest. Each set is tried eight times
-  // in a row with a line elsewhere in between, so that the order inside the
-  // group turns between tries.
+  // them, hold one event each, in banks of their own. The first line takes
+  // four events, one from each candidate, and the second line the rest.
+  // Each set is tried eight times in a row with a line elsewhere in
+  // between, so that the order inside the group turns between tries. The
+  // last five sets put a queue of the low half behind all four of the high
+  // half, or a queue behind two of each half, in some of those turns.
   task automatic group_trials();
     int groups = queues / 8;
     int trials = 0;
-    byte shapes[7] = '{8'hff, 8'hfe, 8'hfc, 8'hf8, 8'hef, 8'hcf, 8'h8f};
+    byte shapes[12] = '{8'hff, 8'hfe, 8'hfc, 8'hf8, 8'hef, 8'hcf, 8'h8f, 8'h5e, 8'he5, 8'hf2, 8'hf6, 8'hfa};
     note("groups with five to eight queues holding an event");
     for (int group = 0; group < groups; group++) begin
       foreach (shapes[n]) begin
