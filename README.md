@@ -42,7 +42,7 @@ core of 161.730 x 258.660 um; `doc/specification.rst` derives it.
 | Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL, synthesized and routed netlists | 008, 009 |
 | Scan | 16 chains within 10% | 588 to 589 cells, shift and bypass capture pass on the routed netlist | 009 |
 | Coverage | 90% of lines and branches | 99.9% and 98.0% | 008 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 | 008 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, at the default draw and at seed 2 | 008 |
 
 Figures of power, IR drop and the macro paths rest on the abstract SRAM
 models and are estimates.
@@ -67,6 +67,18 @@ models and are estimates.
 - The capture test faults the net at each macro pin behind the BIST
   multiplexer, not the multiplexer's functional input, and no ATPG pattern
   set is in the repository.
+- Mutants that survive the testbench, at the default draw and `--seed 2`,
+  with the reason each has no test: an inverted clock at one level-word
+  clock gate (the early level is never captured, because a level write
+  squashes the passes in flight; reasoned, not proved); a bank or context
+  address bit inverted (the rows are permuted alike for every access, so
+  only the scan bypass sees it, which `make scan-capture` covers on the
+  netlist); a term of the selector's group offset that only a group pointer
+  above 5 reaches, which never occurs at 48 queues; a burst-stage term that
+  a property proof, run outside the repository, shows unreachable outside a
+  squash; and an emptied queue
+  kept as a candidate for one pass while an enqueue is pending, which costs
+  a pass but breaks no stated rule.
 
 ## Using the repository
 
