@@ -11,14 +11,15 @@ corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
 
 ![Routed layout, run 006](doc/layout.png)
 
-The picture is the routed layout of run 006, signed off in runs 008 and
-009, drawn by `make final-picture`.
+The picture is the routed layout of run 006, signed off in runs 008 to
+010, drawn by `make final-picture`.
 
-**Status: signed off.** `make signoff` from a clean checkout (run 009)
+**Status: signed off.** `make signoff` from a clean checkout (run 010)
 rebuilt the layout bit for bit, passed the project's own checks on the
-routed netlist and ended in SIGNOFF PASS, with nothing pending. The first
-whole run on this layout (run 008) also passed. `signoff/pending` lists
-anything that a later run finds open, with its figure and cause.
+routed netlist and on their bad inputs, and ended in SIGNOFF PASS, with
+nothing pending. Runs 008 and 009 passed on the same layout.
+`signoff/pending` lists anything that a later run finds open, with its
+figure and cause.
 
 **RTL freeze:** the RTL is frozen at commit 732d8a2 (`QUEUES` = 48). The
 frozen outline is a die of 166.050 x 262.980 um (43,667.8 um2) around a
@@ -40,9 +41,9 @@ core of 161.730 x 258.660 um; `doc/specification.rst` derives it.
 | Sustained events a thousand cycles | at least 1,000 | 1,000 | 008, bench `workload` |
 | First line, request to AWVALID | at most 8 cycles | 7 | 008, every bench run |
 | Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL, synthesized and routed netlists | 008, 009 |
-| Scan | 16 chains within 10% | 588 to 589 cells, shift and bypass capture pass on the routed netlist | 009 |
+| Scan | 16 chains within 10% | 588 to 589 cells, shift and bypass capture pass on the routed netlist | 010 |
 | Coverage | 90% of lines and branches | 99.9% and 98.0% | 008 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, at the default draw and at seed 2 | 008 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, at the default draw and at seed 2 | 010 |
 
 Figures of power, IR drop and the macro paths rest on the abstract SRAM
 models and are estimates.
