@@ -101,3 +101,9 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# Outline, fixed at RTL freeze: 166.050 x 262.980 um, 56% utilization of
+# cells with scan flip-flops and macros, 1.6 times taller than wide.
+[[goal]]
+figure = "die_area_um2"
+max = 43668
