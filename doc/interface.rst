@@ -111,6 +111,8 @@ Case                                        Outcome
                                             queue has been read out; later events wait too
 ``enq_queue`` of ``QUEUES`` or above        accepted and dropped; ``DROP_COUNT`` counts it
 During the memory test or a core reset      ``enq_ready`` low
+Memory-test start taken, for one cycle      ``enq_ready`` low; then low for the test,
+                                            or open again if the start was dropped
 ==========================================  ===============================================
 
 An event can be delivered from the second cycle after it was accepted. The
@@ -291,35 +293,35 @@ address not listed, and writes to a read-only or unlisted address, return
 SLVERR and change nothing; all other accesses return OKAY. Byte strobes are
 ignored: every write writes the whole register.
 
-===========  ================  ======  ============================================
-Address      Name              Access  Fields
-===========  ================  ======  ============================================
-0x000        ``ID``            RO      31:16 0x4451, 15:8 ``DEPTH``, 7:0 ``QUEUES``
-0x004        ``STATUS``        RO      0 idle, 1 memory test running,
-                                       2 memory test done, 3 memory test failed
-0x008        ``DROP_COUNT``    RW      events dropped for their queue number;
-                                       a write clears it
-0x00C        ``BID_DROP_COUNT``  RW    B responses with an ID not outstanding;
-                                       a write clears it
-0x010        ``ERROR``         RW1C    bit ``c``: consumer ``c`` had a B response
-                                       other than OKAY
-0x014        ``BIST_CTRL``     WO      0 start the memory test
-0x018        ``BIST_FAIL``     RO      21:0 fail, one bit a macro
-0x01C        ``BIST_DONE``     RO      21:0 done, one bit a macro
-0x020        ``CTX_CMD``       RW      4:0 consumer, 8 write the context,
-                                       9 read the context
-0x024        ``CTX_BASE_LO``   RW      31:12 base bits 31:12
-0x028        ``CTX_BASE_HI``   RW      15:0 base bits 47:32
-0x02C        ``CTX_SIZE``      RW      3:0 size
-0x030        ``CTX_TAIL``      RW      15:0 tail
-0x034        ``CTX_CREDIT``    RW      15:0 credit
-0x040        ``CTX_MASK0``     RW      mask bits 31:0
-0x044        ``CTX_MASK1``     RW      mask bits 63:32
-0x048        ``CTX_MASK2``     RW      mask bits 95:64
-0x080+4w     ``LEVEL[w]``      RW      queue ``8w+k`` has its level in bits 4k+2:4k,
-                                       for ``w`` below ``ceil(QUEUES/8)``
-0x200+4q     ``QCOUNT[q]``     RO      6:0 events held by queue ``q``
-===========  ================  ======  ============================================
+===========  ==================  ======  ============================================
+Address      Name                Access  Fields
+===========  ==================  ======  ============================================
+0x000        ``ID``              RO      31:16 0x4451, 15:8 ``DEPTH``, 7:0 ``QUEUES``
+0x004        ``STATUS``          RO      0 idle, 1 memory test running,
+                                         2 memory test done, 3 memory test failed
+0x008        ``DROP_COUNT``      RW      events dropped for their queue number;
+                                         a write clears it
+0x00C        ``BID_DROP_COUNT``  RW      B responses with an ID not outstanding;
+                                         a write clears it
+0x010        ``ERROR``           RW1C    bit ``c``: consumer ``c`` had a B response
+                                         other than OKAY
+0x014        ``BIST_CTRL``       WO      0 start the memory test
+0x018        ``BIST_FAIL``       RO      21:0 fail, one bit a macro
+0x01C        ``BIST_DONE``       RO      21:0 done, one bit a macro
+0x020        ``CTX_CMD``         RW      4:0 consumer, 8 write the context,
+                                         9 read the context
+0x024        ``CTX_BASE_LO``     RW      31:12 base bits 31:12
+0x028        ``CTX_BASE_HI``     RW      15:0 base bits 47:32
+0x02C        ``CTX_SIZE``        RW      3:0 size
+0x030        ``CTX_TAIL``        RW      15:0 tail
+0x034        ``CTX_CREDIT``      RW      15:0 credit
+0x040        ``CTX_MASK0``       RW      mask bits 31:0
+0x044        ``CTX_MASK1``       RW      mask bits 63:32
+0x048        ``CTX_MASK2``       RW      mask bits 95:64
+0x080+4w     ``LEVEL[w]``        RW      queue ``8w+k`` has its level in bits 4k+2:4k,
+                                         for ``w`` below ``ceil(QUEUES/8)``
+0x200+4q     ``QCOUNT[q]``       RO      6:0 events held by queue ``q``
+===========  ==================  ======  ============================================
 
 ``STATUS`` bit 0 (idle) is set when no request is waiting, no burst is
 running and no line is in flight. Queues may still hold events. Mask bits of
@@ -337,11 +339,18 @@ Priority levels reset to 0.
 Memory test
 -----------
 
-A write of 1 to ``BIST_CTRL`` bit 0 starts the memory test if ``STATUS``
-shows the block idle and no test running; otherwise it is ignored. The test
-runs March C- with a solid and a checkerboard background over all 22 macros
-at once, in about 5,200 cycles, and must end within 20,000. While it runs,
-``enq_ready`` and ``req_ready`` are low and context accesses wait. At its end
+A write of 1 to ``BIST_CTRL`` bit 0 asks for the memory test if ``STATUS``
+shows the block idle and no test running; otherwise it is ignored. At the
+``clk`` edge at which the core takes that write, ``enq_ready`` and
+``req_ready`` go low. One edge later the test starts only if the block is
+still idle and no request or event was accepted in between; otherwise the
+start is dropped, ``STATUS`` never shows the test running, and both ports
+open again at the next edge. Software that wants the test must stop both
+sources, and can check ``STATUS`` bit 1 or ``BIST_DONE`` to see whether the
+test ran. The test runs March C- with a solid and a checkerboard background
+over all 22 macros at once, in about 5,200 cycles, and must end within
+20,000. While it runs, ``enq_ready`` and ``req_ready`` are low and context
+accesses wait. At its end
 ``STATUS`` shows done, ``BIST_DONE`` has all 22 bits set and ``BIST_FAIL``
 has a bit set for each macro that read a wrong value. The queues are then
 empty, and every context must be written again.
@@ -363,9 +372,12 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. The handshake outputs of a domain go low from the instant its
-reset input asserts, so no transfer completes while the logic behind a port
-is in reset. The registers behind them are reset synchronously, a few cycles
-later, and leave reset a few cycles after the reset input is released.
+reset input asserts, so no transfer completes on the port while the logic
+behind it is in reset. The registers behind them are reset synchronously, two
+or three edges later, and leave reset a few cycles after the reset input is
+released. Inside, transfers are counted from registers only, so a transfer
+whose ``valid`` is still high in the edges between the assertion and the
+synchronous reset is taken whole or not at all, never in part.
 
 ``rst_n`` alone
    Clears the queues, the pipeline, the slot table, every consumer's working
@@ -380,9 +392,12 @@ later, and leave reset a few cycles after the reset input is released.
 ``lite_rst_n`` alone
    Resets only the AXI4-Lite channel registers. The transaction in progress
    is abandoned without a response. A write whose address and data were both
-   accepted before the reset may or may not take effect; the order is free,
-   and software must write it again. No other write takes effect. Traffic,
-   queues and configuration are left as they are.
+   accepted before the reset, or were still offered in the two edges after
+   its assertion, may or may not take effect, whole; the order is free, and
+   software must write it again. No other write takes effect. A context
+   command that is waiting for its consumer or for the memory test is still
+   carried out, and the first transfer after the reset waits until it has
+   finished. Traffic, queues and configuration are left as they are.
 
 Power-on
    Asserts both.
@@ -408,6 +423,8 @@ B responses in any order                  retirement in issue order
 Context write while the consumer is busy  the write waits until it is idle
 Context read during a write-back          the read returns the current tail and credit
 Memory test start while not idle          ignored
+Memory test start with a request or an    the start is dropped; both ports reopen
+event accepted at the edge that takes it  one edge later
 A register write and a core event on one  the core event first (a counter increment
 counter in one cycle                      or an error bit set is not lost)
 ========================================  =============================================

@@ -36,12 +36,22 @@ rows; at 96 queues two rows and 192 rows. Consecutive events of a queue fall
 in consecutive banks, so four consecutive events never share a bank.
 
 The three static context macros hold the ring base (36 bits), the ring size
-(4 bits) and the queue mask (``QUEUES`` bits), 104 of their 138 bits at 64
-queues and 136 at 96. At 48 queues the fields take 88 bits and fit in the
-first two, so the third holds no field. It stays in place, so that the macro
-count and the floorplan do not depend on ``QUEUES``, and the memory test and
-scan still reach it. The fourth macro holds the tail and the credit (32 of
-46 bits).
+(4 bits) and the queue mask (``QUEUES`` bits), 88 of their 138 bits at 48
+queues and 136 at 96. Each of the three holds a field at every ``QUEUES``
+from 48 to 96, so that each serves the function and its pins reach scan
+through the bypass:
+
+==========  ==========================================================
+Macro       Bits
+==========  ==========================================================
+0           35:0 base, 39:36 size, then mask bits beyond 92 queues
+1           mask bits 0 to ``L`` - 1, with ``L`` = min(46, ceil(``QUEUES`` / 2))
+2           the next min(46, ``QUEUES`` - ``L``) mask bits
+==========  ==========================================================
+
+At 48 queues macro 0 holds 40 bits and macros 1 and 2 hold 24 mask bits
+each; at 96 queues macro 0 holds 44 bits and macros 1 and 2 hold 46 each.
+The fourth macro holds the tail and the credit (32 of 46 bits).
 
 Data flow
 ---------
@@ -219,6 +229,17 @@ synchronous pair and their trees are balanced where they meet. ``dqp_lite``
 holds only the AXI4-Lite channel registers; it hands each access to
 ``dqp_regs`` by a four-phase request and acknowledge, both registered, so
 every path between the two clocks is a plain single-cycle path.
+``dqp_regs`` also returns a busy flag, high from the take of an access to the
+fall of its acknowledge. ``dqp_lite`` raises a request only while that flag
+is low, so an access that a ``lite_rst_n`` pulse abandoned in ``dqp_regs``
+(a context command that waits for its consumer or for the memory test)
+finishes there with its acknowledge unanswered, and the next access waits
+for it instead of taking its acknowledge.
+
+The divider and tree of the parent bring ``lite_clk`` to its pin up to
+50 ps before or after ``clk``, in every mode and at every corner. Every path
+between the two clocks is timed with that offset added to the uncertainty,
+in both directions: 80 ps for setup and 58 ps for hold.
 
 Each domain has an active-low reset. Its synchronizer gives two outputs. The
 first asserts at once, through asynchronous-reset flip-flops, and releases
@@ -227,6 +248,11 @@ two-flip-flop synchronizer of the reset input with no asynchronous reset; it
 drives every other register, which resets synchronously because the kit's
 scan flip-flops have no asynchronous reset. A reset assertion close to a clock
 edge therefore can never leave part of a domain in reset and part out of it.
+The first output gates the handshake pins alone. Every transfer is counted
+from the registers behind those gates, never through them, so no reset input
+reaches the data or enable of a register except through a synchronizer. A
+transfer offered in the two edges between the assertion and the synchronous
+reset is taken whole or not at all, and the reset then abandons it.
 
 =========  ===========================  ===================  ===========================
 Mode       Constraints                  Clocks               Held by case analysis

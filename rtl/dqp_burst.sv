@@ -17,6 +17,7 @@ module dqp_burst #(
 
   // no request is taken during the memory test
   input  logic        hold,
+  input  logic        close,
 
   // credits returned by an accepted request, applied a cycle later
   output logic        credit_add,
@@ -86,7 +87,8 @@ module dqp_burst #(
   logic            push;
   logic            pop;
 
-  assign push = req_valid & req_ready;
+  // Count a transfer from the registers, never through the reset gate
+  assign push = req_valid & ready_q & ~close;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,12 +100,12 @@ module dqp_burst #(
       head    <= head + 3'(pop);
       tail    <= tail + 3'(push);
       count   <= count_next;
-      ready_q <= (count_next != 4'(REQUESTS)) & ~hold;
+      ready_q <= (count_next != 4'(REQUESTS)) & ~hold & ~close;
     end
   end
 
   assign count_next = count + 4'(push) - 4'(pop);
-  assign req_ready  = ready_q & rst_async_n;
+  assign req_ready  = ready_q & ~close & rst_async_n;
 
   for (genvar e = 0; e < REQUESTS; e++) begin : g_entry
     logic entry_gclk;

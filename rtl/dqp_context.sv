@@ -1,7 +1,9 @@
 // Consumer context
 
 module dqp_context #(
-  parameter int QUEUES = 64
+  parameter  int QUEUES    = 64,
+  localparam int MASK_LOW  = ((QUEUES + 1) / 2 < 46) ? (QUEUES + 1) / 2 : 46,
+  localparam int MASK_HIGH = (QUEUES - MASK_LOW < 46) ? QUEUES - MASK_LOW : 46
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -264,8 +266,10 @@ module dqp_context #(
 
   // context macros
 
-  // Static fields in macros 0 to 2 as one 138-bit word: base, size, mask.
-  // Macro 3 holds tail and credit, written from the working registers.
+  // Static fields over macros 0 to 2, so that each holds one: base and size
+  // in macro 0, the mask split over macros 1 and 2, and any mask bits beyond
+  // 92 queues above the size in macro 0. Macro 3 holds tail and credit,
+  // written from the working registers.
   typedef enum logic [2:0] {
     IDLE,
     WAIT_IDLE,
@@ -277,12 +281,12 @@ module dqp_context #(
 
   command_state_t state;
 
-  logic [137:0]      static_write;
+  logic [2:0][45:0]  static_write;
+  logic [QUEUES-1:0] static_mask;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [137:0]      static_read;
+  logic [2:0][45:0]  static_rdata;
   logic [45:0]       dynamic_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0][45:0]  static_rdata;
   logic              static_ce;
   logic              static_we;
   logic [4:0]        static_addr;
@@ -297,7 +301,21 @@ module dqp_context #(
   logic              clean_write;
   logic              clean_store;
 
-  assign static_write = {{(138 - 40 - QUEUES){1'b0}}, write_mask[QUEUES-1:0], write_size, write_base};
+  // lay out the static word
+  always_comb begin
+    static_write           = '0;
+    static_write[0][35:0]  = write_base;
+    static_write[0][39:36] = write_size;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q < MASK_LOW) begin
+        static_write[1][q] = write_mask[q];
+      end else if (q < MASK_LOW + MASK_HIGH) begin
+        static_write[2][q - MASK_LOW] = write_mask[q];
+      end else begin
+        static_write[0][40 + q - MASK_LOW - MASK_HIGH] = write_mask[q];
+      end
+    end
+  end
 
   // Pick a consumer whose tail and credit changed since the last write,
   // one cycle ahead of its write. The pick holds until the port is free,
@@ -419,7 +437,7 @@ module dqp_context #(
       .ce        (static_ce),
       .we        (static_we),
       .addr      (static_addr),
-      .wdata     (static_write[46*m +: 46]),
+      .wdata     (static_write[m]),
       .rdata     (static_rdata[m]),
       .bist      (bist),
       .bist_fail (bist_fail[m]),
@@ -440,10 +458,22 @@ module dqp_context #(
     .bist_done (bist_done[3])
   );
 
-  assign static_read = {static_rdata[2], static_rdata[1], static_rdata[0]};
-  assign ctx_base    = static_read[35:0];
-  assign ctx_size    = static_read[39:36];
-  assign ctx_mask    = static_read[40 +: QUEUES];
+  // gather the mask from its three places
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q < MASK_LOW) begin
+        static_mask[q] = static_rdata[1][q];
+      end else if (q < MASK_LOW + MASK_HIGH) begin
+        static_mask[q] = static_rdata[2][q - MASK_LOW];
+      end else begin
+        static_mask[q] = static_rdata[0][40 + q - MASK_LOW - MASK_HIGH];
+      end
+    end
+  end
+
+  assign ctx_base = static_rdata[0][35:0];
+  assign ctx_size = static_rdata[0][39:36];
+  assign ctx_mask = static_mask;
 
   // command sequence
 
@@ -487,9 +517,9 @@ module dqp_context #(
   // Reads finish in the cycle their data is on the macro outputs, where the
   // register file takes it.
   assign command_done = (state == FINISH) | (state == READ_DATA);
-  assign read_base    = static_read[35:0];
-  assign read_size    = static_read[39:36];
-  assign read_mask    = 96'(static_read[40 +: QUEUES]);
+  assign read_base    = static_rdata[0][35:0];
+  assign read_size    = static_rdata[0][39:36];
+  assign read_mask    = 96'(static_mask);
   assign read_tail    = dynamic_rdata[15:0];
   assign read_credit  = dynamic_rdata[31:16];
 

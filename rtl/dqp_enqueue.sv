@@ -20,6 +20,8 @@ module dqp_enqueue #(
 
   // no event is taken during the memory test
   input  logic                      hold,
+  input  logic                      close,
+  output logic                      empty,
 
   // queue state
   input  logic [QUEUES-1:0][CW-1:0] queue_count,
@@ -52,7 +54,7 @@ module dqp_enqueue #(
   logic                has_room;
   logic [1:0]          fill_next;
 
-  assign push       = enq_valid & enq_ready;
+  assign push       = enq_valid & ready_q & ~close;
   assign head_valid = (fill != 2'd0);
   assign head_queue = buffer_queue[0];
 
@@ -80,11 +82,13 @@ module dqp_enqueue #(
       ready_q <= 1'b0;
     end else begin
       fill    <= fill_next;
-      ready_q <= (fill_next != 2'd2) & ~hold;
+      ready_q <= (fill_next != 2'd2) & ~hold & ~close;
     end
   end
 
-  assign enq_ready = ready_q & rst_async_n;
+  // Count a transfer from the registers, never through the reset gate
+  assign enq_ready = ready_q & ~close & rst_async_n;
+  assign empty     = (fill == 2'd0) & ~pend_valid;
 
   // entry 0 takes the port or entry 1; entry 1 takes the port
   logic load_first;

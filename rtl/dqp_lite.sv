@@ -26,6 +26,7 @@ module dqp_lite (
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack,
+  input  logic        busy,
   input  logic [31:0] ack_rdata,
   input  logic        ack_err
 );
@@ -61,8 +62,10 @@ module dqp_lite (
   // ignore the byte strobes
   assign unused_strobes = ^lite_wstrb;
 
-  // Gate the handshake outputs with the reset, and use the gated values
-  // inside too, so that no transfer counts here that the port did not show.
+  // The reset assertion gates the handshake pins alone. Transfers are
+  // counted from the registers, so that no register takes the asynchronous
+  // assertion and a transfer in the assertion window is taken whole or not
+  // at all; the synchronous reset then abandons it.
   assign lite_awready = awready & rst_async_n;
   assign lite_wready  = wready & rst_async_n;
   assign lite_arready = arready & rst_async_n;
@@ -71,11 +74,11 @@ module dqp_lite (
   assign lite_bresp   = response;
   assign lite_rresp   = response;
 
-  assign aw_fire = lite_awvalid & lite_awready;
-  assign w_fire  = lite_wvalid & lite_wready;
-  assign ar_fire = lite_arvalid & lite_arready;
-  assign b_fire  = lite_bvalid & lite_bready;
-  assign r_fire  = lite_rvalid & lite_rready;
+  assign aw_fire = lite_awvalid & awready;
+  assign w_fire  = lite_wvalid & wready;
+  assign ar_fire = lite_arvalid & arready;
+  assign b_fire  = bvalid & lite_bready;
+  assign r_fire  = rvalid & lite_rready;
 
   // alternate reads and writes when both wait
   assign write_pending  = lite_awvalid | lite_wvalid;
@@ -122,23 +125,26 @@ module dqp_lite (
             state         <= ACCESS;
             address_taken <= 1'b0;
             data_taken    <= 1'b0;
-            req           <= ~ack;
+            req           <= ~busy;
           end
         end
         TAKE_READ: begin
           if (ar_fire) begin
             state   <= ACCESS;
             arready <= 1'b0;
-            req     <= ~ack;
+            req     <= ~busy;
           end
         end
+        // Raise the request only while the register file has no access of
+        // its own, so that an acknowledge left from an access abandoned by a
+        // reset of this port never answers the next one.
         ACCESS: begin
           if (req && ack) begin
             state  <= RESPOND;
             req    <= 1'b0;
             bvalid <= req_write;
             rvalid <= ~req_write;
-          end else if (!ack) begin
+          end else if (!busy) begin
             req <= 1'b1;
           end
         end

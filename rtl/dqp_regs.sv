@@ -16,6 +16,7 @@ module dqp_regs #(
   input  logic [11:0]               req_addr,
   input  logic [31:0]               req_wdata,
   output logic                      ack,
+  output logic                      busy,
   output logic [31:0]               ack_rdata,
   output logic                      ack_err,
 
@@ -230,6 +231,9 @@ module dqp_regs #(
       endcase
     end
   end
+
+  // An access runs from its take to the fall of its acknowledge
+  assign busy = (state != IDLE) | ack;
 
   assign command_write    = (state == CTX_WRITE);
   assign command_consumer = cmd_value[4:0];

@@ -140,7 +140,7 @@ module dqp_ring_writer #(
       b_resp_q  <= 2'd0;
       bready_q  <= 1'b0;
     end else begin
-      b_valid_q <= axi_bvalid & axi_bready;
+      b_valid_q <= axi_bvalid & bready_q;
       b_id_q    <= axi_bid;
       b_resp_q  <= axi_bresp;
       bready_q  <= 1'b1;

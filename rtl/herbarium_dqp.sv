@@ -97,6 +97,7 @@ module herbarium_dqp #(
   logic [11:0] lite_req_addr;
   logic [31:0] lite_req_wdata;
   logic        lite_ack;
+  logic        lite_busy;
   logic [31:0] lite_ack_rdata;
   logic        lite_ack_err;
 
@@ -126,6 +127,7 @@ module herbarium_dqp #(
     .req_addr     (lite_req_addr),
     .req_wdata    (lite_req_wdata),
     .ack          (lite_ack),
+    .busy         (lite_busy),
     .ack_rdata    (lite_ack_rdata),
     .ack_err      (lite_ack_err)
   );
@@ -133,6 +135,7 @@ module herbarium_dqp #(
   // memory test
   dqp_pkg::bist_bus_t bist;
   logic               bist_start;
+  logic               bist_go;
   logic               bist_busy;
   logic               bist_finished;
   logic [21:0]        bist_fail;
@@ -142,7 +145,7 @@ module herbarium_dqp #(
     .clk     (clk),
     .rst_n   (core_rst_n),
     .test_en (test_en),
-    .start   (bist_start),
+    .start   (bist_go),
     .busy    (bist_busy),
     .done    (bist_finished),
     .bist    (bist)
@@ -191,6 +194,7 @@ module herbarium_dqp #(
 
   // enqueue
   logic         drop_event;
+  logic         enqueue_empty;
   logic         pend_valid;
   logic [6:0]   pend_queue;
   logic [2:0]   pend_bank;
@@ -209,6 +213,8 @@ module herbarium_dqp #(
     .enq_queue       (enq_queue),
     .enq_data        (enq_data),
     .hold            (bist_busy),
+    .close           (bist_start),
+    .empty           (enqueue_empty),
     .queue_count     (queue_count),
     .queue_tail_bank (queue_tail_bank),
     .queue_tail_row  (queue_tail_row),
@@ -398,6 +404,7 @@ module herbarium_dqp #(
     .req_ready           (req_ready),
     .req_data            (req_data),
     .hold                (bist_busy),
+    .close               (bist_start),
     .credit_add          (credit_add),
     .credit_add_consumer (credit_add_consumer),
     .credit_add_count    (credit_add_count),
@@ -553,6 +560,10 @@ module herbarium_dqp #(
     .bist_done        (bist_done[21:20])
   );
 
+  // The register file decides the start and closes both ports at once; the
+  // test begins an edge later only if nothing came in meanwhile.
+  assign bist_go = bist_start & burst_idle & ring_idle & flight_idle & enqueue_empty;
+
   // register file
   dqp_regs #(
     .QUEUES (QUEUES)
@@ -565,6 +576,7 @@ module herbarium_dqp #(
     .req_addr         (lite_req_addr),
     .req_wdata        (lite_req_wdata),
     .ack              (lite_ack),
+    .busy             (lite_busy),
     .ack_rdata        (lite_ack_rdata),
     .ack_err          (lite_ack_err),
     .burst_idle       (burst_idle),

@@ -71,7 +71,3 @@ from = ["lite_rst_n"]
 to = ["u_lite_reset.async_stages"]
 reason = "the AXI4-Lite reset input enters only its own two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-reason = "The synchronizer's first output asserts at once and gates each handshake output, so the registers that see a transfer through those gates take the assertion asynchronously. Every register reached lies in the same reset domain (u_lite for lite_rst_n; the core units for rst_n) and is reset synchronously two edges later by that domain's synchronized reset, and the release is synchronous, so a value caught during the assertion is cleared before it is used."
