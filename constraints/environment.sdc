@@ -11,6 +11,15 @@ create_clock -name lite_clk -period $lite_period [get_ports lite_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The parent's divider and tree may bring lite_clk to its pin up to 50 ps
+# before or after clk. Paths between the two clocks take that offset on top
+# of each clock's own uncertainty, in both directions and in every mode.
+set pin_offset 50
+foreach {launch capture} {clk lite_clk lite_clk clk} {
+    set_clock_uncertainty -setup [expr {30 + $pin_offset}] -from $launch -to $capture
+    set_clock_uncertainty -hold [expr {8 + $pin_offset}] -from $launch -to $capture
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
