@@ -32,10 +32,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Size the core
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / 0.054) * 0.054}]
-set core_height [expr {round($aspect_ratio * $core_width / 0.27) * 0.27}]
+# Place the frozen core in its die
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

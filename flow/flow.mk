@@ -189,9 +189,14 @@ equivalence-final: $(FLOW_DIR)/6_final.v
 	$(CHECK_EQUIVALENCE) $< $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence_final \
 		$(QUEUES) $(FLOW_RTL)
 
-# The floorplan check must fail on a pin on the wrong edge and on a DEF that
-# it cannot read
+# The floorplan check must fail on a pin on the wrong edge, on a core off
+# the frozen outline and on a DEF that it cannot read
 check-floorplan-cases:
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --only utilization \
+		--floorplan tests/cases/floorplan_outline_good.def --placed tests/cases/floorplan_outline_good.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --only utilization \
+		--floorplan tests/cases/floorplan_outline_moved.def --placed tests/cases/floorplan_outline_moved.def; \
+		test $$? -eq 1
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --only pins \
 		--placed tests/cases/floorplan_pins_good.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --only pins \

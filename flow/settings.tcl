@@ -22,10 +22,14 @@ set context_macro {^u_context\.(g_static\[\d\]\.u_ram|u_dynamic)\.u_ram$}
 set line_macro {^u_ring_writer\.u_buffer_(low|high)\.u_ram$}
 
 # Floorplan
+# The outline was fixed at RTL freeze (the specification's Floorplan
+# section); later changes must fit it. The utilization inside it may not rise
+# more than the tolerance above the 56% that sized it.
+set core_width 161.730
+set core_height 258.660
+set core_margin 2.16
 set utilization 0.56
 set utilization_tolerance 0.005
-set aspect_ratio 1.6
-set core_margin 2.16
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 set macro_halo 1.08

@@ -371,17 +371,18 @@ class Checker:
             width, height = master["size"]
             area += width * height
         utilization = area / core_area
-        target = number(settings, "utilization")
-        tolerance = number(settings, "utilization_tolerance")
-        aspect = (y2 - y1) / (x2 - x1)
+        limit = number(settings, "utilization") + number(settings, "utilization_tolerance")
+        width, height = (x2 - x1) / dbu, (y2 - y1) / dbu
+        frozen = number(settings, "core_width"), number(settings, "core_height")
         problems = []
-        if abs(utilization - target) > tolerance:
-            problems.append(f"utilization {utilization:.4f}, the target is {target} +- {tolerance}")
-        if abs(aspect - number(settings, "aspect_ratio")) > 0.01 * number(settings, "aspect_ratio"):
-            problems.append(f"core height over width {aspect:.3f}, the target is {settings['aspect_ratio']}")
+        if abs(width - frozen[0]) > 0.5 / dbu or abs(height - frozen[1]) > 0.5 / dbu:
+            problems.append(f"core {width:.3f} x {height:.3f} um, the frozen outline is"
+                            f" {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        if utilization > limit:
+            problems.append(f"utilization {utilization:.4f} in the frozen outline, the limit is {limit:.3f}")
         self.report("utilization", problems,
-                    f"{utilization:.4f} of a {(x2 - x1) / dbu:.3f} x {(y2 - y1) / dbu:.3f} um core,"
-                    f" height over width {aspect:.3f}")
+                    f"{utilization:.4f} of the frozen {width:.3f} x {height:.3f} um core"
+                    f" (at most {limit:.3f})")
 
     def halos(self, layout):
         halo = round(number(self.settings, "macro_halo") * layout["dbu"])
