@@ -9,7 +9,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test model signoff bench cases
+.PHONY: all test model signoff bench cases dft-tables dft-tables-cases
 
 # Build the layout and its hand-off views (GDS, LEF, Liberty, netlist,
 # SPEF and SDC)
@@ -44,4 +44,25 @@ signoff: all
 cases: all
 	$(MAKE) xcheck-cases scan-shift-cases scan-capture-cases gate-bist-cases SCAN_NETLIST=$(ROUTED_NETLIST) \
 		CAPTURE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) check-clocks-cases check-vt-cases check-floorplan-cases
+	$(MAKE) check-clocks-cases check-vt-cases check-floorplan-cases dft-tables-cases
+
+# Tables of the integration and test pages, from the routed layout of the run
+# that DOC_RUN names
+DOC_RUN ?= 011
+DFT_TABLES = python3 scripts/dft_tables.py --def $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/6_final.v \
+	--liberty $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib)
+
+dft-tables: views
+	$(DFT_TABLES) --scan-report $(FLOW_DIR)/scan_chains.rpt --run $(DOC_RUN) --out doc/generated
+
+# The table script must stop on a missing chain, a missing macro and a DEF
+# that it cannot read
+dft-tables-cases: views
+	$(DFT_TABLES) --scan-report tests/cases/dft_tables_chain_missing.rpt --out build/dft_tables_case; \
+		test $$? -eq 1
+	python3 scripts/dft_tables.py --def tests/cases/dft_tables_macro_missing.def --netlist $(FLOW_DIR)/6_final.v \
+		--liberty $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib) \
+		--scan-report $(FLOW_DIR)/scan_chains.rpt --out build/dft_tables_case; test $$? -eq 1
+	python3 scripts/dft_tables.py --def tests/cases/dft_tables_unreadable.def --netlist $(FLOW_DIR)/6_final.v \
+		--liberty $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib) \
+		--scan-report $(FLOW_DIR)/scan_chains.rpt --out build/dft_tables_case; test $$? -eq 1

@@ -346,8 +346,9 @@ shows the block idle and no test running; otherwise it is ignored. At the
 still idle and no request or event was accepted in between; otherwise the
 start is dropped, ``STATUS`` never shows the test running, and both ports
 open again at the next edge. Software that wants the test must stop both
-sources, and can check ``STATUS`` bit 1 or ``BIST_DONE`` to see whether the
-test ran. The test runs March C- with a solid and a checkerboard background
+sources first. A read of ``STATUS`` right after the write's response shows
+bit 1 set if the test started; a dropped start leaves bit 2 and
+``BIST_DONE`` as an earlier test left them. The test runs March C- with a solid and a checkerboard background
 over all 22 macros at once, in about 5,200 cycles, and must end within
 20,000. While it runs, ``enq_ready`` and ``req_ready`` are low and context
 accesses wait. At its end

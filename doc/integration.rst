@@ -1,0 +1,236 @@
+Herbarium-DQP integration
+=========================
+
+Herbarium-DQP (``herbarium_dqp``) is handed to chip integration as release
+1.0, a flat ASAP7 hard block that runs its core on ``clk`` at 1.0 GHz and
+its AXI4-Lite port on ``lite_clk`` at 500 MHz. The processor carries four
+instances, one per mesh quadrant. You place each instance from its abstract,
+time it with its timing models, feed it through its own M9 supply straps,
+and program it over AXI4-Lite after every reset and memory test. The ports
+and their behaviour are given in the Herbarium-DQP interface page, and the
+memory test and scan in the Herbarium-DQP memory test and scan page.
+
+.. include:: generated/source.rst
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views``.
+
+==================  ==============================================================
+File                Contents
+==================  ==============================================================
+``.lef``            abstract with the outline, pins and obstructions
+``_SS.lib``,        timing models at the slow, typical and fast corners, of the
+``_TT.lib``,        functional mode and without the ports' driving cells
+``_FF.lib``
+``.v``              routed netlist without taps and fill
+``.spef``           parasitics of the routed layout
+``.sdc``            constraints of the functional mode
+``.gds``            layout of the cells and wires
+==================  ==============================================================
+
+Every name begins with ``herbarium_dqp``. The SRAM macros are the kit's
+abstract models, so the GDS holds no layout for them.
+
+Outline
+-------
+
+.. include:: generated/outline.rst
+
+Pins
+----
+
+The first table counts the signal pins by edge and layer, and the second
+gives each port group with its edge and span. A span runs between the pin
+centres, measured from the die's lower-left corner in the block's own
+orientation (x along the south and north edges, y along the west and east
+edges).
+
+.. include:: generated/pins_by_edge.rst
+
+.. include:: generated/port_groups.rst
+
+Routing over the block
+----------------------
+
+The block uses every metal layer of the kit up to M9. Signals are routed on
+M2 to M7 and use M1 only to reach the cells' pins (flow setting
+``signal_layers``), clock trees run on M4 to M7, and M8 and M9 carry the
+supply mesh alone. Run 008 measured 801,303 um of signal wire on M2 to M7
+and none on M1, M8 or M9. The abstract obstructs M1 to M9 over the whole
+outline and leaves only V9 and Pad free. You must therefore route nothing
+over the block below V9, and take through-signals around it.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` at 0.63 V at the slow corner and
+``VSS``. Its pins are the M9 straps of its own grid, which run over the whole
+height of the core. Connect your grid to every strap of both nets.
+
+.. include:: generated/supply_pins.rst
+
+Inside the block the grid continues down to the cell rails. Each strap
+pitch below holds one VSS and one VDD strap, and the rails alternate between
+the two nets from one cell row to the next.
+
+=====  ==================================================  ==========  ==========  ==========
+Layer  Use                                                 Direction   Width (um)  Pitch (um)
+=====  ==================================================  ==========  ==========  ==========
+M1     rails along the cell rows                           horizontal  0.018       0.270 (row)
+M2     rails along the cell rows                           horizontal  0.018       0.270 (row)
+M5     straps over the core, the bank macros and the       vertical    0.120       2.160
+       line-buffer macros, landing on the macros' M4 pins
+M5     straps over the context macros                      vertical    0.120       1.080
+M6     straps                                              horizontal  0.288       4.320
+M7     straps under each M9 strap, joining M6 to the mesh  vertical    0.544       12.000
+M8     mesh                                                horizontal  1.600       8.640
+=====  ==================================================  ==========  ==========  ==========
+
+Static IR drop was checked with the M9 straps as ideal supplies, so the
+figures below are the block's own drop from its pins to the cells. The
+specification (section Power grid) allows 3% of the 0.63 V supply, 18.9 mV,
+on each rail. Because the drop of your grid up to the straps adds to the
+block's, your grid must keep within the rest.
+
+======  ====================  =================  ==========================
+Rail    Drop in the block     Share of 0.63 V    Left to your grid
+======  ====================  =================  ==========================
+VDD     7.10 mV               1.13%              11.8 mV (1.87%)
+VSS     5.01 mV               0.80%              13.9 mV (2.20%)
+======  ====================  =================  ==========================
+
+The drops come from run 006, on the grid of the final layout. Run 008
+reports the VDD drop as 1.01%, which is 7.1 mV taken as a share of 0.70 V,
+not of the 0.63 V that the limit refers to. Both drops are estimates, because
+the macros' currents come from the abstract SRAM models.
+
+In the testbench's sustained workload one instance draws 114.2 mW, 102.2 mW
+of it in the macros (run 008), so four instances draw about 457 mW. This
+figure is an estimate on the same models.
+
+Clocks
+------
+
+``clk`` is the 1.0 GHz core clock. ``lite_clk`` runs at 500 MHz and must be
+made outside the block from ``clk``, with its rising edges on every other
+rising edge of ``clk``, because the block times the two as one synchronous
+pair. Bring ``lite_clk`` to its pin within 50 ps of ``clk``, early or late,
+in every mode and at every corner. The constraints time every path between
+the two clocks with that offset (specification, section Clocks, resets and
+modes), but every run recorded up to run 010 predates that constraint, so
+the sign-off of the next layout is the first to confirm it.
+
+The timing models give the delay from each clock pin to the block's earliest
+and latest clock sinks. The spread of ``clk`` includes the macros' own clock tree, which the block
+runs about 70 ps ahead of its registers at SS. The minimum period is the
+model's own bound for the clock at the pin.
+
+.. include:: generated/clock_insertion.rst
+
+The port budgets below count from the mean arrival of each clock at the
+block's registers, not from the pin. Run 008 gave a clock latency at SS of
+325 ps for ``clk`` and 321 ps for ``lite_clk``, so balance your tree to the
+block as a sink of about that insertion delay. At sign-off (run 008) the
+block met setup by +23.0 ps at SS in the functional and memory-test modes and
+hold by +12.0 ps at FF.
+
+Resets
+------
+
+``rst_n`` resets the core and ``lite_rst_n`` the AXI4-Lite port. Both are
+active low. Each is asserted asynchronously and released through a
+synchronizer in its own clock domain inside the block, so you can drive it
+without synchronizing it to either clock. Assert both at power-on.
+
+``rst_n`` is also the reset of the AXI4 write link and of the credit link.
+You must reset the fabric port that the block writes to and the receiver of
+its credit messages with ``rst_n``, so that no B response for a line issued
+before a core reset arrives after it. ``lite_rst_n`` resets only the
+AXI4-Lite channel registers, and a transaction in progress is abandoned
+without a response. Reset the AXI4-Lite master with it, or make the master
+give up an access that is in flight at the reset. The Resets section of the
+interface page gives the full effect of each reset.
+
+Port budgets
+------------
+
+Every port is registered at the boundary, the ``valid`` and ``ready``
+outputs come from flip-flops, and no path runs from an input port to an
+output port. The block assumes that its neighbours use at most the external
+delays below. An input budget is the time from the clock edge to the input
+settling at the pin, and an output budget is the time that the neighbour
+needs after the pin before its own edge.
+
+=================================  ===========================================  ==========  ===========
+Interface                          Ports                                        Input (ps)  Output (ps)
+=================================  ===========================================  ==========  ===========
+Enqueue and burst request          ``enq_*``, ``req_*``                         400         400
+AXI4 write address and data        ``axi_aw*``, ``axi_w*``                      550         550
+AXI4 write response                ``axi_b*``                                   500         500
+Credit                             ``crd_*``                                    450         450
+AXI4-Lite, on ``lite_clk``         ``lite_*``                                   1,000       1,000
+Scan and test, func and mbist      ``test_mode``, ``scan_en``, ``scan_*``       500         500
+Every port, shift                                                               5,000       5,000
+=================================  ===========================================  ==========  ===========
+
+The minimum external delay is 0 ps for every port, so an input may change
+from the clock edge on and an output holds until the edge. The constraints
+drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with
+10 fF. In functional operation hold ``test_mode`` and ``scan_en`` low, and
+tie ``scan_in`` low where no test network reaches it.
+
+Programming
+-----------
+
+After power-on, after a core reset and after a memory test, you must write
+each consumer's whole context before you send that consumer a request. Write
+it through the staging registers ``CTX_BASE_LO`` to ``CTX_MASK2`` and
+``CTX_CMD`` with bit 8 set, as the Context and Registers sections of the
+interface page describe.
+
+==================  ==========================================  ==========================================
+Event               What the block loses                        What you write again
+==================  ==========================================  ==========================================
+Power-on            everything                                  every context, the priority levels
+Core reset          queues, pipeline, working tail, credit and  every context, the priority levels
+(``rst_n``)         lines in flight, levels, ``ERROR`` and the
+                    counters
+Memory test         queues and the contents of the context      every context
+                    macros
+``lite_rst_n``      the AXI4-Lite transaction in progress       a write that was in flight at the reset
+alone
+==================  ==========================================  ==========================================
+
+Priority levels reset to 0, so write ``LEVEL[w]`` only where you need other
+levels.
+
+Memory test and scan
+--------------------
+
+To run the memory test, stop the event and request sources, wait for
+``STATUS`` to show the block idle, write 1 to ``BIST_CTRL`` and poll
+``STATUS``. Afterwards you must write every context again. The steps, the
+length of the test, the bit of each macro and the way to tell a dropped
+start from a test that ran are given in the memory test and scan page.
+
+For scan, set ``test_mode`` to 1, which hands the resets and every clock
+gate to the tester, shift with ``scan_en`` at 1 and both clocks pulsed
+together, and capture with ``scan_en`` at 0. The 16
+chains, their lengths and their lockup latch are listed in the memory test
+and scan page.
+
+Estimates
+---------
+
+Three kinds of figures rest on the abstract SRAM models and are estimates:
+
+- the power of the block,
+- the static IR drop,
+- the timing of every path through a macro, since the macros' only timing
+  view is typical and the constraints derate it by 10% at every corner.
+
+The generated tables of this page come from ``scripts/dft_tables.py``. The
+Generated tables section of the memory test and scan page gives the command
+that makes them again for a new layout.
