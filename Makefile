@@ -11,9 +11,9 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all test model signoff bench cases dft-tables dft-tables-cases
 
-# Build the layout and its hand-off views (GDS, LEF, Liberty, netlist,
-# SPEF and SDC)
-all: gds views picture final-picture
+# Build the layout, its hand-off views (GDS, LEF, Liberty by corner,
+# netlist, SPEF, SDC by mode and a manifest) and the pictures
+all: gds views picture final-picture $(FLOW_DIR)/layout.png
 
 # The checks of every landing
 test:
@@ -36,7 +36,7 @@ ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 signoff: all
 	$(MAKE) xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
 		SCAN_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) check-clocks check-vt check-floorplan equivalence-final
+	$(MAKE) check-clocks check-vt check-floorplan equivalence-final check-timing-model
 	$(MAKE) cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
@@ -44,7 +44,8 @@ signoff: all
 cases: all
 	$(MAKE) xcheck-cases scan-shift-cases scan-capture-cases gate-bist-cases SCAN_NETLIST=$(ROUTED_NETLIST) \
 		CAPTURE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) check-clocks-cases check-vt-cases check-floorplan-cases dft-tables-cases
+	$(MAKE) check-clocks-cases check-vt-cases check-floorplan-cases dft-tables-cases \
+		check-timing-model-cases
 
 # Tables of the integration and test pages, from the routed layout of the run
 # that DOC_RUN names

@@ -71,3 +71,20 @@ from = ["lite_rst_n"]
 to = ["u_lite_reset.async_stages"]
 reason = "the AXI4-Lite reset input enters only its own two-stage synchronizer"
 
+
+# Hand-off views committed under views/, held equal to a fresh make views
+[[rebuilt]]
+committed = "views/herbarium_dqp.lef"
+built = "build/flow/views/herbarium_dqp.lef"
+
+[[rebuilt]]
+committed = "views/herbarium_dqp_SS.lib"
+built = "build/flow/views/herbarium_dqp_SS.lib"
+
+[[rebuilt]]
+committed = "views/herbarium_dqp_TT.lib"
+built = "build/flow/views/herbarium_dqp_TT.lib"
+
+[[rebuilt]]
+committed = "views/herbarium_dqp_FF.lib"
+built = "build/flow/views/herbarium_dqp_FF.lib"
