@@ -67,7 +67,8 @@
       "+test=credit",
       "+test=backpressure",
       "+test=queues",
-      "+test=candidates"
+      "+test=candidates",
+      "+test=bist_race"
     ]
   },
   "spec": "doc/interface.rst",

@@ -788,8 +788,7 @@ module herbarium_dqp_tb;
     end
   endtask
 
-  task automatic write_context(int consumer, logic [47:0] base, int size, int tail, int credit,
-                               logic [MAX_QUEUES-1:0] mask);
+  task automatic stage_context(logic [47:0] base, int size, int tail, int credit, logic [MAX_QUEUES-1:0] mask);
     reg_write(REG_CTX_BASE_LO, {base[31:12], 12'h000});
     reg_write(REG_CTX_BASE_HI, {16'h0000, base[47:32]});
     reg_write(REG_CTX_SIZE, 32'(size));
@@ -798,6 +797,11 @@ module herbarium_dqp_tb;
     reg_write(REG_CTX_MASK0, mask[31:0]);
     reg_write(REG_CTX_MASK0 + 12'h4, mask[63:32]);
     reg_write(REG_CTX_MASK0 + 12'h8, mask[95:64]);
+  endtask
+
+  task automatic write_context(int consumer, logic [47:0] base, int size, int tail, int credit,
+                               logic [MAX_QUEUES-1:0] mask);
+    stage_context(base, size, tail, credit, mask);
     reg_write(REG_CTX_CMD, 32'(consumer) | 32'h100);
     model.write_context(consumer, base, size, tail, credit, mask, lite_responded);
   endtask
@@ -1797,6 +1801,7 @@ module herbarium_dqp_tb;
     model.drops = 0;
     model.drop_edges.delete();
     check_registers("reset_lite");
+    held_context_commands();
   endtask
 
   // Lines of rotating requests until a number of lines has been offered
@@ -2507,6 +2512,7 @@ module herbarium_dqp_tb;
     end
 
     check_registers("credit");
+    walk_contexts();
   endtask
 
   // AW, W and credit backpressure, the W backlog and its drain
@@ -3247,6 +3253,653 @@ module herbarium_dqp_tb;
     check_registers("candidates");
   endtask
 
+  // Context commands held in the core through a lite reset
+
+  function automatic logic [31:0] level_word(int word);
+    logic [31:0] value = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (8 * word + k < queues) begin
+        value[4 * k +: 3] = 3'(model.level[8 * word + k]);
+      end
+    end
+    return value;
+  endfunction
+
+  // Start a context write that the core has to hold, and pulse lite_rst_n
+  // while it waits
+  task automatic abandon_context_write(int consumer);
+    longint previous = lite_accepted;
+    bit answered = 0;
+    fork
+      begin
+        logic [1:0] resp;
+        lite_write(REG_CTX_CMD, 32'(consumer) | 32'h100, resp);
+        answered = !lite_abandoned;
+      end
+      begin
+        longint start = cycle;
+        while (lite_accepted == previous && cycle - start < 400) begin
+          @(posedge clk);
+        end
+        wait_cycles(40);
+        assert_lite_reset();
+        wait_cycles(8);
+        release_lite_reset();
+      end
+    join
+    if (answered) begin
+      fail($sformatf("context write of consumer %0d answered before the lite reset, though the core had to hold it",
+                     consumer));
+    end else begin
+      note($sformatf("context write of consumer %0d held in the core and cut by the lite reset", consumer));
+    end
+  endtask
+
+  // A context write of consumer 3 held by its lines in flight, then a lite
+  // reset. The first access after the reset is a read of ID while B
+  // responses are withheld, or a LEVEL write while the credit port is held.
+  task automatic held_context_command(bit credit_port);
+    int consumer = 3;
+    logic [47:0] base = ring_base(consumer, credit_port ? 5 : 4);
+    logic [MAX_QUEUES-1:0] mask = queue_bits(3, 10, 35);
+    int tail = credit_port ? 300 : 200;
+    logic [31:0] level_value = credit_port ? 32'h0123_4567 : 32'h0765_4321;
+    logic [31:0] id_value = {16'h4451, 8'(depth), 8'(queues)};
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint answered_at;
+    longint start;
+    bit done = 0;
+    int first;
+    if (credit_port) begin
+      note($sformatf("context write of consumer %0d held by the credit port", consumer));
+    end else begin
+      note($sformatf("context write of consumer %0d held by withheld B responses", consumer));
+    end
+
+    // Put lines of the consumer in flight. The credit port holds two
+    // messages before it stops retirement, so with the port held one line
+    // each of consumers 4 and 5 go first.
+    if (credit_port) begin
+      crd_hold = 1;
+      push_events(4, 1);
+      push_events(5, 1);
+      wait_cycles(12);
+      first = model.lines.size();
+      push_request(4, 1, 0);
+      push_request(5, 1, 0);
+      start = cycle;
+      while ((lines_since(4, first) == 0 || lines_since(5, first) == 0) && cycle - start < 400) begin
+        @(posedge clk);
+      end
+      wait_cycles(30);
+    end else begin
+      u_fabric.b_hold = 1;
+    end
+    push_events(3, 4);
+    push_events(10, 2);
+    wait_cycles(12);
+    first = model.lines.size();
+    push_request(consumer, 3, 0);
+    start = cycle;
+    while (lines_since(consumer, first) == 0 && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    if (lines_since(consumer, first) == 0) begin
+      fail("bench: no line of consumer 3 in flight for the held context write");
+    end
+    stage_context(base, 6, tail, 64, mask);
+    abandon_context_write(consumer);
+
+    // answer the first access after the reset only once the write is done
+    fork
+      begin
+        if (credit_port) begin
+          lite_write(REG_LEVEL + 12'h4, level_value, resp);
+        end else begin
+          lite_read(REG_ID, data, resp);
+        end
+        done = 1;
+      end
+      begin
+        wait_cycles(80);
+        if (done) begin
+          fail("first AXI4-Lite access after the lite reset answered while the context write was still held");
+        end
+        note("held lines released");
+        crd_hold = 0;
+        u_fabric.b_hold = 0;
+      end
+    join
+    answered_at = credit_port ? lite_responded : lite_read_responded;
+
+    // check that it completes as itself, and so does the next
+    if (credit_port) begin
+      if (resp !== 2'b00) begin
+        fail($sformatf("LEVEL[1] write as the first access after the lite reset returned %b, expected OKAY", resp));
+      end
+      model.set_level(1, level_value, lite_responded);
+      reg_read(REG_LEVEL + 12'h4, data);
+      if ((data & 32'h7777_7777) !== level_value) begin
+        fail($sformatf("LEVEL[1] written with %h as the first access after the lite reset reads %h", level_value,
+                       data));
+      end
+      reg_expect(REG_ID, id_value);
+    end else begin
+      if (resp !== 2'b00 || data !== id_value) begin
+        fail($sformatf("ID read as the first access after the lite reset returned %h (%b), expected %h with OKAY",
+                       data, resp, id_value));
+      end
+      set_level_word(1, level_value);
+      reg_expect(REG_LEVEL + 12'h4, level_value, 32'h7777_7777);
+    end
+    note($sformatf("first access after the lite reset answered at cycle %0d", answered_at));
+
+    // check the held write and run the consumer on it
+    model.write_context(consumer, base, 6, tail, 64, mask, answered_at);
+    wait_quiet("held context write");
+    expect_context(consumer, tail, 64);
+    first = model.lines.size();
+    push_events(35, 2);
+    wait_cycles(12);
+    push_request(consumer, 2, 0);
+    wait_quiet("lines after the held context write");
+    if (lines_since(consumer, first) == 0) begin
+      fail("consumer 3 got no line after its held context write");
+    end
+    set_levels(1);
+  endtask
+
+  // A context write held by the memory test and cut by a lite reset. After
+  // the test the queues are empty and the levels stay as written. A core
+  // reset then clears the levels and keeps the static context.
+  task automatic held_by_memory_test();
+    int consumer = 3;
+    logic [47:0] base = ring_base(consumer, 6);
+    logic [MAX_QUEUES-1:0] mask = queue_bits(3, 20);
+    logic [31:0] id_value = {16'h4451, 8'(depth), 8'(queues)};
+    logic [31:0] level_value = 32'h0246_1357;
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint answered_at;
+    context_t value;
+    int first;
+    note("context write held by the memory test");
+    push_events(3, 3);
+    push_events(20, 2);
+    push_events(41, 5);
+    wait_quiet("events before the memory test");
+    stage_context(base, 5, 7, 32, mask);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    model.memory_test();
+    reg_read(REG_STATUS, data);
+    if (!data[1]) begin
+      fail($sformatf("bench: STATUS %h after the memory test start, expected the test running", data));
+    end
+    abandon_context_write(consumer);
+
+    // wait for the test and the held write with the first access
+    lite_read(REG_ID, data, resp);
+    answered_at = lite_read_responded;
+    if (resp !== 2'b00 || data !== id_value) begin
+      fail($sformatf("ID read as the first access after the lite reset returned %h (%b), expected %h with OKAY", data,
+                     resp, id_value));
+    end
+    note($sformatf("first access after the lite reset answered at cycle %0d", answered_at));
+    reg_read(REG_STATUS, data);
+    if (data[1] || !data[2]) begin
+      fail($sformatf("first access after the lite reset answered before the memory test ended (STATUS %h)", data));
+    end
+    set_level_word(2, level_value);
+    reg_expect(REG_LEVEL + 12'h8, level_value, 32'h7777_7777);
+    model.write_context(consumer, base, 5, 7, 32, mask, answered_at);
+
+    // check the empty queues, the levels as written and the held context
+    expect_bist_result('0);
+    for (int q = 0; q < queues; q++) begin
+      reg_expect(REG_QCOUNT + 12'(4 * q), 32'h0, 32'h7f);
+    end
+    for (int word = 0; word < (queues + 7) / 8; word++) begin
+      reg_expect(REG_LEVEL + 12'(4 * word), level_word(word), 32'h7777_7777);
+    end
+    expect_context(consumer, 7, 32);
+    first = model.lines.size();
+    push_events(3, 2);
+    push_events(20, 1);
+    wait_cycles(12);
+    push_request(consumer, 2, 0);
+    wait_quiet("lines after the memory test");
+    if (lines_since(consumer, first) == 0) begin
+      fail("consumer 3 got no line after the context write held by the memory test");
+    end
+
+    // clear the levels with a core reset, which keeps the static context
+    note("core reset after the held context write");
+    assert_core_reset();
+    wait_cycles(10);
+    release_core_reset();
+    wait_cycles(20);
+    for (int word = 0; word < (queues + 7) / 8; word++) begin
+      reg_expect(REG_LEVEL + 12'(4 * word), 32'h0, 32'h7777_7777);
+    end
+    read_context(consumer, value);
+    if (value.base !== base || value.size != 5 || value.mask !== model.mask[consumer]) begin
+      fail($sformatf("core reset changed the context of consumer 3 to base %h size %0d mask %h", value.base,
+                     value.size, value.mask));
+    end
+  endtask
+
+  task automatic held_context_commands();
+    set_levels(1);
+    fabric_defaults();
+    for (int c = 3; c <= 5; c++) begin
+      write_context(c, ring_base(c, 3), 6, 0, 64, queue_bits(c, c + 7, c + 32));
+    end
+    held_context_command(0);
+    held_context_command(1);
+    held_by_memory_test();
+    check_registers("held context commands");
+  endtask
+
+  // Memory-test starts against traffic
+
+  localparam int RACE_GUARD = 31;
+  // Delays of the first offer after the start write is issued: with the
+  // write accepted about four edges on, they run from two edges before its
+  // acceptance to four after it
+  localparam int RACE_FIRST_DELAY = 2;
+  localparam int RACE_LAST_DELAY = 8;
+
+  bit     race_watch;
+  longint race_offer;
+  longint race_open[$];
+  longint race_events[$];
+  longint race_requests[$];
+  string  race_outcomes[$];
+
+  always @(posedge clk) begin
+    if (race_watch && rst_n) begin
+      if (enq_ready || req_ready) begin
+        race_open.push_back(cycle);
+      end
+      if (enq_valid && enq_ready) begin
+        race_events.push_back(cycle);
+      end
+      if (req_valid && req_ready) begin
+        race_requests.push_back(cycle);
+      end
+      if (race_offer < 0 && (enq_valid || req_valid)) begin
+        race_offer = cycle;
+      end
+    end
+  end
+
+  function automatic longint last_before(longint edges[$], longint limit);
+    longint found = -1;
+    foreach (edges[k]) begin
+      if (edges[k] < limit) begin
+        found = edges[k];
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic longint first_within(longint edges[$], longint low, longint high);
+    foreach (edges[k]) begin
+      if (edges[k] >= low && edges[k] <= high) begin
+        return edges[k];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Consumers 0 to 3 split the queues between them, and the guard consumer
+  // has no credit
+  task automatic race_contexts(int generation);
+    for (int c = 0; c < 4; c++) begin
+      logic [MAX_QUEUES-1:0] mask = '0;
+      for (int q = c; q < queues; q += 4) begin
+        mask[q] = 1;
+      end
+      write_context(c, ring_base(c, generation), 8, 0, 256, mask);
+    end
+    write_context(RACE_GUARD, ring_base(RACE_GUARD, generation), 6, 0, 0, '0);
+  endtask
+
+  // One start against traffic. In kind 0 requests and events flow before
+  // the start, and in kind 1 events alone. In kind 2 a request and an event
+  // are first offered a given number of edges into the start write, and
+  // then in every cycle. A request offered at the start waits through a test
+  // that runs and is taken after it, before software can write the contexts
+  // again, so the first one of kind 2 goes to the guard consumer, whose burst
+  // ends at once for want of credit whatever the context memories hold.
+  task automatic race_phase(int kind, int delay, inout int generation, output bit ran);
+    string name;
+    logic [31:0] data;
+    longint accepted;
+    longint answered;
+    longint seen;
+    longint running_to;
+    longint closed;
+    longint last_in;
+    longint early;
+    case (kind)
+      0:       name = "requests and events flowing";
+      1:       name = "events flowing";
+      default: name = $sformatf("request and event offered %0d edges into the start write", delay);
+    endcase
+    ran = 0;
+    req_consumers = '{0, 1, 2, 3};
+    set_line_pattern(1, 2);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    race_open.delete();
+    race_events.delete();
+    race_requests.delete();
+    race_offer = -1;
+    if (kind != 2) begin
+      enq_generate_permille = 1000;
+      req_generate = (kind == 0);
+      wait_cycles(200);
+    end
+    race_watch = 1;
+
+    // start the test, with the traffic of kind 2 begun beside it
+    lite_step();
+    fork
+      begin
+        reg_write(REG_BIST_CTRL, 32'h1);
+        accepted = lite_accepted;
+        answered = lite_responded;
+      end
+      begin
+        if (kind == 2) begin
+          wait_cycles(delay);
+          #(period_ns * 0.2 * 1ns);
+          req_list.push_back(request_word(RACE_GUARD, 1, 0));
+          push_event($urandom_range(queues - 1));
+          enq_generate_permille = 1000;
+          req_generate = 1;
+        end
+      end
+    join
+
+    // tell from STATUS whether the test runs
+    reg_read(REG_STATUS, data);
+    if (!data[1]) begin
+      wait_cycles(20);
+      reg_read(REG_STATUS, data);
+      if (data[1]) begin
+        fail($sformatf("%s: memory test seen running only on the second STATUS read after its start", name));
+      end
+    end
+    ran = data[1];
+
+    if (ran) begin
+      seen = lite_read_accepted;
+      running_to = seen;
+      enq_generate_permille = 0;
+      req_generate = 0;
+      model.memory_test();
+      while (data[1] && cycle - answered < 2 * BIST_LIMIT) begin
+        reg_read(REG_STATUS, data);
+        if (data[1]) begin
+          running_to = lite_read_accepted;
+        end
+      end
+      if (data[1] || !data[2]) begin
+        fail($sformatf("%s: STATUS %h after the memory test, expected done", name, data));
+      end
+
+      // check both ports closed through the test
+      early = first_within(race_open, seen, running_to);
+      if (early >= 0) begin
+        fail($sformatf("%s: enq_ready or req_ready high at cycle %0d while the memory test ran", name, early));
+      end
+
+      // check that no transfer came at the edge that took the start
+      closed = last_before(race_open, seen) + 1;
+      last_in = last_before(race_events, seen);
+      if (last_before(race_requests, seen) > last_in) begin
+        last_in = last_before(race_requests, seen);
+      end
+      if (last_in >= 0 && last_in >= closed - 1) begin
+        fail($sformatf("%s: memory test ran though a request or event was accepted at cycle %0d and the ports closed at %0d",
+                       name, last_in, closed));
+      end
+
+      // check that what was offered after the start waited for the end
+      if (kind == 2) begin
+        early = first_within(race_events, race_offer, running_to);
+        if (early >= 0) begin
+          fail($sformatf("%s: event first offered at cycle %0d accepted at cycle %0d, before the memory test ended",
+                         name, race_offer, early));
+        end
+        early = first_within(race_requests, race_offer, running_to);
+        if (early >= 0) begin
+          fail($sformatf("%s: request first offered at cycle %0d accepted at cycle %0d, before the memory test ended",
+                         name, race_offer, early));
+        end
+      end
+      race_watch = 0;
+      expect_bist_result('0);
+
+      // write the contexts again and resume traffic
+      wait_offers_taken(200);
+      generation++;
+      race_contexts(generation);
+      enq_generate_permille = 1000;
+      req_generate = 1;
+      wait_cycles(300);
+    end else begin
+      // check that the ports open again and traffic goes on
+      wait_cycles(150);
+      race_watch = 0;
+      if (last_before(race_events, cycle + 1) <= answered) begin
+        fail($sformatf("%s: no event accepted after the start was dropped", name));
+      end
+      if (kind != 1 && last_before(race_requests, cycle + 1) <= answered) begin
+        fail($sformatf("%s: no request accepted after the start was dropped", name));
+      end
+    end
+    begin
+      string outcome = "start dropped";
+      string offer = "";
+      if (ran) begin
+        outcome = "test ran with the ports closed";
+      end
+      if (kind == 2) begin
+        offer = $sformatf(", first offer at cycle %0d (%0d from the acceptance)", race_offer, race_offer - accepted);
+      end
+      race_outcomes.push_back($sformatf("%s: start write accepted at cycle %0d%s: %s", name, accepted, offer,
+                                        outcome));
+      note(race_outcomes[$]);
+    end
+    stop_sources();
+    wait_quiet(name);
+  endtask
+
+  // Wait until the request and event offered through a test are taken
+  task automatic wait_offers_taken(int limit);
+    longint start = cycle;
+    while ((req_list.size() != 0 || enq_list.size() != 0) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (req_list.size() != 0 || enq_list.size() != 0) begin
+      fail($sformatf("request or event offered through the memory test not accepted within %0d cycles of its end",
+                     limit));
+    end
+  endtask
+
+  task automatic test_bist_race();
+    int generation = 0;
+    int ran_count = 0;
+    int dropped_count = 0;
+    bit ran;
+    set_levels(1);
+    fabric_defaults();
+    u_fabric.b_delay_max = 32;
+    race_contexts(generation);
+    race_phase(0, 0, generation, ran);
+    race_phase(1, 0, generation, ran);
+    for (int delay = RACE_FIRST_DELAY; delay <= RACE_LAST_DELAY; delay++) begin
+      race_phase(2, delay, generation, ran);
+      if (ran) begin
+        ran_count++;
+      end else begin
+        dropped_count++;
+      end
+    end
+    foreach (race_outcomes[k]) begin
+      $display("BIST START %s", race_outcomes[k]);
+    end
+    if (ran_count == 0 || dropped_count == 0) begin
+      fail($sformatf("bench: of the starts against a first offer, %0d ran and %0d were dropped; both outcomes are needed",
+                     ran_count, dropped_count));
+    end
+    check_registers("bist_race");
+  endtask
+
+  // Context fields read back after walking ones and zeros
+
+  localparam int WALK_FIELDS = 6;
+
+  // One set bit in one field and the rest clear, or the complement. Mask
+  // bits from QUEUES up are always written as ones and must read as zeros.
+  function automatic context_t walk_pattern(int field, int position, bit zeros);
+    context_t value;
+    logic [47:0] base = '0;
+    logic [3:0] size = '0;
+    logic [15:0] tail = '0;
+    logic [15:0] credit = '0;
+    logic [MAX_QUEUES-1:0] mask = '0;
+    case (field)
+      0:       base[12 + position] = 1;
+      1:       base[32 + position] = 1;
+      2:       size[position] = 1;
+      3:       mask[position] = 1;
+      4:       tail[position] = 1;
+      default: credit[position] = 1;
+    endcase
+    if (zeros) begin
+      base = ~base & 48'hffff_ffff_f000;
+      size = ~size;
+      tail = ~tail;
+      credit = ~credit;
+      mask = ~mask;
+    end
+    for (int q = queues; q < MAX_QUEUES; q++) begin
+      mask[q] = 1;
+    end
+    value.base = base;
+    value.size = int'(size);
+    value.tail = int'(tail);
+    value.credit = int'(credit);
+    value.mask = mask;
+    return value;
+  endfunction
+
+  // The staging registers as they read back
+  context_t staged;
+
+  // Write the staging registers that differ from a pattern
+  task automatic stage_walk(context_t value);
+    logic [MAX_QUEUES-1:0] mask = model.queue_mask(value.mask);
+    if (value.base[31:12] !== staged.base[31:12]) begin
+      reg_write(REG_CTX_BASE_LO, {value.base[31:12], 12'h000});
+    end
+    if (value.base[47:32] !== staged.base[47:32]) begin
+      reg_write(REG_CTX_BASE_HI, {16'h0000, value.base[47:32]});
+    end
+    if (value.size != staged.size) begin
+      reg_write(REG_CTX_SIZE, 32'(value.size));
+    end
+    if (value.tail != staged.tail) begin
+      reg_write(REG_CTX_TAIL, 32'(value.tail));
+    end
+    if (value.credit != staged.credit) begin
+      reg_write(REG_CTX_CREDIT, 32'(value.credit));
+    end
+    for (int word = 0; word < 3; word++) begin
+      if (mask[32 * word +: 32] !== staged.mask[32 * word +: 32]) begin
+        reg_write(REG_CTX_MASK0 + 12'(4 * word), value.mask[32 * word +: 32]);
+      end
+    end
+    staged = value;
+    staged.mask = mask;
+  endtask
+
+  task automatic walk_write(int consumer, context_t value);
+    stage_walk(value);
+    reg_write(REG_CTX_CMD, 32'(consumer) | 32'h100);
+    model.write_context(consumer, value.base, value.size, value.tail, value.credit, value.mask, lite_responded);
+  endtask
+
+  task automatic walk_expect(int consumer, context_t expected, string what);
+    context_t value;
+    logic [MAX_QUEUES-1:0] mask = model.queue_mask(expected.mask);
+    read_context(consumer, value);
+    staged = value;
+    if (value.base !== expected.base || value.size != expected.size || value.mask !== mask ||
+        value.tail != expected.tail || value.credit != expected.credit) begin
+      fail($sformatf("context of consumer %0d with %s reads base %h size %h tail %h credit %h mask %h, expected base %h size %h tail %h credit %h mask %h",
+                     consumer, what, value.base, value.size, value.tail, value.credit, value.mask, expected.base,
+                     expected.size, expected.tail, expected.credit, mask));
+    end
+  endtask
+
+  // Two idle consumers at a time, each with a walking one, half a field
+  // apart, and the first pair then with a walking zero. Each read loads the
+  // staging registers over the other consumer's pattern, so a read that does
+  // nothing shows. Only the staging registers of the walked field change
+  // between patterns.
+  task automatic walk_contexts();
+    int pairs[2][2] = '{'{0, 31}, '{9, 22}};
+    string names[WALK_FIELDS] = '{"base 31:12", "base 47:32", "size", "mask", "tail", "credit"};
+    int widths[WALK_FIELDS];
+    int steps = 0;
+    widths = '{20, 16, 4, queues, 16, 16};
+
+    // Allow 400 cycles for each of the three walks' pairs of patterns, about
+    // a third more than they take.
+    watchdog_limit = cycle + 1200 * widths.sum() + 20000;
+    fabric_defaults();
+    staged.base = 'x;
+    staged.size = -1;
+    staged.tail = -1;
+    staged.credit = -1;
+    staged.mask = 'x;
+    foreach (pairs[p]) begin
+      int first = pairs[p][0];
+      int second = pairs[p][1];
+      for (int zeros = 0; zeros < 2 - p; zeros++) begin
+        string state = "set";
+        if (zeros) begin
+          state = "clear";
+        end
+        note($sformatf("walking bit %s through consumers %0d and %0d", state, first, second));
+        for (int field = 0; field < WALK_FIELDS; field++) begin
+          for (int position = 0; position < widths[field]; position++) begin
+            int other = (position + widths[field] / 2) % widths[field];
+            context_t first_value = walk_pattern(field, position, zeros);
+            context_t second_value = walk_pattern(field, other, zeros);
+            walk_write(first, first_value);
+            walk_write(second, second_value);
+            walk_expect(first, first_value, $sformatf("%s bit %0d %s", names[field], position, state));
+            walk_expect(second, second_value, $sformatf("%s bit %0d %s", names[field], other, state));
+            steps++;
+          end
+          if (model.errors != 0) begin
+            break;
+          end
+        end
+        note($sformatf("%0d pairs of patterns written and read back", steps));
+      end
+    end
+    check_registers("context walk");
+  endtask
+
   // Run selection
 
   initial begin
@@ -3295,6 +3948,8 @@ module herbarium_dqp_tb;
     crd_first = 0;
     bready_seen = 0;
     bist_watch = 0;
+    race_watch = 0;
+    race_offer = -1;
     window_start = 64'h7fff_ffff_ffff;
     window_end = 0;
     first_request_edge = -1;
@@ -3323,6 +3978,7 @@ module herbarium_dqp_tb;
       "backpressure": test_backpressure();
       "queues":       test_queues();
       "candidates":   test_candidates();
+      "bist_race":    test_bist_race();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
