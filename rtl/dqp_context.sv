@@ -406,7 +406,9 @@ module dqp_context #(
     end
   end
 
-  // A change in the same cycle as the write marks the consumer again.
+  // A change in the same cycle as the write marks the consumer again. A core
+  // reset marks every consumer, so that the cleared working registers are
+  // written back before a context read can return the old tail and credit.
   logic dirty_gclk;
 
   dqp_clock_gate u_dirty_gate (
@@ -418,7 +420,7 @@ module dqp_context #(
 
   always_ff @(posedge dirty_gclk) begin
     if (!rst_n) begin
-      dirty <= '0;
+      dirty <= '1;
     end else begin
       for (int c = 0; c < 32; c++) begin
         if ((credit_add && credit_add_consumer == 5'(c)) || (retire && retire_consumer == 5'(c))) begin

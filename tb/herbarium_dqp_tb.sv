@@ -1487,6 +1487,7 @@ module herbarium_dqp_tb;
     logic [1:0] resp;
     context_t value;
     int kept_consumer = 6;
+    int untouched[4] = '{0, 1, 17, 31};
     logic [47:0] kept_base;
     logic [MAX_QUEUES-1:0] kept_mask;
     int kept_size;
@@ -1567,6 +1568,16 @@ module herbarium_dqp_tb;
     end
     if (value.tail != 0 || value.credit != 0) begin
       fail($sformatf("core reset left tail %0d credit %0d, expected 0 and 0", value.tail, value.credit));
+    end
+
+    // consumers that no request touched since the reset read zero too
+    foreach (untouched[k]) begin
+      int consumer = untouched[k];
+      read_context(consumer, value);
+      if (value.tail != 0 || value.credit != 0) begin
+        fail($sformatf("context read of consumer %0d after the core reset: tail %0d credit %0d, expected 0 and 0",
+                       consumer, value.tail, value.credit));
+      end
     end
 
     // contexts again, then traffic from slot 0
