@@ -253,9 +253,10 @@ at its old tail and taking the count of events from bits 47:32.
 
 A message for a burst that issued no line can leave before or after the
 messages that retire earlier lines of the same consumer; the order between
-them is free. Messages that retire lines leave in issue order. A message that
-cannot leave (``crd_ready`` low) holds up retirement, and once all 64 slots
-are held it holds up new lines. A message of a burst that issued no line
+them is free. Messages that retire lines leave in issue order. While
+``crd_ready`` is low, one more message can still be formed behind the one
+that waits, and its lines retire; after that, retirement stops, and once all
+64 slots are held new lines stop too. A message of a burst that issued no line
 waits in a register of its own; while it waits, no new line is issued.
 
 Context
