@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by readers who had no part in it, and again later from the requirements and
-the plan alone. Each row gives the failing case that was worked through, its
+The plan was checked against the requirements before design work started,
+and again later from the requirements and the plan alone. Each row gives the failing case that was worked through, its
 severity, the fix now in the specification, and the testbench run or layout
 run that covers it. Run names are the testbench's ``+test=`` values.
 
@@ -174,3 +173,109 @@ Second review
        uniformly. A cycle model of an ideal selector gives about 840 lines a
        thousand cycles under it (``model/workload_rate.py``).
      - ``workload``
+
+Closure review
+--------------
+
+The signed-off design (runs 008 to 010) was read again against the
+requirements. None of these faults was visible to the sign-off command as
+configured. Row D8 was found while the tests of D5 were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A context write for consumer 3 waits in ``dqp_regs`` while the
+       consumer has lines in flight, and ``lite_rst_n`` is pulsed.
+       ``dqp_lite`` returns to idle, ``dqp_regs`` does not. The first access
+       after the release raises a request, and the late acknowledge of the
+       context write answers it: an ``ID`` read returns stale data with
+       OKAY, and a ``LEVEL`` write gets OKAY without being done.
+     - high
+     - ``dqp_regs`` returns a busy flag from the take of an access to the
+       fall of its acknowledge, and ``dqp_lite`` raises a request only while
+       it is low. The abandoned command finishes, and its acknowledge falls
+       unanswered.
+     - ``reset_lite`` (context write held by B responses, by the credit
+       port and by the memory test, then an ``ID`` read and a ``LEVEL``
+       write); fails on the RTL before the fix
+   * - D2
+     - ``lite_rst_n`` falls in the setup window of a ``lite_clk`` edge while
+       a write offers both channels. The asynchronously gated ready feeds
+       the enables of ``req_wdata``, ``state`` and ``req``, so the access can
+       start with part of its data old, and ``dqp_regs`` writes it before
+       ``dqp_lite`` is reset.
+     - high
+     - The asynchronous reset gates the handshake pins alone; every transfer
+       is counted from registers, in ``dqp_lite`` and in the core units, so
+       a transfer in the assertion window is taken whole or not at all. The
+       crossing entry of scheme "other" is gone.
+     - crossing check with the two synchronizer entries alone (run 011);
+       ``reset_lite``, ``reset_core``; four-state reset check
+   * - D3
+     - ``BIST_CTRL`` is written while the block is idle, and a request and
+       events arrive. The ready registers close two edges after the start
+       is decided, so the request is taken, its context is read after the
+       test from the March background, and its lines go to an address that
+       no software wrote.
+     - medium
+     - The register that takes the start closes ``req_ready`` and
+       ``enq_ready`` at once. The test starts an edge later only with the
+       block idle and both input buffers empty; otherwise the start is
+       dropped and the ports reopen.
+     - ``bist_race`` (nine starts against request and event traffic, each
+       ending with the start taken and both ports closed, or dropped);
+       fails on the RTL before the fix
+   * - D4
+     - The parent's divider brings ``lite_clk`` to its pin some tens of
+       picoseconds off ``clk``, which the +12 ps of hold at FF on the paths
+       between ``dqp_lite`` and ``dqp_regs`` does not cover.
+     - medium
+     - Every path between the two clocks is timed with 50 ps of offset on
+       top of each clock's uncertainty, in both directions and every mode
+       (80 ps for setup, 58 ps for hold), and the specification and the
+       integration notes state the tolerance.
+     - sign-off slack check in every mode and corner with that
+       uncertainty (run 011 and the whole runs after it)
+   * - D5
+     - At 48 queues base, size and mask fit two of the three static context
+       macros, so the third serves no function and its pins reach scan only
+       through its comparator.
+     - medium
+     - Base and size in macro 0, the mask split over macros 1 and 2, for
+       any ``QUEUES`` from 48 to 96.
+     - ``credit`` (walking ones and zeros through every context field of
+       four consumers); scan capture test, whose random patterns now reach
+       every pin of all three (run 011)
+   * - D6
+     - Any change after the RTL freeze moves the outline, because the
+       floorplan sizes the core from the synthesis of the day.
+     - medium
+     - The frozen core is set in the floorplan settings, and the die area
+       is a goal of the specification's limits.
+     - ``die_area_um2`` goal of the sign-off command; floorplan check
+       (utilization in the frozen outline, with a moved outline as its bad
+       input)
+   * - D7
+     - A surviving mutant's reason cites a property proof that is not in
+       the repository, so no reader can repeat it.
+     - low
+     - The proofs are make targets in the repository, and each reason that
+       rests on no proof says so.
+     - the proof targets listed with the mutants in the README
+   * - D8
+     - After a core reset, software reads the context of a consumer that no
+       request has touched since. The read returns the tail and credit of
+       the fourth context macro from before the reset, while the working
+       registers, which the interface page says are cleared, hold 0.
+     - low
+     - A core reset marks every consumer changed, so that the cleared
+       registers are written back before a read can return the old copy.
+     - ``reset_core`` (reads of four untouched consumers after the reset);
+       fails on the RTL before the fix
