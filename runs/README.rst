@@ -23,4 +23,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 009   make signoff, clean clone    48       +23.0       0         +12.0      0         0      9,532.2      009-clean-make-signoff
 010   make signoff, new tests      48       +23.0       0         +12.0      0         0      9,532.2      010-final-make-signoff
 011   GDS, sign-off timing         48       +22.6       0         +13.4      0         --     see 012      011-closure-layout
+012   make signoff, record fails   48       +22.6       0         +13.4      0         0      9,544.3      012-closure-rehearsal
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
