@@ -357,9 +357,9 @@ With about 8,000 um2 of cells the core is (8,000 + 14,620) / 0.56 = 40,400
 um2, about 159 um by 254 um. The outline is fixed at RTL freeze from the
 synthesized cell area with scan flip-flops.
 
-The frozen RTL (commit 732d8a2, ``QUEUES`` = 48) synthesizes to 60,085
-cells, whose area with scan flip-flops is 8,811.0 um2 (run 005). The outline
-follows from it:
+The RTL first frozen (commit 732d8a2, ``QUEUES`` = 48) synthesized to
+60,085 cells, whose area with scan flip-flops is 8,811.0 um2 (run 005). The
+outline follows from it, and the floorplan settings hold it fixed since:
 
 =============================================  ===========================
 Step                                           Value
@@ -374,6 +374,12 @@ Core on the placement grid                     161.730 x 258.660 um
 Die, with a 2.16 um margin on each side        166.050 x 262.980 um
 Die area                                       43,667.8 um2
 =============================================  ===========================
+
+The closure fixes changed the RTL twice more (closure rows D1, D2, D3 and
+D5 in commit a74df6a; row D8 in commit 1be25b7), and the RTL is frozen again
+at commit 1be25b7. It synthesizes to 60,796 cells, whose area with scan
+flip-flops is 8,830.9 um2, 56.06% of the frozen core with the macros
+(run 013).
 
 
 ==================  ==============================================================

@@ -5,16 +5,16 @@ herbarium_dqp,bench_sustained_events_per_kcycle,1000
 herbarium_dqp,bench_sustained_lines_per_kcycle,599
 herbarium_dqp,bench_workload_window_end_ns,15780
 herbarium_dqp,bench_workload_window_start_ns,5780
-herbarium_dqp,cell_area_um2,9532.21
+herbarium_dqp,cell_area_um2,9580.08
 herbarium_dqp,core_area_um2,41833.1
 herbarium_dqp,die_area_um2,43667.8
-herbarium_dqp,excepted_endpoints,9522
+herbarium_dqp,excepted_endpoints,9084
 herbarium_dqp,exceptions,11
-herbarium_dqp,hold_slack_ns,0.011968
+herbarium_dqp,hold_slack_ns,0.015682
 herbarium_dqp,max_delays_ns,13
 herbarium_dqp,period_ns,1
-herbarium_dqp,power_mw,114.206
-herbarium_dqp,setup_slack_ns,0.023011
-herbarium_dqp,synth_cells,60063
-herbarium_dqp,timed_endpoints,65199
-herbarium_dqp,wire_length_um,801303
+herbarium_dqp,power_mw,114.723
+herbarium_dqp,setup_slack_ns,0.044693
+herbarium_dqp,synth_cells,60796
+herbarium_dqp,timed_endpoints,65201
+herbarium_dqp,wire_length_um,793696
