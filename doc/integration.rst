@@ -57,7 +57,7 @@ Routing over the block
 The block uses every metal layer of the kit up to M9. Signals are routed on
 M2 to M7 and use M1 only to reach the cells' pins (flow setting
 ``signal_layers``), clock trees run on M4 to M7, and M8 and M9 carry the
-supply mesh alone. Run 008 measured 801,303 um of signal wire on M2 to M7
+supply mesh alone. Run 013 measured 793,696 um of signal wire on M2 to M7
 and none on M1, M8 or M9. The abstract obstructs M1 to M9 over the whole
 outline and leaves only V9 and Pad free. You must therefore route nothing
 over the block below V9, and take through-signals around it.
@@ -98,16 +98,17 @@ block's, your grid must keep within the rest.
 Rail    Drop in the block     Share of 0.63 V    Left to your grid
 ======  ====================  =================  ==========================
 VDD     7.10 mV               1.13%              11.8 mV (1.87%)
-VSS     5.01 mV               0.80%              13.9 mV (2.20%)
+VSS     5.00 mV               0.79%              13.9 mV (2.21%)
 ======  ====================  =================  ==========================
 
-The drops come from run 006, on the grid of the final layout. Run 008
-reports the VDD drop as 1.01%, which is 7.1 mV taken as a share of 0.70 V,
-not of the 0.63 V that the limit refers to. Both drops are estimates, because
-the macros' currents come from the abstract SRAM models.
+The drops come from run 013, on the grid of the final layout. The sign-off
+command reports them as 1.01% and 0.71%, shares of 0.70 V rather than of
+the 0.63 V that the limit refers to. Both drops are estimates, because the
+macros' currents come from the abstract SRAM models.
 
-In the testbench's sustained workload one instance draws 114.2 mW, 102.2 mW
-of it in the macros (run 008), so four instances draw about 457 mW. This
+In the testbench's sustained workload one instance draws 114.7 mW at TT,
+102.2 mW of it in the macros (run 013), so four instances draw about
+459 mW. This
 figure is an estimate on the same models.
 
 Clocks
@@ -119,8 +120,7 @@ rising edge of ``clk``, because the block times the two as one synchronous
 pair. Bring ``lite_clk`` to its pin within 50 ps of ``clk``, early or late,
 in every mode and at every corner. The constraints time every path between
 the two clocks with that offset (specification, section Clocks, resets and
-modes), but every run recorded up to run 010 predates that constraint, so
-the sign-off of the next layout is the first to confirm it.
+modes), and the block meets setup and hold with it (runs 011 and 013).
 
 The timing models give the delay from each clock pin to the block's earliest
 and latest clock sinks. The spread of ``clk`` includes the macros' own clock tree, which the block
@@ -130,11 +130,16 @@ model's own bound for the clock at the pin.
 .. include:: generated/clock_insertion.rst
 
 The port budgets below count from the mean arrival of each clock at the
-block's registers, not from the pin. Run 008 gave a clock latency at SS of
-325 ps for ``clk`` and 321 ps for ``lite_clk``, so balance your tree to the
-block as a sink of about that insertion delay. At sign-off (run 008) the
-block met setup by +23.0 ps at SS in the functional and memory-test modes and
-hold by +12.0 ps at FF.
+block's registers, not from the pin. Run 013 gave a mean clock arrival at
+the registers at SS of 307 ps for ``clk`` and 313 ps for ``lite_clk``, so
+balance your tree to the block as a sink of about that insertion delay. At
+sign-off (run 013) the block met setup by +44.7 ps at SS in the functional
+and memory-test modes and hold by +15.7 ps at FF.
+
+The timing models hold the block's 5% on-chip derate in their input
+setup and hold checks but not in their output arcs. Time each instance
+with the same derate (``set_timing_derate -late 1.05`` and ``-early 0.95``
+on the instance), or its clock-to-output comes out about 5% early.
 
 Resets
 ------

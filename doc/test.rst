@@ -125,8 +125,8 @@ To shift, hold ``test_mode`` and ``scan_en`` at 1 and pulse ``clk`` and
 ``lite_clk`` together, one bit a pulse. The shift mode of the constraints
 (``constraints/shift.sdc``) times both clocks at a period of 10 ns with
 aligned rising edges, and it gives every port 5.0 ns outside the block. At
-sign-off the shift mode met setup by +4,553 ps at SS and hold by +42.7 ps at
-SS and +17.0 ps at FF (run 007).
+sign-off the shift mode met setup by +4,391 ps at SS and hold by +34.4 ps at
+SS and +15.7 ps at FF (run 013).
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Its clock domains
 are listed in the order that the chain passes them, each with its number of
@@ -163,16 +163,16 @@ No ATPG pattern set is in the repository. Its own capture test (``make
 scan-capture``) loads random states into the routed netlist, places a
 stuck-at 0 and a stuck-at 1 in turn on the net at each address, chip-enable
 and write-enable pin of the 22 macros, and checks that one capture through
-the bypass changes the scan state. In run 010 each of the 204 pins was
-observed at both polarities, with 523 patterns. The test has these limits:
+the bypass changes the scan state. In run 011 each of the 204 pins was
+observed at both polarities, with 235 patterns, and random patterns alone
+reached every pin. The test has these limits:
 
 - The fault sits on the net at the macro pin, behind the BIST multiplexer. A
   fault on the multiplexer's functional input is not injected.
-- In the layout of run 010 the third static context macro holds no field.
-  Its pins reach scan only through its memory-test comparator, which random
-  patterns seldom arm. The capture test therefore arms the comparators
-  directly in every second pattern, and a pattern set needs directed
-  patterns for that macro.
+- Up to run 010 the third static context macro held no field, and only
+  directed patterns reached its pins. Since closure row D5 each static
+  macro holds a field, and random patterns reach all three (run 011). The
+  test still arms the comparators directly in its directed patterns.
 - The simulation has no delays, and the constraints have no mode with
   ``test_mode`` at 1 and ``scan_en`` at 0, so the capture cycle itself has
   not been timed.
@@ -184,7 +184,7 @@ Each check below has a ``-cases`` target that shows it failing on bad
 inputs, and ``make signoff`` runs them all on the routed netlist.
 
 =======================  ===========================================  ==========================================
-Target                   What it checks                               Result on the routed netlist (run 010)
+Target                   What it checks                               Result on the routed netlist (run 011)
 =======================  ===========================================  ==========================================
 ``make gate-bist``       the testbench's memory-test runs (``bist``   2 runs passed, each test within 20,000
                          and ``bist_fault``) on the netlist           cycles
