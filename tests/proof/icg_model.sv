@@ -1,0 +1,22 @@
+// Clock gate cell for the proofs
+
+// As the kit's ICGx1_ASAP7_75t_R, the gate latches its enable while CLK is
+// low and passes the high phase of CLK while the latched enable is set.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
