@@ -24,14 +24,16 @@ module burst_refresh_proof (
     held <= stimulus;
   end
 
-  // start from a reset, then take resets at any time
-  logic reset_done = 1'b0;
-  logic rst_n;
+  // Hold reset for the first whole cycle, then take resets at any time
+  logic [1:0] reset_edges = 2'd0;
+  logic       rst_n;
 
-  assign rst_n = reset_done & held[0];
+  assign rst_n = (reset_edges == 2'd2) & held[0];
 
   always_ff @(posedge clk) begin
-    reset_done <= 1'b1;
+    if (reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
   end
 
   logic        req_ready;

@@ -1,4 +1,4 @@
-// Clock gate cell for the proofs
+// Clock gate cells for the proofs
 
 // As the kit's ICGx1_ASAP7_75t_R, the gate latches its enable while CLK is
 // low and passes the high phase of CLK while the latched enable is set.
@@ -18,5 +18,22 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// The same gate on the inverted clock, as a mutant of the clock pin makes it
+module ICGx1_inverted_clock (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK (GCLK),
+    .CLK  (~CLK),
+    .ENA  (ENA),
+    .SE   (SE)
+  );
 
 endmodule

@@ -3,13 +3,14 @@
 PROOF_DIR ?= build/proof
 PROOF_RUN := tests/proof/run_proof.sh
 
-.PHONY: proof proof-cases proof-burst proof-burst-cases
+.PHONY: proof proof-cases proof-burst proof-burst-cases proof-level-gate proof-level-gate-cases
 
-proof: proof-burst
-proof-cases: proof-burst-cases
+proof: proof-burst proof-level-gate
+proof-cases: proof-burst-cases proof-level-gate-cases
 
 # A refresh pass in stage A2 always finds its burst in stage B and not
-# ending (the surviving mutant of a2_leaves in the burst engine)
+# ending, and a squash stops every pass load (the surviving mutant of
+# a2_leaves in the burst engine)
 proof-burst:
 	$(PROOF_RUN) tests/proof/burst_refresh.sby prove $(PROOF_DIR)/burst_refresh_prove
 	$(PROOF_RUN) tests/proof/burst_refresh.sby cover $(PROOF_DIR)/burst_refresh_cover
@@ -17,3 +18,13 @@ proof-burst:
 proof-burst-cases:
 	$(PROOF_RUN) tests/proof/burst_refresh.sby prove $(PROOF_DIR)/cases/burst_refresh_unguarded \
 		tests/proof/burst_refresh_unguarded.patch
+
+# A level-word gate on the inverted clock changes the levels only inside the
+# cycle of a level write or a reset (the surviving mutant of the clock pin)
+proof-level-gate:
+	$(PROOF_RUN) tests/proof/level_gate.sby prove $(PROOF_DIR)/level_gate_prove
+	$(PROOF_RUN) tests/proof/level_gate.sby cover $(PROOF_DIR)/level_gate_cover
+
+proof-level-gate-cases:
+	$(PROOF_RUN) tests/proof/level_gate.sby prove $(PROOF_DIR)/cases/level_gate_ungated \
+		tests/proof/level_gate_ungated.patch
