@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tools/sim.mk
+include tests/proof/proof.mk
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
 SIGNOFF_JOBS ?= 8
