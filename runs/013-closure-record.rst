@@ -39,3 +39,7 @@ changes as before the fixes. The die-area goal (at most 43,668 um2) and the
 rebuilt check of the four committed views passed. DRC ran on a sample of
 windows, as in every run; the own checks on the routed netlist are not part
 of this run (run 014 runs them from a clean checkout).
+
+A second draw of mutants on the same build (``--only
+lock,design,bench,mutants --seed 2``) caught 27 of 30 (3 more proved
+equivalent) and 20 of 20 in control logic; its survivors are 5, 11 and 24.
