@@ -89,7 +89,9 @@ models and are estimates.
   test:
   - 13, an inverted clock at one level-word clock gate: the levels change
     only inside the cycle of a level write or a reset, which `make
-    proof-level-gate` proves on the RTL.
+    proof-level-gate` proves, and a level write stops every pass load,
+    which `make proof-burst` proves. That no register takes the levels in
+    such a cycle otherwise is reasoned from the RTL, not proved.
   - 5, a term of the burst engine's refresh pass inverted: a refresh pass
     in stage A2 always finds its burst in stage B and not ending, which
     `make proof-burst` proves.
@@ -97,10 +99,13 @@ models and are estimates.
     are permuted alike for every access, so only the scan bypass sees it,
     which `make scan-capture` covers on the netlist. Reasoned, not proved.
   - 27, a term of the selector's group offset that only a group pointer
-    above 5 reaches, which never occurs at 48 queues. Reasoned, not proved.
+    above 5 reaches: `make proof-select` proves that no group pointer
+    passes group 5 at 48 queues (a k-induction proof that rests on a rank
+    lemma checked by 192 SAT calls).
   - 24, an emptied queue kept as a candidate for one pass while an enqueue
-    to it is pending, which costs a pass but breaks no stated rule.
-    Reasoned, not proved.
+    to another queue is pending: it loads with a count of zero, so only the
+    timing of a pass changes and no stated rule breaks. Reasoned, not
+    proved.
 
 ## Using the repository
 
@@ -113,7 +118,7 @@ models and are estimates.
 | `make check-timing-model` | each port's setup, hold and output arrival from the timing model against flat timing of the routed netlist, at each corner |
 | `make doc-picture` | the layout picture of this page |
 | `make dft-tables` | the generated tables of the integration notes and the memory test and scan description |
-| `make proof` | the property proofs behind the mutant survivors (outside CI) |
+| `make proof` | the property proofs behind the mutant survivors, and `make proof-cases` their bad inputs (outside CI, about 8 minutes) |
 | `make model` | the ordering models of the ring writer and the workload rate model (outside CI) |
 | `make signoff` | the whole flow, the project's own checks on the routed netlist and on their bad inputs, and the sign-off command |
 | `make cases` | each own check on its bad inputs, every one of which must fail it |
