@@ -26,4 +26,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 012   make signoff, record fails   48       +22.6       0         +13.4      0         0      9,544.3      012-closure-rehearsal
 013   whole sign-off, record       48       +44.7       0         +15.7      0         0      9,580.1      013-closure-record
 014   make signoff, release cand.  48       +44.7       0         +15.7      0         0      9,580.1      014-release-make-signoff
+015   release run (--release)      48       +44.7       0         +15.7      0         0      9,580.1      015-release
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

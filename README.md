@@ -15,11 +15,14 @@ The picture shows the placement of run 013, with the banks, their channels,
 the crossbar band, the line buffers, the context macros, the fences and the
 pin groups named, beside its routed signal wires (`make doc-picture`).
 
-**Status: signed off, release 1.0 in preparation.** The closure fixes
-(design review rows D1 to D8) are in, the RTL is frozen again at commit
-1be25b7 (`QUEUES` = 48), and the layout of that RTL in the frozen outline
-passed the whole sign-off command (SIGNOFF PASS, run 013, which also
-renewed `runs/signoff.csv`). `signoff/pending` is empty.
+**Status: release 1.0, signed off.** Release 1.0 is the annotated tag
+`v1.0` on commit 38f4ead. From a clean checkout of that commit, `make
+signoff` rebuilt the layout bit for bit, passed every own check on the
+routed netlist and on its bad inputs, and ended in SIGNOFF PASS (run 014),
+and `signoff run signoff/herbarium_dqp.toml --release` passed (run 015).
+The closure fixes (design review rows D1 to D8) are in, and the RTL is
+frozen again at commit 1be25b7 (`QUEUES` = 48). `signoff/pending` is empty.
+Commits after the tag add only the records of those runs and this status.
 
 **Outline:** a die of 166.050 x 262.980 um (43,667.8 um2) around a core of
 161.730 x 258.660 um, fixed at the first RTL freeze and set in the
@@ -29,8 +32,10 @@ estimate of 50,000.
 
 ## Targets and results
 
-Figures are from run 013 on commit 1be25b7's RTL unless the table says
-otherwise; the run records in `runs/` give the commit of each run.
+Figures are from run 013 (commit 1be25b7's RTL, the layout of release 1.0)
+unless the table says otherwise; run 014 repeated every one of them within
+the record's 2% from a clean checkout of 38f4ead, and the run records in
+`runs/` give the commit of each run.
 
 | Target | Bound | Result | Run |
 |---|---|---|---|
@@ -42,15 +47,15 @@ otherwise; the run records in `runs/` give the commit of each run.
 | Utilization in the frozen outline | 56% at freeze | 56.06% | 013 |
 | Static IR drop, each rail | at most 3% | 1.01% VDD, 0.71% VSS (estimate) | 013 |
 | DRC | no class beyond a stock block's | 0 judged on the sampled windows | 013 |
-| SLVT share | at most 25% | 7.7% | 011 |
+| SLVT share | at most 25% | 5.9% | 014 |
 | Sustained lines a thousand cycles | at least 500 | 599 | 013, bench `workload` |
 | Sustained events a thousand cycles | at least 1,000 | 1,000 | 013, bench `workload` |
 | First line, request to AWVALID | at most 8 cycles | 7 | 013, every bench run |
 | Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and netlists | 013 |
-| Scan | 16 chains within 10% | 588 to 589 cells; shift and bypass capture pass on the routed netlist | 011 |
+| Scan | 16 chains within 10% | 588 to 589 cells; shift and bypass capture pass on the routed netlist | 014 |
 | Coverage | 90% of lines and branches | 99.9% and 98.2% | 013 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, at the default draw and at seed 2 | 013 |
-| Timing model against flat timing | each port within 2 ps | largest difference 1.05 ps (SS) | 011 |
+| Timing model against flat timing | each port within 2 ps | largest difference 0.97 ps (SS) | 014 |
 
 Figures of power, IR drop and the macro paths rest on the abstract SRAM
 models and are estimates.
