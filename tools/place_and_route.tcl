@@ -11,3 +11,13 @@ set route_options [list -droute_stop_file $flow_dir/route.stop]
 proc wiring_faults {} {
     check_wiring
 }
+
+# Endpoints that a pin reaches through any cell arc: register inputs, clock
+# gate enables and output ports
+proc fanout_endpoints {pin} {
+    get_fanout -from $pin -endpoints_only -trace_arcs all
+}
+
+# The timing model writer gives each arc to an output twice and marks the
+# early one with an sdf_cond, as this comment of its own says
+set model_early_note {Early times stand in the groups with an sdf_cond}
