@@ -137,9 +137,12 @@ sign-off (run 013) the block met setup by +44.7 ps at SS in the functional
 and memory-test modes and hold by +15.7 ps at FF.
 
 The timing models hold the block's 5% on-chip derate in their input
-setup and hold checks but not in their output arcs. Time each instance
-with the same derate (``set_timing_derate -late 1.05`` and ``-early 0.95``
-on the instance), or its clock-to-output comes out about 5% early.
+setup and hold checks and in their output arcs, whose late delays are
+scaled by 1.05 and early delays by 0.95. Set the derate of each instance
+to 1.0 (``set_timing_derate -late 1.0 -cell_delay`` and ``-early 1.0`` on
+the instance), or a derate that you give the whole design is applied a
+second time, and the clock-to-output of ``axi_awvalid`` at SS comes out
+28 ps later. The clock sink delays in the table above are not derated.
 
 Resets
 ------

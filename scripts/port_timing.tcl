@@ -1,6 +1,9 @@
 # Herbarium-DQP port timing at one corner
 
 source flow/settings.tcl
+if {[info exists ::env(PORT_TIMING_THREADS)]} {
+    set threads $::env(PORT_TIMING_THREADS)
+}
 set side $::env(PORT_TIMING_SIDE)
 set corner $::env(PORT_TIMING_CORNER)
 set corners [list $corner]
@@ -62,7 +65,8 @@ if {$side eq "model"} {
 }
 
 # Write each port's worst setup and hold slack, and each output's latest
-# and earliest arrival, in ps
+# and earliest arrival, in ps, at every point of clock slew, input slew
+# and load
 set clocks {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -73,33 +77,47 @@ set ports {}
 foreach port [get_ports *] {
     dict set ports [get_full_name $port] $port
 }
+set inputs [lmap name [dict keys $ports] {
+    set port [dict get $ports $name]
+    if {$name in $clocks || [get_property $port direction] ni {input inout}} continue
+    set port
+}]
+set points $::env(PORT_TIMING_POINTS)
 set out [open $::env(PORT_TIMING_OUT).tmp w]
 puts $out "# port timing, $side, corner $corner"
-puts $out [join {port direction setup_ps hold_ps arrival_max_ps arrival_min_ps} \t]
-set count 0
+puts $out [join {port direction clock_slew_ps input_slew_ps load_ff setup_ps hold_ps arrival_max_ps arrival_min_ps} \t]
 foreach name [lsort [dict keys $ports]] {
-    set port [dict get $ports $name]
-    set direction [get_property $port direction]
     if {$name in $clocks} {
-        puts $out [join [list $name clock - - - -] \t]
-        continue
+        puts $out [join [list $name clock - - - - - - -] \t]
+    } elseif {$name in $missing} {
+        puts $out [join [list $name absent - - - - - - -] \t]
     }
-    if {$name in $missing} {
-        puts $out [join [list $name absent - - - -] \t]
-        continue
-    }
-    set setup [figure [get_property $port slack_max]]
-    set hold [figure [get_property $port slack_min]]
-    set late -
-    set early -
-    if {$direction eq "output"} {
-        set late [extreme max [list [get_property $port arrival_max_rise] [get_property $port arrival_max_fall]]]
-        set early [extreme min [list [get_property $port arrival_min_rise] [get_property $port arrival_min_fall]]]
-    }
-    puts $out [join [list $name $direction $setup $hold $late $early] \t]
-    incr count
 }
-puts $out "# end, $count ports"
+set count 0
+foreach point $points {
+    lassign $point clock_slew input_slew load
+    set_input_transition $clock_slew [get_ports $clocks]
+    set_input_transition $input_slew $inputs
+    set_load $load [all_outputs]
+    set count 0
+    foreach name [lsort [dict keys $ports]] {
+        if {$name in $clocks || $name in $missing} continue
+        set port [dict get $ports $name]
+        set direction [get_property $port direction]
+        set setup [figure [get_property $port slack_max]]
+        set hold [figure [get_property $port slack_min]]
+        set late -
+        set early -
+        if {$direction eq "output"} {
+            set late [extreme max [list [get_property $port arrival_max_rise] [get_property $port arrival_max_fall]]]
+            set early [extreme min [list [get_property $port arrival_min_rise] [get_property $port arrival_min_fall]]]
+        }
+        puts $out [join [list $name $direction $clock_slew $input_slew $load $setup $hold $late $early] \t]
+        incr count
+    }
+    puts "port timing, $side, $corner: clock slew $clock_slew ps, input slew $input_slew ps, load $load fF"
+}
+puts $out "# end, $count ports at [llength $points] points"
 close $out
 file rename -force $::env(PORT_TIMING_OUT).tmp $::env(PORT_TIMING_OUT)
-puts "port timing, $side, $corner: $count ports written to $::env(PORT_TIMING_OUT)"
+puts "port timing, $side, $corner: $count ports at [llength $points] points written to $::env(PORT_TIMING_OUT)"

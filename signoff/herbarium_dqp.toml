@@ -72,19 +72,19 @@ to = ["u_lite_reset.async_stages"]
 reason = "the AXI4-Lite reset input enters only its own two-stage synchronizer"
 
 
-# Hand-off views committed under views/, held equal to a fresh make views
+# Hand-off views of release 1.0, held equal to a fresh make views
 [[rebuilt]]
-committed = "views/herbarium_dqp.lef"
+committed = "views/release-1.0/herbarium_dqp.lef"
 built = "build/flow/views/herbarium_dqp.lef"
 
 [[rebuilt]]
-committed = "views/herbarium_dqp_SS.lib"
+committed = "views/release-1.0/herbarium_dqp_SS.lib"
 built = "build/flow/views/herbarium_dqp_SS.lib"
 
 [[rebuilt]]
-committed = "views/herbarium_dqp_TT.lib"
+committed = "views/release-1.0/herbarium_dqp_TT.lib"
 built = "build/flow/views/herbarium_dqp_TT.lib"
 
 [[rebuilt]]
-committed = "views/herbarium_dqp_FF.lib"
+committed = "views/release-1.0/herbarium_dqp_FF.lib"
 built = "build/flow/views/herbarium_dqp_FF.lib"
