@@ -6,15 +6,17 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/sim.mk
 include tests/proof/proof.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test model signoff bench cases dft-tables dft-tables-cases
+.PHONY: all test model signoff eco-signoff bench cases dft-tables dft-tables-cases
 
-# Build the layout, its hand-off views (GDS, LEF, Liberty by corner,
-# netlist, SPEF, SDC by mode and a manifest) and the pictures
-all: gds views picture final-picture $(FLOW_DIR)/layout.png
+# Build the layout of release 1.0, ECO 1 on it (release 1.1), the hand-off
+# views of both (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and
+# a manifest) and the pictures
+all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views
 
 # The checks of every landing
 test:
@@ -40,6 +42,13 @@ signoff: all
 	$(MAKE) check-clocks check-vt check-floorplan equivalence-final check-timing-model
 	$(MAKE) cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) eco-signoff
+
+# ECO 1: the project's own checks on its routed netlist and their bad
+# inputs, its equivalence with the patched RTL, and its sign-off
+eco-signoff: all
+	$(MAKE) eco-checks equivalence-eco eco-cases
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Feed each own check its bad inputs, every one of which must fail it
 cases: all

@@ -31,6 +31,11 @@ step() {
 # Specification lock, design description, testbench, coverage and mutants
 step function signoff run "$config" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_function
 
+# ECO 1: the patches applied to a copy of the released source, and that
+# copy's lock, design description and testbench
+step eco_source make eco-source
+step eco_function signoff run signoff/herbarium_dqp_eco1.toml --only lock,design,bench --out build/ci/signoff_eco
+
 # Flow through placement, which stops on an unconstrained endpoint, an
 # unmatched constraint, an illegal macro or an unconnected supply
 step place make place

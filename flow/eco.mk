@@ -1,0 +1,91 @@
+# Herbarium-DQP ECO 1 on the routed layout of release 1.0
+
+ECO_NAME := eco1
+ECO_DIR := build/$(ECO_NAME)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/tb.patch
+ECO_CONFIG := signoff/herbarium_dqp_$(ECO_NAME).toml
+ECO_START := build/flow/6_final.odb
+ECO_ENV := FLOW_DIR=build/flow ECO_DIR=$(ECO_DIR) FLOW_TOOL_OPTIONS=$(PLACE_AND_ROUTE_OPTIONS)
+ECO_SOURCE_FILES := $(shell find rtl tb sim -type f | sort)
+
+.PHONY: eco-source eco-synth eco eco-gds eco-views eco-bench eco-checks eco-cases equivalence-eco \
+	equivalence-eco-cases eco-views-commit
+
+# The released source with the ECO's patches, in the build folder
+eco-source: $(ECO_SOURCE)/design.json
+$(ECO_DIR)/source.sha: $(ECO_PATCHES) $(ECO_SOURCE_FILES) design.json scripts/eco_source.py FORCE
+	$(call content_stamp)
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
+	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
+
+# A fresh synthesis of the patched RTL, which the ECO's netlist must equal
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
+ECO_TB = $(shell cat $(ECO_SOURCE)/tb/files.f)
+eco-synth: $(ECO_DIR)/synth/synth.v
+$(ECO_DIR)/synth.sha: $(ECO_SOURCE)/design.json $(FLOW_SDC) tools/synthesize.tcl FORCE
+	$(call content_stamp,QUEUES=$(QUEUES) $$(sha256sum $(ECO_RTL)))
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.sha
+	@mkdir -p $(ECO_DIR)/logs
+	set -o pipefail; TMPDIR=/tmp $(SYNTHESIZE) $(FLOW_TOP) $(QUEUES) $(ECO_DIR)/synth \
+		constraints/func.sdc $(FLOW_PERIOD) $(FLOW_THREADS) $(ECO_RTL) 2>&1 \
+		| tee $(ECO_DIR)/logs/synth.log
+
+# The netlist change on the routed database, with its legal places, routes,
+# fill, extraction and timing
+eco: $(ECO_DIR)/6_final.odb
+$(ECO_DIR)/6_final.sha: $(ECO_START) flow/$(ECO_NAME).tcl flow/timing_report.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sha
+	@mkdir -p $(ECO_DIR)/logs
+	set -o pipefail; $(ECO_ENV) $(PLACE_AND_ROUTE) flow/$(ECO_NAME).tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+
+eco-gds: $(ECO_DIR)/6_final.gds
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
+	set -o pipefail; klayout -zz -r flow/gds.py -rd design_def=$< -rd gds=$@.tmp \
+		-rd platform=$(FLOW_PLATFORM) -rd macros="$(FLOW_MACROS)" -rd empty='fakeram.*' \
+		2>&1 | tee $(ECO_DIR)/logs/gds.log
+	mv $@.tmp $@
+
+# Hand-off views of the ECO's database
+eco-views: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.spef
+	$(MAKE) -f flow/views.mk FLOW_DIR=$(ECO_DIR) views check-timing-model
+
+eco-views-commit: eco-views
+	$(MAKE) -f flow/views.mk FLOW_DIR=$(ECO_DIR) VIEWS_RELEASE=1.1 views-commit
+
+# The ECO's netlist against the patched RTL. The synthesis stages of the
+# release do not describe this netlist, so no hints are given.
+equivalence-eco: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
+	$(CHECK_EQUIVALENCE) $< $(ECO_DIR)/no_hints $(ECO_DIR)/equivalence $(QUEUES) $(ECO_RTL)
+
+# The same netlist against the released RTL must fail
+equivalence-eco-cases: $(ECO_DIR)/6_final.v
+	status=0; $(CHECK_EQUIVALENCE) $< $(ECO_DIR)/no_hints $(ECO_DIR)/equivalence_released $(QUEUES) \
+		$(FLOW_RTL) > $(ECO_DIR)/equivalence_released.log 2>&1 || status=$$?; \
+		tail -n 3 $(ECO_DIR)/equivalence_released.log; \
+		python3 scripts/expect_failure.py --name eco_netlist_against_released_rtl --status $$status \
+			--log $(ECO_DIR)/equivalence_released.log --verdict 'NOT EQUIVALENT'
+
+# The patched testbench on the patched RTL, as sign-off runs it
+eco-bench: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/bench
+
+# The project's own checks on the ECO's routed netlist: four-state reset,
+# shift through every chain, capture through the macro bypass, the memory
+# test, clock arrivals, threshold shares and the floorplan
+ECO_DFT := DFT_DIR=$(ECO_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GATE_NETLISTS=$(ECO_DIR)/6_final.v \
+	SCAN_NETLIST=$(ECO_DIR)/6_final.v CAPTURE_NETLIST=$(ECO_DIR)/6_final.v GATE_BIST_CASE=$(ECO_DIR)/6_final.v
+eco-checks: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
+	$(MAKE) xcheck xcheck-gates scan-shift scan-capture gate-bist $(ECO_DFT)
+	python3 scripts/check_clocks.py --def $(ECO_DIR)/6_final.def --settings flow/settings.tcl \
+		--sdc $(FLOW_SDC_MAIN) --out $(ECO_DIR)/clocks
+	python3 scripts/check_vt.py --settings flow/settings.tcl $(ECO_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+		--floorplan build/flow/2_3_scan.def --placed $(ECO_DIR)/6_final.def
+
+# Their bad inputs, made from the ECO's netlist
+eco-cases: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
+	$(MAKE) scan-shift-cases scan-capture-cases gate-bist-cases $(ECO_DFT)
+	$(MAKE) equivalence-eco-cases
