@@ -10,7 +10,7 @@ ECO_ENV := FLOW_DIR=build/flow ECO_DIR=$(ECO_DIR) FLOW_TOOL_OPTIONS=$(PLACE_AND_
 ECO_SOURCE_FILES := $(shell find rtl tb sim -type f | sort)
 
 .PHONY: eco-source eco-synth eco eco-gds eco-views eco-bench eco-checks eco-cases equivalence-eco \
-	equivalence-eco-cases eco-views-commit
+	equivalence-eco-cases eco-views-commit eco-test-released
 
 # The released source with the ECO's patches, in the build folder
 eco-source: $(ECO_SOURCE)/design.json
@@ -85,7 +85,17 @@ eco-checks: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan build/flow/2_3_scan.def --placed $(ECO_DIR)/6_final.def
 
-# Their bad inputs, made from the ECO's netlist
+# The patched memory-test run on the released RTL, which must fail it
+eco-test-released: $(ECO_SOURCE)/design.json
+	@mkdir -p $(ECO_DIR)/released
+	status=0; $(DFT_SIM) --top herbarium_dqp_tb $(DFT_MACROS) -v $(DFT_ICG) $(FLOW_RTL) $(ECO_TB) +test=bist \
+		> $(ECO_DIR)/released/bist.log 2>&1 || status=$$?; \
+		grep -E '^(ERROR|BENCH)' $(ECO_DIR)/released/bist.log | head -n 6; \
+		python3 scripts/expect_failure.py --name eco_bench_on_released_rtl --log $(ECO_DIR)/released/bist.log \
+			--status $$status --zero-status --verdict 'BENCH FAIL' \
+			--expect 'right after the memory test: context read of consumer 3'
+
+# Their bad inputs, made from the ECO's netlist, and the released RTL
 eco-cases: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
 	$(MAKE) scan-shift-cases scan-capture-cases gate-bist-cases $(ECO_DFT)
-	$(MAKE) equivalence-eco-cases
+	$(MAKE) equivalence-eco-cases eco-test-released
