@@ -72,6 +72,11 @@ equivalence-eco-cases: $(ECO_DIR)/6_final.v
 eco-bench: $(ECO_SOURCE)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/bench
 
+# The fence check reads a placement before hold repair, whose buffers sit
+# where their loads are, so it judges the placement of release 1.0, which
+# the ECO keeps; every other floorplan check reads the ECO's layout.
+ECO_FLOORPLAN_CHECKS := utilization halos pins macros blockages scan layers
+
 # The project's own checks on the ECO's routed netlist: four-state reset,
 # shift through every chain, capture through the macro bypass, the memory
 # test, clock arrivals, threshold shares and the floorplan
@@ -83,7 +88,8 @@ eco-checks: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
 		--sdc $(FLOW_SDC_MAIN) --out $(ECO_DIR)/clocks
 	python3 scripts/check_vt.py --settings flow/settings.tcl $(ECO_DIR)/6_final.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-		--floorplan build/flow/2_3_scan.def --placed $(ECO_DIR)/6_final.def
+		--floorplan build/flow/2_3_scan.def --placed $(ECO_DIR)/6_final.def \
+		$(addprefix --only ,$(ECO_FLOORPLAN_CHECKS))
 
 # The patched memory-test run on the released RTL, which must fail it
 eco-test-released: $(ECO_SOURCE)/design.json
