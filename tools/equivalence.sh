@@ -57,4 +57,14 @@ cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
 echo "equivalence: eqcheck ended with $status"
+
+# Say in the project's words what the answer was
+if grep -q "paired registers differ" eqcheck.log; then
+    echo "equivalence: a simulation run made paired registers differ"
+fi
+case $status in
+    0) echo "equivalence: PROVED" ;;
+    1) echo "equivalence: NOT EQUAL, a difference was found" ;;
+    *) echo "equivalence: NOT PROVED, no answer" ;;
+esac
 exit $status
