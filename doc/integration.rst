@@ -2,7 +2,7 @@ Herbarium-DQP integration
 =========================
 
 Herbarium-DQP (``herbarium_dqp``) is handed to chip integration as release
-1.0, a flat ASAP7 hard block that runs its core on ``clk`` at 1.0 GHz and
+1.1, a flat ASAP7 hard block that runs its core on ``clk`` at 1.0 GHz and
 its AXI4-Lite port on ``lite_clk`` at 500 MHz. The processor carries four
 instances, one per mesh quadrant. You place each instance from its abstract,
 time it with its timing models, feed it through its own M9 supply straps,
@@ -15,7 +15,15 @@ memory test and scan in the Herbarium-DQP memory test and scan page.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views``.
+Release 1.1 is the routed layout of release 1.0 with engineering change 1,
+in which the memory test clears every consumer's working registers (see the
+Herbarium-DQP specification, section Engineering change 1). The change adds
+25 cells and moves none, so the outline, pins, supply straps, placement of
+every other cell and the clock trees are those of release 1.0. ``make
+eco-views`` writes the views of release 1.1 into ``build/eco1/views``, and
+``make views`` those of release 1.0 into ``build/flow/views``. The abstract
+and the timing models of each release are kept in ``views/release-1.1`` and
+``views/release-1.0``.
 
 ==================  ==============================================================
 File                Contents

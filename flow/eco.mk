@@ -60,13 +60,16 @@ eco-views-commit: eco-views
 equivalence-eco: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
 	$(CHECK_EQUIVALENCE) $< $(ECO_DIR)/no_hints $(ECO_DIR)/equivalence $(QUEUES) $(ECO_RTL)
 
-# The same netlist against the released RTL must fail
+# The same netlist against the released RTL must fail. The difference
+# shows only after a whole memory test, too deep for a trace, so the check
+# ends without a proof, on registers that it saw differ.
 equivalence-eco-cases: $(ECO_DIR)/6_final.v
 	status=0; $(CHECK_EQUIVALENCE) $< $(ECO_DIR)/no_hints $(ECO_DIR)/equivalence_released $(QUEUES) \
 		$(FLOW_RTL) > $(ECO_DIR)/equivalence_released.log 2>&1 || status=$$?; \
 		tail -n 3 $(ECO_DIR)/equivalence_released.log; \
 		python3 scripts/expect_failure.py --name eco_netlist_against_released_rtl --status $$status \
-			--log $(ECO_DIR)/equivalence_released.log --verdict 'NOT EQUIVALENT'
+			--log $(ECO_DIR)/equivalence_released.log --verdict 'equivalence: NOT' \
+			--expect 'made paired registers differ'
 
 # The patched testbench on the patched RTL, as sign-off runs it
 eco-bench: $(ECO_SOURCE)/design.json
