@@ -279,3 +279,73 @@ configured. Row D8 was found while the tests of D5 were written.
        registers are written back before a read can return the old copy.
      - ``reset_core`` (reads of four untouched consumers after the reset);
        fails on the RTL before the fix
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 38f4ead) was read again: the README, the run records, the
+constraints, the integration notes, the timing models, the context unit's
+working registers and the layout picture. Row F5 changes function and is
+made as an engineering change on the routed layout of release 1.0 (release
+1.1); rows F1 to F4 fix the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A parent times an instance from the SS timing model alone. The model
+       carries the 5% derate in its input checks but not in its output
+       arcs, so the 433 ps clock-to-output of ``axi_awvalid`` reads about
+       22 ps early against flat timing. The model check compared only the
+       first slew and the 10 fF load, in the functional mode.
+     - medium
+     - The model writer ignores every derate setting on its output arcs, so
+       the views session scales the late arcs to the outputs by 1.05 and the
+       early ones by 0.95. The model check times every port at three clock
+       slews, three input slews and three loads, in the functional and
+       memory-test modes, at SS, TT and FF.
+     - ``make check-timing-model`` and its bad inputs, among them the
+       underated model and figures moved at inner table points; the
+       ``[[rebuilt]]`` views of both configurations
+   * - F2
+     - A clone of main shows no tag, while the README names release 1.0 by
+       the tag ``v1.0``.
+     - low
+     - The README has a release table that names each release by its
+       commit; the annotated tags are created as well.
+     - the README
+   * - F3
+     - The record of run 014 says that the proofs passed in a person's
+       build, a person the project does not have.
+     - low
+     - The record names the build folder of the working checkout.
+     - the record of run 014
+   * - F4
+     - The README gives the IR drop as 1.01% and 0.71%, shares of 0.70 V,
+       against a limit set on the 0.63 V SS supply.
+     - low
+     - The README gives the drop as a share of 0.63 V and names the rail.
+     - the README
+   * - F5
+     - A request for consumer 3, which has credit 20, waits through a memory
+       test and is taken at its end. Its burst uses the credit from before
+       the test and the base, size and mask that the test left in the
+       context memories, so the first event enqueued into a queue that the
+       pattern's mask holds is written to the pattern's address.
+     - high
+     - The memory test clears every consumer's tail, credit and lines in
+       flight as the core reset does, and holds every write-back mark set
+       while it owns the macros, so that the cleared values are written
+       back after it. Made as ECO 1 on the routed layout of release 1.0
+       (``eco/eco1``, ``flow/eco1.tcl``).
+     - ``bist`` (a request and events of consumer 3 held through the test:
+       no line after it, context reads of tail 0 and credit 0, traffic again
+       after a context write; a core reset during a test), which fails on
+       the RTL of release 1.0; the ECO's equivalence with the patched RTL
+       and its sign-off

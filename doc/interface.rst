@@ -286,6 +286,15 @@ A context read returns the static fields and the current tail and credit.
 After power-on, after a core reset and after the memory test, software must
 write each consumer's whole context before it sends that consumer a request.
 
+A core reset and the memory test both clear every consumer's tail, credit
+and lines in flight to 0, and the cleared tail and credit are written to the
+context memory before any context read can return them. A consumer with
+credit 0 issues no line, so no line leaves for a consumer between the end of
+a memory test and the next write of its context, unless a request returns
+credits in that time. The static fields are not cleared: after the memory
+test they hold its last pattern. Release 1.0 cleared the working registers
+on a core reset only, and kept them through the memory test.
+
 Registers
 ---------
 
@@ -355,7 +364,15 @@ over all 22 macros at once, in about 5,200 cycles, and must end within
 accesses wait. At its end
 ``STATUS`` shows done, ``BIST_DONE`` has all 22 bits set and ``BIST_FAIL``
 has a bit set for each macro that read a wrong value. The queues are then
-empty, and every context must be written again.
+empty, every consumer's tail, credit and lines in flight are 0 (see Context),
+and every context must be written again.
+
+A request that is offered during the test waits with ``req_valid`` high and
+is taken when ``req_ready`` rises after the test. Its returned credits are
+added to a credit of 0, so a request that returns none ends its burst at
+once with all its lines unserved, and its credit message reports them.
+Software that must send a request across a memory test therefore returns no
+credits in it.
 
 ===========  ============================================
 Bits         Macros
@@ -383,7 +400,8 @@ synchronous reset is taken whole or not at all, never in part.
 
 ``rst_n`` alone
    Clears the queues, the pipeline, the slot table, every consumer's working
-   registers (tail, credit and lines in flight become 0), ``ERROR``, the
+   registers (tail, credit and lines in flight become 0, as after the memory
+   test), ``ERROR``, the
    counters, the priority levels and the memory-test state. The context
    memories keep their contents. Because ``rst_n`` is also the reset of the
    AXI4 write link and of the credit link, the fabric port and the credit
@@ -427,6 +445,10 @@ Context read during a write-back          the read returns the current tail and 
 Memory test start while not idle          ignored
 Memory test start with a request or an    the start is dropped; both ports reopen
 event accepted at the edge that takes it  one edge later
+Request offered during the memory test    taken after the test, with the consumer's
+                                          credit cleared to 0
+Core reset during the memory test         the test ends at once; STATUS shows
+                                          neither running nor done
 A register write and a core event on one  the core event first (a counter increment
 counter in one cycle                      or an error bit set is not lost)
 ========================================  =============================================

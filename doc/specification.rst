@@ -420,6 +420,41 @@ access, since M1 carries the cell pins and rails. Static IR drop is at most 3% o
 and 0.5 mW for each 32x46 macro, 40 mW for the macros in all. Cells are LVT
 and RVT, with SLVT at most 25% of the cells.
 
+Engineering change 1 (release 1.1)
+----------------------------------
+
+Release 1.1 is release 1.0 with one functional change, made on the routed
+layout of release 1.0 and not by a new layout. The RTL and layout scripts of
+release 1.0 stay as they are, so that the build still makes its layout bit
+for bit. The change stands as patches in ``eco/eco1`` (RTL and testbench),
+which the build applies to a copy of the released source.
+
+The change. The memory test clears every consumer's tail, credit and lines
+in flight, as the core reset does. In release 1.0 a request that waited
+through the test was taken at its end with the working credit from before
+the test, and its burst read base, size and mask from the context memories,
+which then hold the test's last pattern, so the block could write lines to
+the pattern's address. In ``dqp_context`` the clear of the working registers
+and the enable of their clock gates take ``bist.en`` beside the core reset,
+and the write-back marks are held set while ``bist.en`` is high. The test owns
+the dynamic context memory exactly while ``bist.en`` is high, so the
+write-back of each cleared tail and credit reaches the memory after the test
+has released it. A write-back issued during the test is lost, but its mark
+stays set, and a context read right after the test writes that consumer's
+registers back before it reads.
+
+The layout change. The script ``flow/eco1.tcl`` finds the core reset's tree
+by setting its synchronizer's output to each value in turn and keeping the
+nets that follow it, then keeps the pins at the tree's edge whose every
+endpoint is a working register or its clock gate (138 pins on 16 nets). Each
+group of at most twelve of those pins on one net is moved behind a new AND
+gate (a net low in reset) or OR gate (a net high in reset) whose second input
+is the test's enable, taken from its register by a new buffer and, for the OR
+gates, an inverter. Only the new cells are legalized, the rest locked; the
+fill cells in their way are taken out and the gaps filled again; the touched
+nets are routed again. No flip-flop is added, so the scan chains and their
+table are those of release 1.0.
+
 Limits and checks
 -----------------
 

@@ -39,6 +39,7 @@ table script, and the cases of the clock, SLVT and floorplan checks (the
 floorplan check now also on a moved outline).
 
 The property proofs (``make proof proof-cases``) are outside ``make
-signoff``; they passed on the same commit in the lead's build, in 8
-minutes, and each failed on its bad input. The same commit passed CI
+signoff``; they were run on the same commit in the working checkout's
+build folder, not in the clean checkout, and passed in 8 minutes, each
+failing on its bad input. The same commit passed CI
 (``.ci/run`` on a clean clone with an empty ``HOME``): 7 steps, 9 minutes.

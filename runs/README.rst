@@ -7,7 +7,8 @@ ideal clocks. Area is the standard-cell area without the 14,620 um2 of
 macros. A dash means the stage was not reached.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (run 008), and later runs compare their figures with it.
+``--record`` (run 008 for the block, run 017 for ECO 1), and later runs
+compare their figures with it.
 
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
 Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
@@ -27,4 +28,6 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 013   whole sign-off, record       48       +44.7       0         +15.7      0         0      9,580.1      013-closure-record
 014   make signoff, release cand.  48       +44.7       0         +15.7      0         0      9,580.1      014-release-make-signoff
 015   release run (--release)      48       +44.7       0         +15.7      0         0      9,580.1      015-release
+016   ECO 1 on release 1.0         48       +35.0       0         +12.3      0         0      see 017      016-eco1-layout
+017   whole sign-off of ECO 1      48       +43.7       0         +15.7      0         0      9,582.9      017-eco1-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

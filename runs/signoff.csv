@@ -18,3 +18,22 @@ herbarium_dqp,setup_slack_ns,0.044693
 herbarium_dqp,synth_cells,60796
 herbarium_dqp,timed_endpoints,65201
 herbarium_dqp,wire_length_um,793696
+herbarium_dqp_eco1,bench_first_line_cycles,7
+herbarium_dqp_eco1,bench_mbist_cycles,5136
+herbarium_dqp_eco1,bench_sustained_events_per_kcycle,1000
+herbarium_dqp_eco1,bench_sustained_lines_per_kcycle,599
+herbarium_dqp_eco1,bench_workload_window_end_ns,15780
+herbarium_dqp_eco1,bench_workload_window_start_ns,5780
+herbarium_dqp_eco1,cell_area_um2,9582.91
+herbarium_dqp_eco1,core_area_um2,41833.1
+herbarium_dqp_eco1,die_area_um2,43667.8
+herbarium_dqp_eco1,excepted_endpoints,9084
+herbarium_dqp_eco1,exceptions,11
+herbarium_dqp_eco1,hold_slack_ns,0.01571
+herbarium_dqp_eco1,max_delays_ns,13
+herbarium_dqp_eco1,period_ns,1
+herbarium_dqp_eco1,power_mw,114.724
+herbarium_dqp_eco1,setup_slack_ns,0.043736
+herbarium_dqp_eco1,synth_cells,59397
+herbarium_dqp_eco1,timed_endpoints,63888
+herbarium_dqp_eco1,wire_length_um,794287
