@@ -20,11 +20,12 @@ $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
 	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
 
 # A fresh synthesis of the patched RTL, which the ECO's netlist must equal
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
-ECO_TB = $(shell cat $(ECO_SOURCE)/tb/files.f)
+ECO_RTL = $(shell test -f $(ECO_SOURCE)/design.json && python3 -c \
+	'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
+ECO_TB = $(shell test -f $(ECO_SOURCE)/tb/files.f && cat $(ECO_SOURCE)/tb/files.f)
 eco-synth: $(ECO_DIR)/synth/synth.v
-$(ECO_DIR)/synth.sha: $(ECO_SOURCE)/design.json $(FLOW_SDC) tools/synthesize.tcl FORCE
-	$(call content_stamp,QUEUES=$(QUEUES) $$(sha256sum $(ECO_RTL)))
+$(ECO_DIR)/synth.sha: $(ECO_DIR)/source.sha $(ECO_SOURCE)/design.json $(FLOW_SDC) tools/synthesize.tcl FORCE
+	$(call content_stamp,QUEUES=$(QUEUES))
 $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.sha
 	@mkdir -p $(ECO_DIR)/logs
 	set -o pipefail; TMPDIR=/tmp $(SYNTHESIZE) $(FLOW_TOP) $(QUEUES) $(ECO_DIR)/synth \
@@ -83,7 +84,7 @@ ECO_FLOORPLAN_CHECKS := utilization halos pins macros blockages scan layers
 # The project's own checks on the ECO's routed netlist: four-state reset,
 # shift through every chain, capture through the macro bypass, the memory
 # test, clock arrivals, threshold shares and the floorplan
-ECO_DFT := DFT_DIR=$(ECO_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GATE_NETLISTS=$(ECO_DIR)/6_final.v \
+ECO_DFT = DFT_DIR=$(ECO_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GATE_NETLISTS=$(ECO_DIR)/6_final.v \
 	SCAN_NETLIST=$(ECO_DIR)/6_final.v CAPTURE_NETLIST=$(ECO_DIR)/6_final.v GATE_BIST_CASE=$(ECO_DIR)/6_final.v
 eco-checks: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
 	$(MAKE) xcheck xcheck-gates scan-shift scan-capture gate-bist $(ECO_DFT)
