@@ -106,16 +106,17 @@ block's, your grid must keep within the rest.
 Rail    Drop in the block     Share of 0.63 V    Left to your grid
 ======  ====================  =================  ==========================
 VDD     7.10 mV               1.13%              11.8 mV (1.87%)
-VSS     5.00 mV               0.79%              13.9 mV (2.21%)
+VSS     4.99 mV               0.79%              13.9 mV (2.21%)
 ======  ====================  =================  ==========================
 
-The drops come from run 013, on the grid of the final layout. The sign-off
+The drops come from run 017, on the grid of the layout of release 1.1
+(release 1.0, run 013: 7.10 mV and 5.00 mV). The sign-off
 command reports them as 1.01% and 0.71%, shares of 0.70 V rather than of
 the 0.63 V that the limit refers to. Both drops are estimates, because the
 macros' currents come from the abstract SRAM models.
 
 In the testbench's sustained workload one instance draws 114.7 mW at TT,
-102.2 mW of it in the macros (run 013), so four instances draw about
+102.2 mW of it in the macros (runs 013 and 017), so four instances draw about
 459 mW. This
 figure is an estimate on the same models.
 
@@ -140,9 +141,11 @@ model's own bound for the clock at the pin.
 The port budgets below count from the mean arrival of each clock at the
 block's registers, not from the pin. Run 013 gave a mean clock arrival at
 the registers at SS of 307 ps for ``clk`` and 313 ps for ``lite_clk``, so
-balance your tree to the block as a sink of about that insertion delay. At
-sign-off (run 013) the block met setup by +44.7 ps at SS in the functional
-and memory-test modes and hold by +15.7 ps at FF.
+balance your tree to the block as a sink of about that insertion delay; the
+ECO of release 1.1 left the clock trees as they were. At sign-off the block
+met setup by +43.7 ps at SS in the functional and memory-test modes and hold
+by +15.7 ps at FF (release 1.1, run 017; release 1.0, run 013: +44.7 ps and
++15.7 ps).
 
 The timing models hold the block's 5% on-chip derate in their input
 setup and hold checks and in their output arcs, whose late delays are
@@ -213,8 +216,9 @@ Power-on            everything                                  every context, t
 Core reset          queues, pipeline, working tail, credit and  every context, the priority levels
 (``rst_n``)         lines in flight, levels, ``ERROR`` and the
                     counters
-Memory test         queues and the contents of the context      every context
-                    macros
+Memory test         queues, the contents of the context         every context
+                    macros, and (release 1.1) working tail,
+                    credit and lines in flight
 ``lite_rst_n``      the AXI4-Lite transaction in progress       a write that was in flight at the reset
 alone
 ==================  ==========================================  ==========================================
@@ -227,7 +231,9 @@ Memory test and scan
 
 To run the memory test, stop the event and request sources, wait for
 ``STATUS`` to show the block idle, write 1 to ``BIST_CTRL`` and poll
-``STATUS``. Afterwards you must write every context again. The steps, the
+``STATUS``. Afterwards you must write every context again. A request that
+is still offered when the test starts waits through it and is taken at its
+end with its consumer's credit at 0, so return no credits in it. The steps, the
 length of the test, the bit of each macro and the way to tell a dropped
 start from a test that ran are given in the memory test and scan page.
 
