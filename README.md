@@ -11,18 +11,33 @@ corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
 
 <img src="doc/layout.png" width="560" alt="Placement with the macros, fences and pin groups named, beside the routed signal wires">
 
-The picture shows the placement of run 013, with the banks, their channels,
+The picture shows the placement of run 013, which release 1.1 keeps with
+25 cells added, with the banks, their channels,
 the crossbar band, the line buffers, the context macros, the fences and the
 pin groups named, beside its routed signal wires (`make doc-picture`).
 
-**Status: release 1.0, signed off.** Release 1.0 is the annotated tag
-`v1.0` on commit 38f4ead. From a clean checkout of that commit, `make
-signoff` rebuilt the layout bit for bit, passed every own check on the
-routed netlist and on its bad inputs, and ended in SIGNOFF PASS (run 014),
-and `signoff run signoff/herbarium_dqp.toml --release` passed (run 015).
-The closure fixes (design review rows D1 to D8) are in, and the RTL is
-frozen again at commit 1be25b7 (`QUEUES` = 48). `signoff/pending` is empty.
-Commits after the tag add only the records of those runs and this status.
+**Status: release 1.1, signed off.** Release 1.1 is release 1.0 with ECO
+1 (design review row F5: the memory test clears every consumer's working
+tail, credit and lines in flight), made on the routed layout of release 1.0
+by `flow/eco1.tcl` with the RTL and testbench changes as patches in
+`eco/eco1`, and the hand-off fixes of rows F1 to F4. The RTL under `rtl/`
+and the layout scripts stay those of release 1.0, which `make` still
+rebuilds bit for bit. From a clean checkout of commit 1803e9b, `make
+signoff` rebuilt release 1.0 bit for bit and gave SIGNOFF PASS for it, made
+ECO 1 on it and gave SIGNOFF PASS for the ECO configuration with its frozen
+table and goals, and every own check passed on both routed netlists and
+failed on its bad inputs (run 018). `signoff/pending` is empty.
+
+## Releases
+
+| Release | Commit | What changed | Sign-off runs |
+|---|---|---|---|
+| 1.0 | 38f4ead | first signed-off release: closure fixes D1 to D8, RTL frozen at 1be25b7 | 014 (`make signoff`, clean checkout), 015 (`--release`) |
+| 1.1 | named here once its release run has passed | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout) |
+
+Each release also has an annotated tag (`v1.0`, `v1.1`) on its commit.
+The views of each release stand in `views/release-1.0` and
+`views/release-1.1`.
 
 **Outline:** a die of 166.050 x 262.980 um (43,667.8 um2) around a core of
 161.730 x 258.660 um, fixed at the first RTL freeze and set in the
@@ -32,33 +47,39 @@ estimate of 50,000.
 
 ## Targets and results
 
-Figures are from run 013 (commit 1be25b7's RTL, the layout of release 1.0)
-unless the table says otherwise; run 014 repeated every one of them within
-the record's 2% from a clean checkout of 38f4ead, and the run records in
-`runs/` give the commit of each run.
+Release 1.1's figures are from the sign-off of ECO 1 (run 017, on the ECO
+of commit cdabda8), release 1.0's from run 013 (commit 1be25b7's RTL), each
+repeated from a clean checkout (run 018 for release 1.1, run 014 for release
+1.0). The run records in `runs/` give the commit of each run.
 
-| Target | Bound | Result | Run |
-|---|---|---|---|
-| Setup, SS, all modes | slack at least 0 | +44.7 ps | 013 |
-| Hold, SS, TT and FF, all modes | slack at least 0 | +15.7 ps at FF | 013 |
-| `lite_clk` offset from `clk` at the pins | 50 ps either way | timed as inter-clock uncertainty in every mode and corner, met | 011, 013 |
-| Cells | at most 100,000 (planned 50,000) | 60,796 after synthesis | 013 |
-| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 013 |
-| Utilization in the frozen outline | 56% at freeze | 56.06% | 013 |
-| Static IR drop, each rail | at most 3% | 1.01% VDD, 0.71% VSS (estimate) | 013 |
-| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 013 |
-| SLVT share | at most 25% | 5.9% | 014 |
-| Sustained lines a thousand cycles | at least 500 | 599 | 013, bench `workload` |
-| Sustained events a thousand cycles | at least 1,000 | 1,000 | 013, bench `workload` |
-| First line, request to AWVALID | at most 8 cycles | 7 | 013, every bench run |
-| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and netlists | 013 |
-| Scan | 16 chains within 10% | 588 to 589 cells; shift and bypass capture pass on the routed netlist | 014 |
-| Coverage | 90% of lines and branches | 99.9% and 98.2% | 013 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, at the default draw and at seed 2 | 013 |
-| Timing model against flat timing | each port within 2 ps | largest difference 0.97 ps (SS) | 014 |
+| Target | Bound | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| ECO: cells added, removed, moved, resized | at most 30, 0, 0, 0 | 25, 0, 0, 0 | -- | 017 |
+| ECO: nets routed again | at most 60 | 47 | -- | 017 |
+| ECO: ports, pins, pin order, outline, placement, clock trees | unchanged from release 1.0 | unchanged | -- | 017 |
+| Setup, SS, all modes | slack at least 0 | +43.7 ps | +44.7 ps | 017, 013 |
+| Hold, SS, TT and FF, all modes | slack at least 0 | +15.7 ps at FF | +15.7 ps at FF | 017, 013 |
+| `lite_clk` offset from `clk` at the pins | 50 ps either way | met, timed as inter-clock uncertainty | met | 017, 013 |
+| Cells | at most 100,000 (planned 50,000) | 60,796 placed from the release 1.0 synthesis, plus 25 | 60,796 after synthesis | 013 |
+| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 43,667.8 um2 | 017, 013 |
+| Utilization in the frozen outline | 56% at freeze | 56.06% | 56.06% | 017, 013 |
+| Static IR drop, VDD and VSS, share of the 0.63 V SS supply | at most 3% each | 1.13% (7.10 mV) and 0.79% (4.99 mV), estimate | 1.13% and 0.79%, estimate | 017, 013 |
+| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 0 | 017, 013 |
+| SLVT share | at most 25% | 5.9% | 5.9% | 017, 014 |
+| Sustained lines a thousand cycles | at least 500 | 599 | 599 | bench `workload` |
+| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | bench `workload` |
+| First line, request to AWVALID | at most 8 cycles | 7 | 7 | every bench run |
+| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and netlists | 5,136 | 017, 013 |
+| Scan | 16 chains within 10% | 588 to 589 cells, no flop added; shift and bypass capture pass on the routed netlist | the same | 017, 014 |
+| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 017, 013 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 017, 013 |
+| Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | largest difference 0.99 ps (SS) | 0.98 ps (SS) | `make eco-views`, `make check-timing-model` at commit cdabda8 |
 
-Figures of power, IR drop and the macro paths rest on the abstract SRAM
-models and are estimates.
+The static IR drop is judged by the sign-off command as a share of its
+0.70 V (1.01% on VDD and 0.71% on VSS); the table gives the same drops as
+shares of the 0.63 V on which the specification sets its limit. Figures of
+power (114.7 mW in the sustained workload, both releases), IR drop and the
+macro paths rest on the abstract SRAM models and are estimates.
 
 ## Known weaknesses
 
@@ -75,23 +96,42 @@ models and are estimates.
   multiplexer, not the multiplexer's functional input. No ATPG pattern set
   is in the repository, and no constraint mode times capture (`test_mode`
   high with `scan_en` low).
-- The timing models carry the block's 5% derate in their input checks but
-  not in their output arcs, so a parent that times the model without the
-  same derate on the instance sees clock-to-output about 5% early. The
-  integration notes say so.
-- The timing-model check compares each port at the tables' first input
-  slew and the 10 fF load, in the functional mode only.
+- The timing models carry one derate a side in their output arcs (1.05
+  late, 0.95 early); a path to an output through a macro (1.10 in flat
+  timing) would come out short, though none exists today. Their clock-tree
+  tables are not derated. The model writer leaves the output arcs
+  underated, so the views session scales them, and it finds the early arcs
+  by a comment of the writer's own (see `tools/README.rst`).
+- The timing-model check pairs input slews with loads (0 ps and 10 fF,
+  30 ps and 2 fF, 120 ps and 20 fF) under three clock slews, up to 120 ps
+  and 20 fF where the tables reach 319 ps and 23 fF, and leaves out the
+  shift mode.
 - A memory-test start that a request or event drops leaves `STATUS` bit 2
   and `BIST_DONE` as an earlier test left them; only `STATUS` bit 1, read
   right after the start, tells software that the test runs.
-- A request offered through a memory test is taken right after the test,
-  before software can write the contexts again; the interface page asks
-  software to stop both sources first, and no test covers a request with
-  credit in that window.
+- A request offered through a memory test is taken right after the test
+  with its consumer's credit cleared to 0, so it issues no line; but the
+  credits that such a request returns are added, and with them it issues
+  lines from the test's last pattern in the context memories. The
+  interface page tells software to return no credits in a request that can
+  wait through a test. The `bist` run offers its held request right after
+  the start write's response, not before the start, and the line that
+  release 1.0 wrongly issued there rests on the checkerboard that the test
+  leaves keeping queue 10 in consumer 3's mask; the context reads right
+  after the test fail on release 1.0 whatever the pattern.
 - No test measures the gap between bursts.
+- The ECO's layout is held to seven of the eight floorplan checks; the
+  fence check reads a placement before hold repair, so the fences are
+  judged on release 1.0's placement, which the ECO keeps, and the 25 new
+  cells belong to no fence.
+- The ECO's netlist checked against the released RTL, the equivalence
+  check's bad input, ends without a proof (status 2, registers seen to
+  differ in a simulation run) rather than with a trace, because the
+  difference shows only after a whole memory test.
 - Mutants that survive the testbench at the default draw (13, 15, 27) and
-  at `--seed 2` (5, 11, 24), both in run 013, with the reason each has no
-  test:
+  at `--seed 2` (5, 11, 24), in run 013 and again on the patched RTL of
+  release 1.1 (run 017, and a run of the ECO configuration's mutants at
+  `--seed 2` on the same build), with the reason each has no test:
   - 13, an inverted clock at one level-word clock gate: the levels change
     only inside the cycle of a level write or a reset, which `make
     proof-level-gate` proves, and a level write stops every pass load,
@@ -116,16 +156,20 @@ models and are estimates.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check |
-| `make` | synthesis and layout to GDS, the hand-off views and the pictures |
+| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check |
+| `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the hand-off views of both and the pictures |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and a manifest with each file's size, SHA-256 and commit |
-| `make views-commit` | copies the LEF and the three Liberty files into `views/`, which the sign-off command holds equal to a fresh build |
-| `make check-timing-model` | each port's setup, hold and output arrival from the timing model against flat timing of the routed netlist, at each corner |
+| `make views-commit` | copies the LEF and the three Liberty files of release 1.0 into `views/release-1.0`, which the sign-off command holds equal to a fresh build |
+| `make check-timing-model` | each port's setup, hold and output arrival from the timing model against flat timing of the routed netlist, at three clock slews, input slews and loads, in the functional and memory-test modes, at each corner |
+| `make eco` | ECO 1 (`flow/eco1.tcl`) on the routed database of release 1.0, into `build/eco1`; `make eco-source` applies the patches of `eco/eco1` to a copy of the source, and `make eco-synth` synthesizes that copy for the equivalence reference |
+| `make eco-views`, `make eco-views-commit` | the views of release 1.1 from the ECO's database and their model check, and the copy into `views/release-1.1` |
+| `make eco-checks`, `make eco-cases` | the own checks on the ECO's routed netlist, and their bad inputs with the patched bench on the released RTL (`make eco-test-released`) and the ECO's netlist against the released RTL |
+| `make eco-bench`, `make equivalence-eco` | the ECO configuration's lock, design and bench checks; the ECO's netlist against the patched RTL |
 | `make doc-picture` | the layout picture of this page |
 | `make dft-tables` | the generated tables of the integration notes and the memory test and scan description |
 | `make proof` | the property proofs behind the mutant survivors, and `make proof-cases` their bad inputs (outside CI, about 8 minutes) |
 | `make model` | the ordering models of the ring writer and the workload rate model (outside CI) |
-| `make signoff` | the whole flow, the project's own checks on the routed netlist and on their bad inputs, and the sign-off command |
+| `make signoff` | the whole flow, the project's own checks on the routed netlist and on their bad inputs, and the sign-off command, for release 1.0 and then for ECO 1 (`make eco-signoff`) with its own configuration |
 | `make cases` | each own check on its bad inputs, every one of which must fail it |
 
 `build/` holds every result; make it a link to a folder outside the
@@ -151,5 +195,6 @@ failing on bad inputs, and `make cases` runs them all.
 - `doc/integration.rst`: outline, pins, supplies, clocks, resets, budgets and programming, for the engineer who places the block
 - `doc/test.rst`: the memory test and scan description, with the macro-to-controller map and the chains
 - `doc/ordering_model.rst`: the model checking of the ring writer
-- `views/`: the committed abstract and timing models (generated by `make views-commit`)
+- `views/release-1.0`, `views/release-1.1`: the committed abstract and timing models of each release (generated by `make views-commit` and `make eco-views-commit`)
+- `eco/eco1`: the RTL and testbench changes of ECO 1, as patches on the released source
 - `runs/`: the table of runs and a record of each run that decided something
