@@ -87,7 +87,10 @@ Memory test sections of the Herbarium-DQP interface page. In short:
    ``BIST_FAIL`` at 0. ``STATUS`` bit 3 is set when any fail bit is.
 5. Write every consumer's whole context again before you send it a request,
    because the macros now hold the checkerboard background and the queues
-   are empty.
+   are empty. From release 1.1 the test also clears every consumer's tail,
+   credit and lines in flight, so a context read right after it returns
+   tail 0 and credit 0, and no line leaves for a consumer until you write
+   its context (or a request returns credits to it).
 
 Note that a dropped start leaves ``STATUS`` bit 2 and ``BIST_DONE`` as an
 earlier test left them, so only bit 1 in step 3 tells you that this test
@@ -96,7 +99,9 @@ ran.
 The test runs on ``clk`` at 1.0 GHz. The memory-test mode of the constraints
 (``constraints/mbist.sdc``) holds the controller's enable, so that every
 wrapper's multiplexers select the test side, and it is signed off together
-with the functional mode (Clocks section of the integration page).
+with the functional mode (Clocks section of the integration page). Because that enable also clears the working registers from release 1.1,
+they load a constant in this mode, and their paths are timed in the
+functional mode alone.
 
 Scan
 ----
