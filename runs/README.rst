@@ -31,4 +31,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 016   ECO 1 on release 1.0         48       +35.0       0         +12.3      0         0      see 017      016-eco1-layout
 017   whole sign-off of ECO 1      48       +43.7       0         +15.7      0         0      9,582.9      017-eco1-signoff
 018   make signoff, both configs   48       +43.7       0         +15.7      0         0      9,582.9      018-release-1.1-make-signoff
+019   make signoff; --release      48       +43.7       0         +15.7      0         0      9,582.9      019-release-1.1
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

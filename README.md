@@ -26,14 +26,17 @@ rebuilds bit for bit. From a clean checkout of commit 1803e9b, `make
 signoff` rebuilt release 1.0 bit for bit and gave SIGNOFF PASS for it, made
 ECO 1 on it and gave SIGNOFF PASS for the ECO configuration with its frozen
 table and goals, and every own check passed on both routed netlists and
-failed on its bad inputs (run 018). `signoff/pending` is empty.
+failed on its bad inputs (run 018). On a new machine, `make signoff` from
+a clean checkout of commit 3ed793c did the same, and the ECO
+configuration's `--release` run then gave SIGNOFF PASS (run 019); later
+commits add only records and docs. `signoff/pending` is empty.
 
 ## Releases
 
 | Release | Commit | What changed | Sign-off runs |
 |---|---|---|---|
 | 1.0 | 38f4ead | first signed-off release: closure fixes D1 to D8, RTL frozen at 1be25b7 | 014 (`make signoff`, clean checkout), 015 (`--release`) |
-| 1.1 | named here once its release run has passed | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout) |
+| 1.1 | 3ed793c | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout), 019 (`make signoff` on a new machine, then `--release`) |
 
 Each release also has an annotated tag (`v1.0`, `v1.1`) on its commit.
 The views of each release stand in `views/release-1.0` and
