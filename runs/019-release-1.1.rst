@@ -69,4 +69,5 @@ Commit 3ed793c carries the annotated tag ``v1.1``; the later commits of
 main add only this record and the README's release table.
 
 The continuous integration (``.ci/run`` with an empty HOME, on a clone of
-commit 3ed793c) passed its 9 steps in 22 minutes.
+commit 3ed793c) passed its 9 steps in 22 minutes, and on a clone of
+commit 2e0e806, which adds this record, in 18 minutes.
