@@ -6,7 +6,13 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/sim.mk
 include tests/proof/proof.mk
+
+# A grade's own run of the flow leaves out the rules of the releases that
+# it starts from
+ifeq ($(FLOW_GRADE),)
 include flow/eco.mk
+include flow/grade.mk
+endif
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
 SIGNOFF_JOBS ?= 8

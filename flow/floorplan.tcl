@@ -232,38 +232,75 @@ foreach pair {0 2} {
     }
 }
 
-# Pins by edge, the first group that names a port takes it
-set die [$block getDieArea]
-set taken {}
-foreach side $pin_sides {
-    lassign $side edge from to patterns
-    set names {}
+# Pins: a speed grade takes every signal pin's shape from a released
+# layout, so that it drops into the same place; otherwise they go by edge,
+# the first group that names a port taking it
+if {[info exists pin_start]} {
+    set file [open $pin_start]
+    set text [read $file]
+    close $file
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]
+            || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+        error "$pin_start: no units or pins"
+    }
+    set scale [expr {double($dbu) / $def_units}]
+    set copied 0
+    foreach entry [regexp -all -inline {\n\s*- [^;]*;} $pin_text] {
+        if {[string match "* + SPECIAL *" $entry]} continue
+        if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+                $entry -> name layer x1 y1 x2 y2 x y]} {
+            error "$pin_start: pin not read: [string trim $entry]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$pin_start: pin $name is no port here"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
     foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {[dict exists $taken $name] || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                dict set taken $name $edge
-                break
-            }
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            error "port [$bterm getName] has no pin in $pin_start"
         }
     }
-    if {![llength $names]} {
-        error "pin group $patterns names no port"
+    puts "pins: $copied copied from $pin_start"
+} else {
+    set die [$block getDieArea]
+    set taken {}
+    foreach side $pin_sides {
+        lassign $side edge from to patterns
+        set names {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[dict exists $taken $name] || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend names $name
+                    dict set taken $name $edge
+                    break
+                }
+            }
+        }
+        if {![llength $names]} {
+            error "pin group $patterns names no port"
+        }
+        set length [expr {($edge in {left right} ? [$die dy] : [$die dx]) / double($dbu)}]
+        set begin [format %.3f [expr {$from * $length}]]
+        set end [format %.3f [expr {$to * $length}]]
+        set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
     }
-    set length [expr {($edge in {left right} ? [$die dy] : [$die dx]) / double($dbu)}]
-    set begin [format %.3f [expr {$from * $length}]]
-    set end [format %.3f [expr {$to * $length}]]
-    set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
-}
-foreach bterm [$block getBTerms] {
-    if {![dict exists $taken [$bterm getName]]} {
-        error "port [$bterm getName] has no edge"
+    foreach bterm [$block getBTerms] {
+        if {![dict exists $taken [$bterm getName]]} {
+            error "port [$bterm getName] has no edge"
+        }
     }
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -corner_avoidance 2.0
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -corner_avoidance 2.0
 
 # Report the floorplan
 set report [open $flow_dir/floorplan.rpt w]

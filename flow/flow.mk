@@ -30,12 +30,12 @@ $(FLOW_DIR)/synth.sha: $(FLOW_RTL) $(FLOW_SDC) tools/synthesize.tcl FORCE
 $(FLOW_NETLIST): $(FLOW_DIR)/synth.sha
 	@mkdir -p $(FLOW_DIR)/logs
 	set -o pipefail; TMPDIR=/tmp $(SYNTHESIZE) $(FLOW_TOP) $(QUEUES) $(FLOW_DIR)/synth \
-		constraints/func.sdc $(FLOW_PERIOD) $(FLOW_THREADS) $(FLOW_RTL) 2>&1 \
+		$(FLOW_SDC_DIR)/func.sdc $(FLOW_PERIOD) $(FLOW_THREADS) $(FLOW_RTL) 2>&1 \
 		| tee $(FLOW_DIR)/logs/synth.log
 
 # Floorplan: die, macros, fences, blockages and pins
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
-$(FLOW_DIR)/2_1_floorplan.sha: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/2_1_floorplan.sha: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_PIN_START) FORCE
 	$(call content_stamp)
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.sha
 	$(call layout_stage,floorplan)
@@ -67,7 +67,7 @@ $(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_2_stitch.sha
 # Timing-driven placement, repair and legal places, with the checks that
 # stop the flow
 place: $(FLOW_DIR)/3_3_place.odb
-$(FLOW_DIR)/3_3_place.sha: $(FLOW_DIR)/3_2_stitch.odb flow/place.tcl flow/timing_report.tcl \
+$(FLOW_DIR)/3_3_place.sha: $(FLOW_DIR)/3_2_stitch.odb flow/place.tcl flow/spares.tcl flow/timing_report.tcl \
 		$(FLOW_COMMON) FORCE
 	$(call content_stamp)
 $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.sha
@@ -160,16 +160,16 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout_place.png $(FLOW_DIR)/layout_route.pn
 
 # Clock skew at the port registers and the macros' lead, at every corner
 check-clocks: $(FLOW_DIR)/6_final.def
-	python3 scripts/check_clocks.py --def $< --settings flow/settings.tcl \
+	python3 scripts/check_clocks.py --def $< $(FLOW_SETTINGS_OPTIONS) \
 		--sdc $(FLOW_SDC_MAIN) --out $(FLOW_DIR)/clocks
 
 # SLVT share of the final cells
 check-vt: $(FLOW_DIR)/6_final.def
-	python3 scripts/check_vt.py --settings flow/settings.tcl $<
+	python3 scripts/check_vt.py $(FLOW_SETTINGS_OPTIONS) $<
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW_DIR)/3_3_place.def $(FLOW_DIR)/2_3_scan.def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py $(FLOW_SETTINGS_OPTIONS) \
 		--floorplan $(FLOW_DIR)/2_3_scan.def --placed $(FLOW_DIR)/3_3_place.def
 
 # Equivalence against the RTL, of the synthesized and of the placed netlist

@@ -1,6 +1,11 @@
 # Herbarium-DQP views and the previous stage
 
 source flow/settings.tcl
+
+# A speed grade's own settings over the base's
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 set_thread_count $threads
 set flow_dir $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7

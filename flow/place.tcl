@@ -9,6 +9,11 @@ source flow/load.tcl
 # another wrapper, which runs a net across the die.
 global_placement -timing_driven -skip_initial_place -density $place_density \
     -keep_resize_below_overflow 0
+
+# Spare cells, where the settings ask for them, in the rows left free
+if {[info exists spare_share]} {
+    source flow/spares.tcl
+}
 estimate_parasitics -placement
 
 # Remember the cells of each wrapper's fence

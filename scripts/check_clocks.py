@@ -24,16 +24,18 @@ class ParseError(Exception):
     pass
 
 
-def read_settings(path):
-    """Read the plain 'set NAME VALUE' lines that this check needs."""
+def read_settings(paths):
+    """Read the plain 'set NAME VALUE' lines that this check needs, the last
+    file that sets a value giving it."""
     settings = {}
-    for line in open(path):
-        match = re.fullmatch(r"set (\w+) \{?([^{}]*?)\}?\s*", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.fullmatch(r"set (\w+) \{?([^{}]*?)\}?\s*", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     for name in ("macro_masters", "macro_clock_pin"):
         if name not in settings:
-            raise ParseError(f"{path}: no setting {name}")
+            raise ParseError(f"{', '.join(paths)}: no setting {name}")
     return settings
 
 
@@ -125,7 +127,7 @@ def judge(found):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="design_def", help="routed DEF to measure")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--out", default="build/flow/clocks", help="folder for arrivals and logs")
     parser.add_argument("--arrivals", nargs="+", help="judge these arrival files instead of measuring")
@@ -139,7 +141,7 @@ def main():
                 raise ParseError(f"no DEF to measure: {arguments.design_def}")
             if "FLOW_HOME" not in os.environ:
                 raise ParseError("FLOW_HOME is not set, so the kit cannot be found")
-            settings = read_settings(arguments.settings)
+            settings = read_settings(arguments.settings or ["flow/settings.tcl"])
             os.makedirs(arguments.out, exist_ok=True)
             print(f"check_clocks: measuring {arguments.design_def} at {', '.join(CORNERS)}")
             with ThreadPoolExecutor(len(CORNERS)) as pool:

@@ -5,7 +5,7 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 
 class ParseError(Exception):
@@ -727,6 +727,77 @@ class Checker:
                    f" {len(visited) - lockups} flops and {lockups} lockup latches")
         self.report("scan", problems, summary)
 
+    def spares(self, layout):
+        settings = self.settings
+        dbu = layout["dbu"]
+        gates = tcl_words(settings["spare_group"], "spare_group")
+        tie = settings["spare_tie"]
+        share = number(settings, "spare_share")
+        columns, rows = (int(word) for word in tcl_words(settings["spare_regions"], "spare_regions"))
+        problems = []
+
+        # Spare groups by their index, and the other standard cells
+        groups = defaultdict(dict)
+        logic = 0
+        for name, component in layout["components"].items():
+            match = re.fullmatch(r"spare_(\d+)_\w+", plain(name))
+            if match:
+                groups[int(match.group(1))][component["master"]] = component
+            elif self.master(layout, name)["class"] == "CORE":
+                logic += 1
+        counts = Counter(master for group in groups.values() for master in group)
+        for index, group in sorted(groups.items()):
+            missing = sorted(set(gates + [tie]) - set(group))
+            if missing:
+                problems.append(f"spare group {index} lacks {', '.join(missing)}")
+            if any(component["status"] not in {"PLACED", "FIXED"} for component in group.values()):
+                problems.append(f"spare group {index} is not placed")
+        spare_gates = sum(counts[master] for master in gates)
+        if not 0.5 * share * logic <= spare_gates <= 2 * share * logic:
+            problems.append(f"{spare_gates} spare gates for {logic} cells, not near {share:.1%}")
+
+        # Rows outside the fences in each region of the core
+        fences = [box for region in layout["regions"].values() for box in region["boxes"]]
+        x1, y1, x2, y2 = core_of(layout)
+        width, height = (x2 - x1) / columns, (y2 - y1) / rows
+        free = defaultdict(float)
+        row_height = round(0.27 * dbu)
+        for row_x, row_y, count, step in layout["rows"]:
+            spans = [(row_x, row_x + count * step)]
+            for fx1, fy1, fx2, fy2 in fences:
+                if fy1 < row_y + row_height and row_y < fy2:
+                    spans = [part for left, right in spans
+                             for part in ((left, min(right, fx1)), (max(left, fx2), right))
+                             if part[0] < part[1]]
+            region_row = min(int((row_y - y1) / height), rows - 1)
+            for left, right in spans:
+                for column in range(columns):
+                    start, end = x1 + column * width, x1 + (column + 1) * width
+                    length = min(right, end) - max(left, start)
+                    if length > 0:
+                        free[(column, region_row)] += length * row_height
+
+        # Every region with a quarter of its area in free rows holds a group
+        held = Counter()
+        for group in groups.values():
+            component = group.get(tie) or next(iter(group.values()))
+            if component["at"] is None:
+                continue
+            x, y = component["at"]
+            held[(min(int((x - x1) / width), columns - 1), min(int((y - y1) / height), rows - 1))] += 1
+        open_regions = [region for region in free if free[region] >= 0.25 * width * height]
+        for column, row in sorted(open_regions):
+            if not held[(column, row)]:
+                problems.append(f"region {column},{row} of {columns} x {rows}"
+                                f" ({(x1 + column * width) / dbu:.1f}, {(y1 + row * height) / dbu:.1f} um)"
+                                " holds no spare group")
+        if not open_regions:
+            problems.append("no region of the core has free rows")
+        by_type = ", ".join(f"{counts[master]} {master}" for master in [tie] + gates)
+        summary = (f"{len(groups)} spare groups ({by_type}) for {logic} other cells,"
+                   f" in all {len(open_regions)} regions of {columns} x {rows} with free rows")
+        self.report("spares", problems, summary)
+
     def layers(self, layout):
         settings = self.settings
         signal = tcl_words(settings["signal_layers"], "signal_layers")
@@ -760,17 +831,20 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings; the last file that sets a value gives it")
     parser.add_argument("--floorplan", help="DEF after the scan flop swap, for utilization")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", action="append", help="cell and macro LEF; the kit's by default")
     parser.add_argument("--only", action="append",
                         choices=["utilization", "halos", "pins", "macros", "fences", "blockages",
-                                 "scan", "layers"])
+                                 "scan", "layers", "spares"])
     arguments = parser.parse_args()
     try:
-        settings = read_settings(arguments.settings)
-        print(f"check_floorplan: read {len(settings)} settings from {arguments.settings}")
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
+        print(f"check_floorplan: read {len(settings)} settings from {', '.join(arguments.settings)}")
         lefs = arguments.lef
         if not lefs:
             if "FLOW_HOME" not in os.environ:
@@ -784,7 +858,7 @@ def main():
         masters = read_lef(lefs)
         print(f"check_floorplan: read {len(masters)} masters from {len(lefs)} LEF files")
         checks = arguments.only or ["utilization", "halos", "pins", "macros", "fences",
-                                    "blockages", "scan", "layers"]
+                                    "blockages", "scan", "layers"] + (["spares"] if "spare_share" in settings else [])
         if "utilization" in checks and not arguments.floorplan:
             raise ParseError("utilization needs --floorplan")
         checker = Checker(settings, masters)

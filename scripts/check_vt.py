@@ -15,17 +15,19 @@ class ParseError(Exception):
     pass
 
 
-def read_settings(path):
-    """Read the SLVT cap and the macro masters from the flow's settings."""
+def read_settings(paths):
+    """Read the SLVT cap and the macro masters from the flow's settings, the
+    last file that sets a value giving it."""
     settings = {}
-    for line in open(path):
-        match = re.fullmatch(r"set (\w+) \{?([^{}]*?)\}?\s*", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.fullmatch(r"set (\w+) \{?([^{}]*?)\}?\s*", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     try:
         return float(settings["slvt_cap"]), settings["macro_masters"].split()
     except (KeyError, ValueError):
-        raise ParseError(f"{path}: slvt_cap or macro_masters is missing or unreadable")
+        raise ParseError(f"{', '.join(paths)}: slvt_cap or macro_masters is missing or unreadable")
 
 
 def read_components(path):
@@ -50,10 +52,10 @@ def read_components(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design_def", help="final DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append")
     arguments = parser.parse_args()
     try:
-        cap, macros = read_settings(arguments.settings)
+        cap, macros = read_settings(arguments.settings or ["flow/settings.tcl"])
         masters = read_components(arguments.design_def)
         counts, others = Counter(), Counter()
         for master in masters:

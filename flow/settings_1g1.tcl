@@ -1,0 +1,18 @@
+# Herbarium-DQP 1.1 GHz grade settings over the base's
+
+# Run
+set flow_sdc constraints/1g1/func.sdc
+
+# Floorplan: the pins of release 1.1, from its routed layout
+set pin_start build/eco1/6_final.def
+
+# Spare cells for metal-only changes: about 1% of the cells, in groups of
+# mixed gates beside a tie cell, spread evenly over the rows after global
+# placement. The kit has no multiplexer cell, so AO22 stands for one. The
+# floorplan check wants a group in each region of this grid that has free
+# rows.
+set spare_share 0.01
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+set spare_regions {4 6}
