@@ -10,7 +10,7 @@ ECO_ENV := FLOW_DIR=build/flow ECO_DIR=$(ECO_DIR) FLOW_TOOL_OPTIONS=$(PLACE_AND_
 ECO_SOURCE_FILES := $(shell find rtl tb sim -type f | sort)
 
 .PHONY: eco-source eco-synth eco eco-gds eco-views eco-bench eco-checks eco-cases equivalence-eco \
-	equivalence-eco-cases eco-views-commit eco-test-released
+	equivalence-eco-cases eco-views-commit eco-test-released eco-guard-case
 
 # The released source with the ECO's patches, in the build folder
 eco-source: $(ECO_SOURCE)/design.json
@@ -105,7 +105,19 @@ eco-test-released: $(ECO_SOURCE)/design.json
 			--status $$status --zero-status --verdict 'BENCH FAIL' \
 			--expect 'right after the memory test: context read of consumer 3'
 
+# The ECO script must stop before any change when the test's enable that it
+# names is another bit of the memory test's register
+eco-guard-case: $(ECO_START)
+	@mkdir -p $(ECO_DIR)/guard_case
+	status=0; ECO_TEST_REGISTER='u_mbist.bist[14]$$_DFF_P_' FLOW_DIR=build/flow ECO_DIR=$(ECO_DIR)/guard_case \
+		FLOW_TOOL_OPTIONS=$(PLACE_AND_ROUTE_OPTIONS) $(PLACE_AND_ROUTE) flow/$(ECO_NAME).tcl \
+		> $(ECO_DIR)/guard_case/eco.log 2>&1 || status=$$?; \
+		python3 scripts/expect_failure.py --name eco_wrong_test_register --status $$status \
+			--log $(ECO_DIR)/guard_case/eco.log --verdict 'is not the memory test' \
+			--expect 'selected by u_mbist.bist[15]'; \
+		test ! -e $(ECO_DIR)/guard_case/6_final.odb
+
 # Their bad inputs, made from the ECO's netlist, and the released RTL
 eco-cases: $(ECO_DIR)/6_final.v $(ECO_SOURCE)/design.json
 	$(MAKE) scan-shift-cases scan-capture-cases gate-bist-cases $(ECO_DFT)
-	$(MAKE) equivalence-eco-cases eco-test-released
+	$(MAKE) equivalence-eco-cases eco-test-released eco-guard-case

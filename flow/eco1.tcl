@@ -26,7 +26,34 @@ set working_patterns {
 }
 set reset_register {u_core_reset.sync_stages[1]$_DFF_P_}
 set test_register {u_mbist.bist[15]$_DFF_P_}
+if {[info exists ::env(ECO_TEST_REGISTER)]} {
+    set test_register $::env(ECO_TEST_REGISTER)
+}
 set eco_prefix eco1_
+
+# Stop unless that register is the memory test's enable, the one register
+# that selects the test side of every macro wrapper's inputs, so that it
+# reaches both the write enable and the first address bit of every macro
+set selects {}
+set macro_count 0
+foreach macro [get_cells -filter {ref_name =~ fakeram*} *] {
+    foreach port {we_in addr_in[0]} {
+        set starts {}
+        foreach cell [get_fanin -to [get_pins [get_full_name $macro]/$port] -startpoints_only -only_cells] {
+            dict set starts [get_full_name $cell] 1
+        }
+        if {$macro_count == 0 && $port eq "we_in"} {
+            set selects $starts
+        }
+        set selects [dict filter $selects script {name value} { dict exists $starts $name }]
+    }
+    incr macro_count
+}
+if {$macro_count != 22 || [dict keys $selects] ne [list $test_register]} {
+    error "eco: $test_register is not the memory test's enable; of $macro_count macros the test side is\
+        selected by [join [dict keys $selects] {, }]"
+}
+puts "eco: $test_register selects the test side of $macro_count macros"
 
 proc is_working {name} {
     foreach pattern $::working_patterns {
