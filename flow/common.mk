@@ -24,7 +24,7 @@ FLOW_SETTINGS := flow/settings.tcl flow/settings_$(FLOW_GRADE).tcl
 endif
 
 # The last file that sets a value gives it
-flow_setting = $(lastword $(foreach file,$(FLOW_SETTINGS),$(shell sed -n 's/^set $(1) \(.*\)$$/\1/p' $(file))))
+flow_setting = $(shell sed -n 's/^set $(1) \(.*\)$$/\1/p' $(FLOW_SETTINGS) | tail -n 1)
 FLOW_THREADS := $(call flow_setting,threads)
 FLOW_SDC_MAIN := $(call flow_setting,flow_sdc)
 FLOW_PIN_START := $(call flow_setting,pin_start)

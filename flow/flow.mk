@@ -6,7 +6,7 @@ include flow/common.mk
 .PHONY: synth floorplan grid scan place picture check-floorplan check-floorplan-cases \
 	equivalence-synth equivalence-place equivalence-final cts global-route route final gds views \
 	final-picture doc-picture check-clocks check-clocks-cases check-vt check-vt-cases views-commit \
-	check-timing-model check-timing-model-cases FORCE
+	check-timing-model check-timing-model-cases check-spares-cases FORCE
 
 # Rerun a stage when the content of what it reads changes, not its date: the
 # stamp holds a hash of the inputs and settings and is rewritten only when
@@ -197,6 +197,23 @@ check-floorplan-cases:
 		--placed tests/cases/floorplan_pin_wrong_edge.def; test $$? -eq 1
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --only pins \
 		--placed tests/cases/floorplan_unreadable.def; test $$? -eq 2
+
+# The spare check must fail on a region without spares, a group without one
+# of its gates and a layout without any, each made from the placed DEF
+SPARE_REGIONS := $(subst {,,$(subst },,$(call flow_setting,spare_regions)))
+SPARE_CASES := region_empty:'holds no spare group' group_short:'lacks NAND2x1' none:'spare gates for'
+check-spares-cases: $(FLOW_DIR)/3_3_place.def
+	@test -n "$(SPARE_REGIONS)" || { echo "these settings place no spare cells"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/spare_cases
+	@for entry in $(SPARE_CASES); do \
+		case=$${entry%%:*}; expect=$${entry#*:}; \
+		python3 scripts/spare_case.py --def $< --case $$case --columns $(word 1,$(SPARE_REGIONS)) \
+			--rows $(word 2,$(SPARE_REGIONS)) --out $(FLOW_DIR)/spare_cases/$$case.def || exit 1; \
+		status=0; python3 scripts/check_floorplan.py $(FLOW_SETTINGS_OPTIONS) --only spares \
+			--placed $(FLOW_DIR)/spare_cases/$$case.def > $(FLOW_DIR)/spare_cases/$$case.log 2>&1 || status=$$?; \
+		python3 scripts/expect_failure.py --name spares_$$case --status $$status \
+			--log $(FLOW_DIR)/spare_cases/$$case.log --verdict 'spares: FAIL' --expect "$$expect" || exit 1; \
+	done
 
 # The clock check must fail on a late macro and on a port register far from
 # the mean, and stop on arrivals that end early
