@@ -93,8 +93,8 @@ with_test_ports_free {
 }
 
 # Repair setup at the slow corner and hold at both, then legalize
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal {*}$setup_repair_options
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$setup_repair_options
 detailed_placement
 check_placement -verbose
 

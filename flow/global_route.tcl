@@ -22,8 +22,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal {*}$setup_repair_options
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$setup_repair_options
 with_test_ports_free {
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 }

@@ -51,6 +51,13 @@ if {$previous eq ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Repair behind the tree keeps a setup margin where the settings give one,
+# in hold repair too
+set setup_repair_options {}
+if {[info exists setup_margin]} {
+    set setup_repair_options [list -setup_margin $setup_margin]
+}
+
 # Options of the place-and-route tool's own, which the tool layer gives
 set tree_options {}
 set route_options {}

@@ -16,3 +16,7 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_group {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
     AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
 set spare_regions {4 6}
+
+# Timing from the clock tree on: setup repair keeps a margin for what
+# detailed routing takes from the global route's estimate
+set setup_margin 20
