@@ -19,3 +19,37 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/design.sha
 # 1.1's layout gives the pins.
 grade-%: $(GRADE_DIR)/design.json $(ECO_DIR)/6_final.def FORCE
 	$(GRADE_MAKE) $*
+
+# The grade's routed netlist with the source's RTL and testbench, for the
+# simulation checks
+GRADE_NETLIST := $(GRADE_DIR)/6_final.v
+GRADE_DFT = DFT_DIR=$(GRADE_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GATE_NETLISTS=$(GRADE_NETLIST) \
+	SCAN_NETLIST=$(GRADE_NETLIST) SCAN_REPORT=$(GRADE_DIR)/scan_chains.rpt CAPTURE_NETLIST=$(GRADE_NETLIST) \
+	GATE_BIST_CASE=$(GRADE_NETLIST)
+
+.PHONY: grade grade-checks grade-cases grade-signoff grade-views-commit
+
+# The grade to GDS with its hand-off views and pictures
+grade: $(GRADE_DIR)/design.json $(ECO_DIR)/6_final.def
+	$(GRADE_MAKE) gds views picture final-picture
+
+# The project's own checks on the grade's routed netlist: four-state reset,
+# shift through every chain, capture through the macro bypass, the memory
+# test, clock arrivals, threshold shares, the floorplan with its spares,
+# equivalence of the placed and routed netlists, and the timing models
+grade-checks: grade
+	$(MAKE) xcheck-gates scan-shift scan-capture gate-bist $(GRADE_DFT)
+	$(GRADE_MAKE) check-clocks check-vt check-floorplan equivalence-place equivalence-final check-timing-model
+
+# Their bad inputs, made from the grade's netlist, placement and models,
+# and the fixed cases of the clock and threshold checks
+grade-cases: grade
+	$(MAKE) scan-shift-cases scan-capture-cases gate-bist-cases $(GRADE_DFT)
+	$(GRADE_MAKE) check-spares-cases check-timing-model-cases check-clocks-cases check-vt-cases
+
+grade-signoff: grade
+	$(MAKE) grade-checks grade-cases
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS)
+
+grade-views-commit: grade
+	$(GRADE_MAKE) VIEWS_RELEASE=1.2 views-commit

@@ -289,7 +289,7 @@ switch $view {
         # of those that the loading read, and write them out resolved
         set mode $::env(FLOW_MODE)
         set_mode $mode
-        read_constraints constraints/$mode.sdc
+        read_constraints [file dirname $flow_sdc]/$mode.sdc
         set_propagated_clock [all_clocks]
         set sdc $views/${top}_$mode.sdc
         write_sdc -digits 4 $sdc
