@@ -15,9 +15,9 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/design.sha
 	python3 scripts/grade_design.py --source $(ECO_SOURCE)/design.json --sdc constraints/$(GRADE)/func.sdc \
 		--out $@
 
-# Any stage or check of the flow on the grade, as grade-STAGE. Release
-# 1.1's layout gives the pins.
-grade-%: $(GRADE_DIR)/design.json $(ECO_DIR)/6_final.def FORCE
+# Any stage or check of the flow on the grade, as grade-STAGE. The base's
+# floorplan gives the pins.
+grade-%: $(GRADE_DIR)/design.json build/flow/2_3_scan.def FORCE
 	$(GRADE_MAKE) $*
 
 # The grade's routed netlist with the source's RTL and testbench, for the
@@ -30,7 +30,7 @@ GRADE_DFT = DFT_DIR=$(GRADE_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GAT
 .PHONY: grade grade-checks grade-cases grade-signoff grade-views-commit
 
 # The grade to GDS with its hand-off views and pictures
-grade: $(GRADE_DIR)/design.json $(ECO_DIR)/6_final.def
+grade: $(GRADE_DIR)/design.json build/flow/2_3_scan.def
 	$(GRADE_MAKE) gds views picture final-picture
 
 # The project's own checks on the grade's routed netlist: four-state reset,
@@ -47,7 +47,8 @@ grade-cases: grade
 	$(MAKE) scan-shift-cases scan-capture-cases gate-bist-cases $(GRADE_DFT)
 	$(GRADE_MAKE) check-spares-cases check-timing-model-cases check-clocks-cases check-vt-cases
 
-grade-signoff: grade
+# Release 1.1's layout is the start of the frozen table
+grade-signoff: grade $(ECO_DIR)/6_final.def
 	$(MAKE) grade-checks grade-cases
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS)
 

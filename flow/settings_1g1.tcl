@@ -3,8 +3,9 @@
 # Run
 set flow_sdc constraints/1g1/func.sdc
 
-# Floorplan: the pins of release 1.1, from its routed layout
-set pin_start build/eco1/6_final.def
+# Floorplan: the pins of release 1.1, which keeps those of release 1.0's
+# floorplan (its frozen table), so that the base's floorplan gives them
+set pin_start build/flow/2_3_scan.def
 
 # Spare cells for metal-only changes: about 1% of the cells, in groups of
 # mixed gates beside a tie cell, spread evenly over the rows after global
