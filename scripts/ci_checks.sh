@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 config=signoff/herbarium_dqp.toml
+grade_config=signoff/herbarium_dqp_1g1.toml
 mkdir -p build/ci
 passed=0
 failed=0
@@ -28,13 +29,31 @@ step() {
     fi
 }
 
-# Specification lock, design description, testbench, coverage and mutants
-step function signoff run "$config" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_function
+# Specification lock, design description, testbench, coverage and mutants,
+# then the same for ECO 1's patched copy of the source. These simulations
+# run beside the flow, and their steps are reported at the end.
+rm -f build/ci/function.result
+make eco-source > build/ci/eco_source.log 2>&1
+eco_source=$?
+(
+    step function signoff run "$config" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+        --out build/ci/signoff_function
+    step eco_function signoff run signoff/herbarium_dqp_eco1.toml --only lock,design,bench --out build/ci/signoff_eco
+    echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
+) > build/ci/function.steps 2>&1 &
+function_steps=$!
 
-# ECO 1: the patches applied to a copy of the released source, and that
-# copy's lock, design description and testbench
-step eco_source make eco-source
-step eco_function signoff run signoff/herbarium_dqp_eco1.toml --only lock,design,bench --out build/ci/signoff_eco
+# ECO 1: the patches applied to a copy of the released source
+echo "== eco_source: make eco-source"
+if [ $eco_source -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "   pass"
+else
+    failed=$((failed + 1))
+    failures+=(eco_source)
+    echo "   FAIL, last lines of build/ci/eco_source.log:"
+    tail -n 25 build/ci/eco_source.log | sed 's/^/   | /'
+fi
 
 # Flow through placement, which stops on an unconstrained endpoint, an
 # unmatched constraint, an illegal macro or an unconnected supply
@@ -52,6 +71,29 @@ step floorplan_cases make check-floorplan-cases
 
 # Control outputs known after each reset
 step xcheck make xcheck
+
+# The 1.1 GHz grade: its flow through placement with the spare cells, its
+# lock and design description, the placed netlist against the RTL, its
+# constraints and taps, and its floorplan with the spare check's bad inputs
+step grade_place make grade-place
+step grade_function signoff run "$grade_config" --only lock,design --out build/ci/signoff_grade
+step grade_equivalence make grade-equivalence-place
+step grade_early signoff run "$grade_config" --early build/1g1/3_3_place.def --out build/ci/signoff_grade_early
+step grade_floorplan make grade-check-floorplan
+step grade_spare_cases make grade-check-spares-cases
+
+# The simulations beside the flow
+wait $function_steps
+cat build/ci/function.steps
+if [ -f build/ci/function.result ]; then
+    read -r function_passed function_failed function_failures < build/ci/function.result
+    passed=$((passed + function_passed))
+    failed=$((failed + function_failed))
+    [ -n "${function_failures:-}" ] && failures+=($function_failures)
+else
+    failed=$((failed + 1))
+    failures+=(function)
+fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
