@@ -19,10 +19,11 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all test model signoff eco-signoff bench cases dft-tables dft-tables-cases
 
-# Build the layout of release 1.0, ECO 1 on it (release 1.1), the hand-off
-# views of both (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and
-# a manifest) and the pictures
-all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views
+# Build the layout of release 1.0, ECO 1 on it (release 1.1) and the 1.1 GHz
+# grade of release 1.1 (release 1.2), the hand-off views of each (GDS, LEF,
+# Liberty by corner, netlist, SPEF, SDC by mode and a manifest) and the
+# pictures
+all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views grade
 
 # The checks of every landing
 test:
@@ -38,8 +39,8 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
 
-# Every level to GDS, the project's own checks on the routed netlist, and the
-# sign-off command
+# Every level to GDS, the project's own checks on each routed netlist, and
+# the sign-off command on release 1.0, ECO 1 and the grade
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 
 signoff: all
@@ -49,6 +50,7 @@ signoff: all
 	$(MAKE) cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
 
 # ECO 1: the project's own checks on its routed netlist and their bad
 # inputs, its equivalence with the patched RTL, and its sign-off

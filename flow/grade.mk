@@ -27,7 +27,7 @@ GRADE_DFT = DFT_DIR=$(GRADE_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GAT
 	SCAN_NETLIST=$(GRADE_NETLIST) SCAN_REPORT=$(GRADE_DIR)/scan_chains.rpt CAPTURE_NETLIST=$(GRADE_NETLIST) \
 	GATE_BIST_CASE=$(GRADE_NETLIST)
 
-.PHONY: grade grade-checks grade-cases grade-signoff grade-views-commit
+.PHONY: grade grade-checks grade-cases grade-signoff grade-views-commit grade-mbist-constraints-case
 
 # The grade to GDS with its hand-off views and pictures
 grade: $(GRADE_DIR)/design.json build/flow/2_3_scan.def
@@ -42,10 +42,12 @@ grade-checks: grade
 	$(GRADE_MAKE) check-clocks check-vt check-floorplan equivalence-place equivalence-final check-timing-model
 
 # Their bad inputs, made from the grade's netlist, placement and models,
-# and the fixed cases of the clock and threshold checks
+# the fixed cases of the clock and threshold checks, and the memory-test
+# constraints' search for the test's enable
 grade-cases: grade
 	$(MAKE) scan-shift-cases scan-capture-cases gate-bist-cases $(GRADE_DFT)
 	$(GRADE_MAKE) check-spares-cases check-timing-model-cases check-clocks-cases check-vt-cases
+	$(MAKE) grade-mbist-constraints-case
 
 # Release 1.1's layout is the start of the frozen table
 grade-signoff: grade $(ECO_DIR)/6_final.def
@@ -54,3 +56,20 @@ grade-signoff: grade $(ECO_DIR)/6_final.def
 
 grade-views-commit: grade
 	$(GRADE_MAKE) VIEWS_RELEASE=1.2 views-commit
+
+# The memory-test constraints must find the test's enable on the grade's
+# netlist, and stop on a copy in which one macro's write enable is tied low,
+# so that no register selects the test side of every macro
+GRADE_CONSTRAINTS = FLOW_DIR=$(GRADE_DIR) FLOW_TOOL_OPTIONS=$(PLACE_AND_ROUTE_OPTIONS) \
+	FLOW_GRADE_SETTINGS=flow/settings_$(GRADE).tcl CONSTRAINTS_SDC=constraints/$(GRADE)/mbist.sdc
+grade-mbist-constraints-case: $(GRADE_NETLIST)
+	@mkdir -p $(GRADE_DIR)/constraints_case
+	set -o pipefail; $(GRADE_CONSTRAINTS) FLOW_NETLIST=$(GRADE_NETLIST) $(PLACE_AND_ROUTE) \
+		scripts/read_constraints.tcl 2>&1 | tee $(GRADE_DIR)/constraints_case/good.log | grep '^constraints:'
+	python3 scripts/netlist_case.py --netlist $(GRADE_NETLIST) --output $(GRADE_DIR)/constraints_case/netlist.v \
+		--tie 'g_bank[0].u_bank.u_low.u_ram' we_in "1'b0"
+	status=0; $(GRADE_CONSTRAINTS) FLOW_NETLIST=$(GRADE_DIR)/constraints_case/netlist.v $(PLACE_AND_ROUTE) \
+		scripts/read_constraints.tcl > $(GRADE_DIR)/constraints_case/tied.log 2>&1 || status=$$?; \
+		python3 scripts/expect_failure.py --name mbist_enable_not_found --status $$status \
+			--log $(GRADE_DIR)/constraints_case/tied.log --verdict 'memory test mode:' \
+			--expect '0 registers select the test side of 22 macros'
