@@ -27,11 +27,11 @@ GRADE_DFT = DFT_DIR=$(GRADE_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GAT
 	SCAN_NETLIST=$(GRADE_NETLIST) SCAN_REPORT=$(GRADE_DIR)/scan_chains.rpt CAPTURE_NETLIST=$(GRADE_NETLIST) \
 	GATE_BIST_CASE=$(GRADE_NETLIST)
 
-.PHONY: grade grade-checks grade-cases grade-signoff grade-views-commit grade-mbist-constraints-case
+.PHONY: grade grade-checks grade-cases grade-signoff grade-views-commit grade-mbist-constraints-case grade-doc-picture
 
 # The grade to GDS with its hand-off views and pictures
 grade: $(GRADE_DIR)/design.json build/flow/2_3_scan.def
-	$(GRADE_MAKE) gds views picture final-picture
+	$(GRADE_MAKE) gds views picture final-picture $(GRADE_DIR)/layout.png
 
 # The project's own checks on the grade's routed netlist: four-state reset,
 # shift through every chain, capture through the macro bypass, the memory
@@ -56,6 +56,10 @@ grade-signoff: grade $(ECO_DIR)/6_final.def
 
 grade-views-commit: grade
 	$(GRADE_MAKE) VIEWS_RELEASE=1.2 views-commit
+
+# The grade's picture for the documents
+grade-doc-picture: grade
+	cp $(GRADE_DIR)/layout.png doc/layout_1g1.png
 
 # The memory-test constraints must find the test's enable on the grade's
 # netlist, and stop on a copy in which one macro's write enable is tied low,

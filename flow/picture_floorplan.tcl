@@ -16,6 +16,7 @@ set bank_group 2
 set line_group 1
 set context_group 3
 set fence_group 4
+set spare_group 0
 
 # Write text with a dark edge, so that it reads over the cells
 set line_height [expr {1.2 * $text_size * $resolution}]
@@ -91,6 +92,15 @@ if {[dict size $banks] != 8 || [llength $contexts] == 0} {
 foreach group [$block getGroups] {
     foreach inst [$group getInsts] {
         gui::highlight_inst [$inst getName] $fence_group
+    }
+}
+
+# Mark the spare cells, where there are any
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] $spare_group
+        incr spares
     }
 }
 
@@ -174,9 +184,13 @@ foreach side $pin_sides {
 }
 
 # Key to the colors that no label names, and the die size, in a row
-# under the die across the picture
+# under the die across the picture. Spare cells take the place of the soft
+# blockages, which the channels' names mark.
 set size [format "die %.1f x %.1f um" [um [$die dx]] [um [$die dy]]]
 set key [list {fence cells} red {soft blockages} gray $size white]
+if {$spares} {
+    set key [list {fence cells} red {spare cells} #40ff40 $size white]
+}
 set west [um [$die xMin]]
 set width [um [$die dx]]
 if {[llength $area]} {
