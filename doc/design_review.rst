@@ -349,3 +349,66 @@ made as an engineering change on the routed layout of release 1.0 (release
        after a context write; a core reset during a test), which fails on
        the RTL of release 1.0; the ECO's equivalence with the patched RTL
        and its sign-off
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (commit 3ed793c) was read again from main: the README, run
+records 016 to 019, the ECO's patches, script, make rules and sign-off
+configuration, the interface page on the context and the memory test, and
+the layout picture. No flow was run for the review. Rows G2 and G4 are
+fixed with the 1.1 GHz grade (release 1.2); G1 stays open under a software
+rule, and G3 is a record of how the ECO's goals were set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A request that waits through a memory test and returns credits is
+       taken at the test's end. Its credits are added to the cleared credit
+       of 0, and its burst issues lines to the base, size and mask that the
+       March test left in the static context.
+     - low
+     - Open. Release 1.1 covers the request that returns no credits, and
+       the interface page makes the rest a software rule: write every
+       context before any request after a test. A later functional change
+       can leave the static contexts selecting no queue after a test.
+     - the interface page's rule; no test offers a credit-returning request
+       through a test
+   * - G2
+     - The ECO script and the memory-test constraints name the test's
+       enable by its bit position (``u_mbist.bist[15]``), so a reordered
+       field in that register would gate the clear, or set the case
+       analysis, on another bit without notice.
+     - low
+     - The grade's memory-test constraints find the enable by query, as the
+       one register that reaches the write enable and the first address bit
+       of every macro, and stop unless exactly one does. ``flow/eco1.tcl``
+       makes the same query and stops unless the named register is the one
+       found. ECO 1's DEF stays as it was (SHA-256 prefix
+       6c24263d7cb31f1d). Release 1.0's constraints keep the name, since
+       that release is frozen.
+     - ``make eco-guard-case`` (the ECO script given bit 14 stops before
+       any change), ``make grade-mbist-constraints-case`` (a netlist with one
+       macro's write enable tied low stops the constraints)
+   * - G3
+     - The ECO's nets-rerouted goal (at most 60) was set after the trial
+       layouts had shown 47, where the job asked for goals chosen before
+       the first ECO run.
+     - low
+     - Stated in the closing record of release 1.1. Later ECOs set their
+       goals from the change before any trial.
+     - the ECO configuration's history
+   * - G4
+     - The README's cells row reads "60,796 placed", which is the
+       synthesized count; the placed design holds about 71,000 cells with
+       the clock tree and repair buffers.
+     - low
+     - The README names each count by its stage.
+     - the README

@@ -455,6 +455,56 @@ fill cells in their way are taken out and the gaps filled again; the touched
 nets are routed again. No flip-flop is added, so the scan chains and their
 table are those of release 1.0.
 
+1.1 GHz grade (release 1.2)
+---------------------------
+
+The grade ``herbarium_dqp_1g1`` implements release 1.1's source, unchanged,
+at a core clock of 909 ps and an AXI4-Lite clock of 1818 ps at SS, 0.63 V,
+100 C, for the processor's faster part. It is a new layout in the same die,
+pins and supplies, so that it takes release 1.1's place in the quadrant.
+Its limits stand in ``signoff/herbarium_dqp_1g1.limits.toml``, and its
+constraints in ``constraints/1g1``.
+
+Budgets. The neighbours run at the same clock, so each port keeps the
+share of the period that it has at 1.0 GHz, and the 50 ps offset between
+``clk`` and ``lite_clk`` stays as it is:
+
+=================================  =======  ============
+Interface                          Share    At 909 ps
+=================================  =======  ============
+Enqueue and burst request          40%      363.6 ps
+AXI4 write address and data        55%      500.0 ps
+AXI4 write response                50%      454.5 ps
+Credit                             45%      409.1 ps
+AXI4-Lite (of 1818 ps)             50%      909.0 ps
+Scan and test, func and mbist      50%      454.5 ps
+=================================  =======  ============
+
+Floorplan. The trial at 909 ps met timing in release 1.0's floorplan, so
+the macros, fences, channels and blockages stay where the Floorplan section
+puts them, and the pins are copied from release 1.1. The grade adds spare
+cells for later metal-only changes.
+
+Spare cells. A group holds one each of ``INVx2``, ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` and ``DFFHQNx1`` (RVT),
+beside a ``TIELOx1`` that ties every input low, with the flop's clock on
+``clk`` and every output open. The kit has no multiplexer cell, so
+``AO22x1`` stands for one. The number of groups is 1% of the standard cells
+after global placement divided by the eight gates of a group, 76 at the
+grade's 61,048 cells. The groups go on a staggered square grid whose pitch
+is narrowed by 3% at a time until at least that many points fall in rows
+outside the macros' halos and the fences, and every region of a 4 x 6 grid
+over the core that is at least a quarter free rows and has no point gets a
+group in its longest free row. The grade has 84 groups on a 15.3 um pitch
+and two more in the east half of the crossbar band, 86 in all.
+The gates are kept from repair (dont_touch). The flops are not, because the
+clock tree must reach them, and they stay off the scan chains, so that a
+later change can use them without a new chain order.
+
+Timing closure. Repair behind the clock tree keeps a setup margin of 20 ps,
+in hold repair too, because detailed routing took up to 23 ps from the
+global route's estimate in the trial (runs 020 and 021).
+
 Limits and checks
 -----------------
 
