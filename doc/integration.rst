@@ -256,3 +256,85 @@ Three kinds of figures rest on the abstract SRAM models and are estimates:
 The generated tables of this page come from ``scripts/dft_tables.py``. The
 Generated tables section of the memory test and scan page gives the command
 that makes them again for a new layout.
+
+1.1 GHz grade (release 1.2)
+---------------------------
+
+Release 1.2 is the 1.1 GHz grade of release 1.1, for the processor's faster
+part. It has release 1.1's function, outline, pins, pin order and supply
+straps, so it takes the same place in the quadrant and replaces release
+1.1's views one for one. It runs ``clk`` at 1.1 GHz (909 ps) and
+``lite_clk`` at 550 MHz (1818 ps). ``make grade`` writes its views into
+``build/1g1/views``, and its abstract and timing models are kept in
+``views/release-1.2``. What this section leaves out is as for release 1.1.
+
+Clocks. Bring ``lite_clk`` within 50 ps of ``clk``, as for release 1.1.
+The sign-off of run 022 gave a mean clock arrival at the registers at SS of
+323.4 ps for ``clk`` and 335.8 ps for ``lite_clk``, with the macros' tree
+67 to 74 ps ahead of the registers that drive them, so balance your tree to
+the block as a sink of about that insertion delay. At sign-off the grade
+met setup by +22.7 ps at SS in the functional and memory-test modes and hold
+by +15.3 ps at FF.
+
+Port budgets. Each port keeps the share of the period that it has at
+1.0 GHz, and the minimum external delay is still 0 ps:
+
+=================================  ===========================================  ==========  ===========
+Interface                          Ports                                        Input (ps)  Output (ps)
+=================================  ===========================================  ==========  ===========
+Enqueue and burst request          ``enq_*``, ``req_*``                         363.6       363.6
+AXI4 write address and data        ``axi_aw*``, ``axi_w*``                      500.0       500.0
+AXI4 write response                ``axi_b*``                                   454.5       454.5
+Credit                             ``crd_*``                                    409.1       409.1
+AXI4-Lite, on ``lite_clk``         ``lite_*``                                   909.0       909.0
+Scan and test, func and mbist      ``test_mode``, ``scan_en``, ``scan_*``       454.5       454.5
+Every port, shift                                                               5,000       5,000
+=================================  ===========================================  ==========  ===========
+
+Supplies and power. The grid is release 1.1's. The specification allows
+3% of the 0.63 V supply on each rail, with each macro's power raised by 10%
+with the clock.
+
+======  ====================  =================  ==========================
+Rail    Drop in the block     Share of 0.63 V    Left to your grid
+======  ====================  =================  ==========================
+VDD     7.77 mV               1.23%              11.1 mV (1.77%)
+VSS     5.47 mV               0.87%              13.4 mV (2.13%)
+======  ====================  =================  ==========================
+
+The drops come from run 022, which the sign-off command reports as 1.11%
+and 0.78%, shares of 0.70 V. In the testbench's sustained workload at
+1.1 GHz one instance draws 126.2 mW at TT, 112.1 mW of it in the macros
+(run 022), so four instances draw about 505 mW. The drops and the power
+are estimates, because the macros' currents come from the abstract SRAM
+models.
+
+Spare cells. The grade carries 86 groups of spare cells for metal-only
+changes, 774 cells in all, about 1% of its standard cells. Each group is
+placed side by side in one row and holds the cells below, every input tied
+to the group's ``TIELOx1`` and every output open. The groups stand on a
+staggered grid of about 15 um over the rows outside the macros' halos and
+the fences, with at least one in every region of a 4 x 6 grid over the core
+that has free rows (specification, section 1.1 GHz grade). The cells are
+named ``spare_N_KIND``, where N is the group from 0 to 85.
+
+==================  =====  ==============================================
+Cell                Count  Use
+==================  =====  ==============================================
+``TIELOx1_R``       86     tie-off of the group's inputs
+``INVx2_R``         86     inverter
+``BUFx2_R``         86     buffer
+``NAND2x1_R``       86     NAND2
+``NOR2x1_R``        86     NOR2
+``AOI21x1_R``       86     AOI21
+``OAI21x1_R``       86     OAI21
+``AO22x1_R``        86     AND-OR, which stands for a multiplexer, since the kit has none
+``DFFHQNx1_R``      86     flip-flop, clocked by ``clk``, D tied low
+==================  =====  ==============================================
+
+The gates are dont_touch in the layout. The flops are not, because the
+clock tree reaches them, and they are on no scan chain
+(``spare_0_dffhqnx1`` to ``spare_85_dffhqnx1``), so that a change that uses
+one needs no new chain order. A capture or shift pattern therefore never
+loads them, and each holds the low level of its D input once the clock
+runs.

@@ -158,6 +158,16 @@ each synchronous chain out on purpose (setting ``scan_exclude``).
 
 .. include:: generated/unchained_flops.rst
 
+The 1.1 GHz grade (release 1.2) has chains of its own, stitched by location
+on its own placement: 16 chains of 588 to 589 cells with one lockup latch,
+and the same six unchained stages (``build/1g1/scan_chains.rpt``).
+Its 86 spare flip-flops (``spare_0_dffhqnx1`` to ``spare_85_dffhqnx1``,
+``DFFHQNx1_ASAP7_75t_R``) are in no chain either. They are added after the
+chains are stitched, for later metal-only changes, and a spare flop has no
+scan input, so a change that uses one needs no new chain order. Their D
+inputs are tied low, so no capture or shift depends on them. The grade's
+shift, capture and memory-test checks pass on its routed netlist (run 022).
+
 Capture and its limits
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -4,11 +4,13 @@ Runs
 Each row is one run of the flow that decided something. Timing is at SS in
 the functional mode with 5% on-chip variation; before the clock tree it uses
 ideal clocks. Area is the standard-cell area without the 14,620 um2 of
-macros. A dash means the stage was not reached.
+macros. A dash means the stage was not reached or the figure was not
+measured. Rows 020 on are the 1.1 GHz grade at a period of 909 ps, with
+sign-off's timing.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (run 008 for the block, run 017 for ECO 1), and later runs
-compare their figures with it.
+``--record`` (run 008 for the block, run 017 for ECO 1, run 022 for the
+1.1 GHz grade), and later runs compare their figures with it.
 
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
 Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
@@ -32,4 +34,7 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 017   whole sign-off of ECO 1      48       +43.7       0         +15.7      0         0      9,582.9      017-eco1-signoff
 018   make signoff, both configs   48       +43.7       0         +15.7      0         0      9,582.9      018-release-1.1-make-signoff
 019   make signoff; --release      48       +43.7       0         +15.7      0         0      9,582.9      019-release-1.1
+020   grade: route; sign-off time  48       +30.8       0         +15.3      0         --     --           020-1g1-trial
+021   grade: three routed layouts  48       +22.7       0         +15.3      0         --     9,749.5      021-1g1-spares-and-margin
+022   grade: whole sign-off        48       +22.7       0         +15.3      0         0      9,749.5      022-1g1-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
