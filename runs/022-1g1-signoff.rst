@@ -3,8 +3,9 @@ Sign-off of the 1.1 GHz grade
 
 The layout of run 021's third attempt (``build/1g1``, DEF SHA-256 prefix
 68bbe21e8e7992f4) was signed off whole with ``signoff run
-signoff/herbarium_dqp_1g1.toml --record -j 8``, in 60 minutes, on the
-working checkout at commit 2d9679b. The run wrote the grade's 19 figures
+signoff/herbarium_dqp_1g1.toml --record -j 8``, in 60 minutes, in the
+working checkout, whose configuration, constraints, views and layout
+scripts were those of commit 2d9679b. The run wrote the grade's 19 figures
 into ``runs/signoff.csv``::
 
    PASS  lock         3 of 3 items passed
