@@ -37,4 +37,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 020   grade: route; sign-off time  48       +30.8       0         +15.3      0         --     --           020-1g1-trial
 021   grade: three routed layouts  48       +22.7       0         +15.3      0         --     9,749.5      021-1g1-spares-and-margin
 022   grade: whole sign-off        48       +22.7       0         +15.3      0         0      9,749.5      022-1g1-signoff
+023   grade: release run (1.2)     48       +22.7       0         +15.3      0         0      9,749.5      023-release-1.2
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

@@ -7,7 +7,9 @@ and the block packs up to four events into each line, writes it into the
 consumer's ring in memory over AXI4, and sends a credit message once the
 lines are acknowledged. It is a flat ASAP7 block at 1.0 GHz at the SS
 corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
-16 scan chains.
+16 scan chains. Release 1.2 is its 1.1 GHz grade (`herbarium_dqp_1g1`):
+release 1.1's function in a new layout of the same outline and pins, with
+spare cells.
 
 <img src="doc/layout.png" width="560" alt="Placement with the macros, fences and pin groups named, beside the routed signal wires">
 
@@ -15,21 +17,27 @@ The picture shows the placement of run 013, which release 1.1 keeps with
 25 cells added, with the banks, their channels,
 the crossbar band, the line buffers, the context macros, the fences and the
 pin groups named, beside its routed signal wires (`make doc-picture`).
+The same picture of the 1.1 GHz grade, with its spare cells in green,
+stands in `doc/layout_1g1.png` (`make grade-doc-picture`).
 
-**Status: release 1.1, signed off.** Release 1.1 is release 1.0 with ECO
-1 (design review row F5: the memory test clears every consumer's working
-tail, credit and lines in flight), made on the routed layout of release 1.0
-by `flow/eco1.tcl` with the RTL and testbench changes as patches in
-`eco/eco1`, and the hand-off fixes of rows F1 to F4. The RTL under `rtl/`
-and the layout scripts stay those of release 1.0, which `make` still
-rebuilds bit for bit. From a clean checkout of commit 1803e9b, `make
-signoff` rebuilt release 1.0 bit for bit and gave SIGNOFF PASS for it, made
-ECO 1 on it and gave SIGNOFF PASS for the ECO configuration with its frozen
-table and goals, and every own check passed on both routed netlists and
-failed on its bad inputs (run 018). On a new machine, `make signoff` from
-a clean checkout of commit 3ed793c did the same, and the ECO
-configuration's `--release` run then gave SIGNOFF PASS (run 019); later
-commits add only records and docs. `signoff/pending` is empty.
+**Status: release 1.2, the 1.1 GHz grade, signed off; releases 1.0 and
+1.1 stay signed off.** Release 1.2 (`herbarium_dqp_1g1`) is a new layout of
+release 1.1's source, unchanged, at 909 ps in the same die, pins and
+supplies, with 86 groups of spare cells. It gave SIGNOFF PASS with
+`signoff/herbarium_dqp_1g1.toml` (run 022), whose frozen table holds the
+ports, pins, pin order and outline of release 1.1, and every own check
+passed on its routed netlist and failed on its bad inputs. The `--release`
+run then gave SIGNOFF PASS with nothing left out (run 023), and `make` on a
+clean clone of commit e7f0e73 rebuilt all three layouts and their views bit
+for bit. `make signoff` was not run whole from a clean checkout for release
+1.2; run 023 says which of its parts ran. Releases 1.0 and 1.1 were not
+signed off again, since their layouts (DEF SHA-256 prefixes
+365006676b2bfe36 and 6c24263d7cb31f1d) and views are unchanged from runs
+018 and 019, which signed them off. Release 1.1 is release 1.0 with ECO 1
+(design review row F5), made on the routed layout of release 1.0 by
+`flow/eco1.tcl` with the RTL and testbench changes as patches in
+`eco/eco1`. The RTL under `rtl/` stays that of release 1.0.
+`signoff/pending` is empty.
 
 ## Releases
 
@@ -37,52 +45,64 @@ commits add only records and docs. `signoff/pending` is empty.
 |---|---|---|---|
 | 1.0 | 38f4ead | first signed-off release: closure fixes D1 to D8, RTL frozen at 1be25b7 | 014 (`make signoff`, clean checkout), 015 (`--release`) |
 | 1.1 | 3ed793c | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout), 019 (`make signoff` on a new machine, then `--release`) |
+| 1.2 | e7f0e73 | the 1.1 GHz grade of release 1.1 in the same outline and pins, with spare cells; the memory test's enable found by query (G2); counts named by stage (G4) | 020 (trial), 021 (three layouts), 022 (sign-off, `--record`), 023 (`--release`, clean `make`) |
 
-Each release also has an annotated tag (`v1.0`, `v1.1`) on its commit.
-The views of each release stand in `views/release-1.0` and
-`views/release-1.1`.
+Each release also has an annotated tag (`v1.0`, `v1.1`, `v1.2`) on its
+commit. The views of each release stand in `views/release-1.0`,
+`views/release-1.1` and `views/release-1.2`.
 
 **Outline:** a die of 166.050 x 262.980 um (43,667.8 um2) around a core of
 161.730 x 258.660 um, fixed at the first RTL freeze and set in the
-floorplan settings since; `doc/specification.rst` derives it. The design
-has about 60,800 cells at 48 queues (run 013), beside the requirements'
-estimate of 50,000.
+floorplan settings since; `doc/specification.rst` derives it. At 48 queues
+release 1.0 has 60,796 cells after synthesis, 64,239 after placement and
+71,009 logic cells once routed, with the clock trees and repair buffers
+(runs 013 and 014); the grade has 60,633, 66,431 and 74,880, of which 774
+are spare cells (run 022). The requirements estimate 50,000.
 
 ## Targets and results
 
-Release 1.1's figures are from the sign-off of ECO 1 (run 017, on the ECO
-of commit cdabda8), release 1.0's from run 013 (commit 1be25b7's RTL), each
-repeated from a clean checkout (run 018 for release 1.1, run 014 for release
-1.0). The run records in `runs/` give the commit of each run.
+Release 1.2's figures are from the grade's sign-off (run 022), release
+1.1's from the sign-off of ECO 1 (run 017, on the ECO of commit cdabda8),
+release 1.0's from run 013 (commit 1be25b7's RTL), the last two repeated
+from a clean checkout (runs 018 and 014). The run records in `runs/` give
+the commit of each run. Where a bound differs between the grade and the
+base, the grade's comes first.
 
-| Target | Bound | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|
-| ECO: cells added, removed, moved, resized | at most 30, 0, 0, 0 | 25, 0, 0, 0 | -- | 017 |
-| ECO: nets routed again | at most 60 | 47 | -- | 017 |
-| ECO: ports, pins, pin order, outline, placement, clock trees | unchanged from release 1.0 | unchanged | -- | 017 |
-| Setup, SS, all modes | slack at least 0 | +43.7 ps | +44.7 ps | 017, 013 |
-| Hold, SS, TT and FF, all modes | slack at least 0 | +15.7 ps at FF | +15.7 ps at FF | 017, 013 |
-| `lite_clk` offset from `clk` at the pins | 50 ps either way | met, timed as inter-clock uncertainty | met | 017, 013 |
-| Cells | at most 100,000 (planned 50,000) | 60,796 placed from the release 1.0 synthesis, plus 25 | 60,796 after synthesis | 013 |
-| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 43,667.8 um2 | 017, 013 |
-| Utilization in the frozen outline | 56% at freeze | 56.06% | 56.06% | 017, 013 |
-| Static IR drop, VDD and VSS, share of the 0.63 V SS supply | at most 3% each | 1.13% (7.10 mV) and 0.79% (4.99 mV), estimate | 1.13% and 0.79%, estimate | 017, 013 |
-| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 0 | 017, 013 |
-| SLVT share | at most 25% | 5.9% | 5.9% | 017, 014 |
-| Sustained lines a thousand cycles | at least 500 | 599 | 599 | bench `workload` |
-| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | bench `workload` |
-| First line, request to AWVALID | at most 8 cycles | 7 | 7 | every bench run |
-| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and netlists | 5,136 | 017, 013 |
-| Scan | 16 chains within 10% | 588 to 589 cells, no flop added; shift and bypass capture pass on the routed netlist | the same | 017, 014 |
-| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 017, 013 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 017, 013 |
-| Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | largest difference 0.99 ps (SS) | 0.98 ps (SS) | `make eco-views`, `make check-timing-model` at commit cdabda8 |
+| Target | Bound | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|
+| Core clock at SS | 909 ps (1.2), 1,000 ps (1.0, 1.1) | 909 ps | 1,000 ps | 1,000 ps | 022, 017, 013 |
+| Grade: ports, pins, pin order, outline | unchanged from release 1.1 | unchanged | -- | -- | 022 |
+| ECO: cells added, removed, moved, resized | at most 30, 0, 0, 0 | -- | 25, 0, 0, 0 | -- | 017 |
+| ECO: nets routed again | at most 60 | -- | 47 | -- | 017 |
+| ECO: ports, pins, pin order, outline, placement, clock trees | unchanged from release 1.0 | -- | unchanged | -- | 017 |
+| Setup, SS, all modes | slack at least 0 | +22.7 ps | +43.7 ps | +44.7 ps | 022, 017, 013 |
+| Hold, SS, TT and FF, all modes | slack at least 0 | +15.3 ps at FF | +15.7 ps at FF | +15.7 ps at FF | 022, 017, 013 |
+| `lite_clk` offset from `clk` at the pins | 50 ps either way | met, timed as inter-clock uncertainty | met | met | 022, 017, 013 |
+| Cells after synthesis | at most 100,000 (planned 50,000) | 60,633 | 59,397 (the ECO's reference synthesis) | 60,796 | 022, 017, 013 |
+| Logic cells, routed | -- | 74,880, of them 774 spare | 71,034 | 71,009 | 022, 017, 014 |
+| Spare cells | about 1% of the cells, in every region with free rows | 86 groups of 8 gates and a tie cell, in all 20 open regions of 4 x 6 | none | none | 022 |
+| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 022, 017, 013 |
+| Utilization in the frozen outline | 56% at freeze | 55.92% | 56.06% | 56.06% | 022, 017, 013 |
+| Static IR drop, VDD and VSS, share of the 0.63 V SS supply | at most 3% each | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.13% (7.10 mV) and 0.79% (4.99 mV), estimate | 1.13% and 0.79%, estimate | 022, 017, 013 |
+| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 0 | 0 | 022, 017, 013 |
+| SLVT share | at most 25% | 15.1% | 5.9% | 5.9% | 022, 017, 014 |
+| Sustained lines a thousand cycles | at least 500 | 599 | 599 | 599 | bench `workload` |
+| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
+| First line, request to AWVALID | at most 8 cycles | 7 | 7 | 7 | every bench run |
+| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and the routed netlist | 5,136 on RTL and netlists | 5,136 | 022, 017, 013 |
+| Scan | 16 chains within 10% | 588 to 589 cells, spare flops in none; shift and bypass capture pass on the routed netlist | 588 to 589 cells, no flop added; shift and capture pass | the same | 022, 017, 014 |
+| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 022, 017, 013 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 022, 017, 013 |
+| Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | largest difference 0.90 ps (SS) | 0.99 ps (SS) | 0.98 ps (SS) | `make grade-checks` (022), `make eco-views`, `make check-timing-model` |
 
 The static IR drop is judged by the sign-off command as a share of its
-0.70 V (1.01% on VDD and 0.71% on VSS); the table gives the same drops as
-shares of the 0.63 V on which the specification sets its limit. Figures of
-power (114.7 mW in the sustained workload, both releases), IR drop and the
-macro paths rest on the abstract SRAM models and are estimates.
+0.70 V (release 1.2: 1.11% on VDD and 0.78% on VSS; releases 1.0 and 1.1:
+1.01% and 0.71%); the table gives the same drops as shares of the 0.63 V on
+which the specification sets its limit. The grade's drop uses each macro's
+power raised by 10% with the clock, as its limits state. Figures of power
+(126.2 mW in the sustained workload at 1.1 GHz, 114.7 mW at 1.0 GHz), IR
+drop and the macro paths rest on the abstract SRAM models and are
+estimates.
 
 ## Known weaknesses
 
@@ -155,12 +175,23 @@ macro paths rest on the abstract SRAM models and are estimates.
     timing of a pass changes and no stated rule breaks. Reasoned, not
     proved.
 
+- The grade's spare flip-flops are clocked by `clk`, so the tree reaches
+  86 sinks that do no work, and a change that uses one must keep that
+  clock. The kit has no multiplexer cell, so each group's `AO22x1` stands
+  for one. The spare check judges a fixed 4 x 6 grid of regions, and a
+  region under a quarter free rows (4 of the 24) may hold no group.
+- The grade's trial (run 020) had no spare cells, and its cell area was
+  not measured.
+- For release 1.2 the shared layout scripts changed without changing what
+  they do for releases 1.0 and 1.1: both layouts rebuilt bit for bit, but
+  neither was signed off whole again (runs 018 and 019 hold that).
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check |
-| `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the hand-off views of both and the pictures |
+| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, and for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases; about 16 minutes on 15 cores, the simulations running beside the flow |
+| `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the 1.1 GHz grade (release 1.2), the hand-off views of all three and the pictures |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and a manifest with each file's size, SHA-256 and commit |
 | `make views-commit` | copies the LEF and the three Liberty files of release 1.0 into `views/release-1.0`, which the sign-off command holds equal to a fresh build |
 | `make check-timing-model` | each port's setup, hold and output arrival from the timing model against flat timing of the routed netlist, at three clock slews, input slews and loads, in the functional and memory-test modes, at each corner |
@@ -172,7 +203,10 @@ macro paths rest on the abstract SRAM models and are estimates.
 | `make dft-tables` | the generated tables of the integration notes and the memory test and scan description |
 | `make proof` | the property proofs behind the mutant survivors, and `make proof-cases` their bad inputs (outside CI, about 8 minutes) |
 | `make model` | the ordering models of the ring writer and the workload rate model (outside CI) |
-| `make signoff` | the whole flow, the project's own checks on the routed netlist and on their bad inputs, and the sign-off command, for release 1.0 and then for ECO 1 (`make eco-signoff`) with its own configuration |
+| `make grade`, `make grade-STAGE` | the 1.1 GHz grade to GDS with its views and pictures in `build/1g1`, or one stage or check of the flow on it (`make grade-place`, `make grade-check-floorplan`); `GRADE_DIR=FOLDER` lays out a trial elsewhere |
+| `make grade-checks`, `make grade-cases` | the own checks on the grade's routed netlist (four-state reset, shift, capture, memory test, clocks, SLVT, floorplan with spares, equivalence of the placed and routed netlists, timing models), and their bad inputs |
+| `make grade-views-commit`, `make grade-doc-picture` | the copy of the grade's LEF and Liberty into `views/release-1.2`, and its picture `doc/layout_1g1.png` |
+| `make signoff` | the whole flow, the project's own checks on each routed netlist and on their bad inputs, and the sign-off command, for release 1.0, then for ECO 1 (`make eco-signoff`) and for the grade (`make grade-signoff`), each with its own configuration |
 | `make cases` | each own check on its bad inputs, every one of which must fail it |
 
 `build/` holds every result; make it a link to a folder outside the
@@ -186,9 +220,13 @@ seen by a scan capture through the bypass), `make gate-bist` (memory test
 on the netlists), `make check-clocks` (skew and insertion delay at the port
 registers and macros), `make check-vt` (SLVT share), `make check-floorplan`
 (utilization in the frozen outline, keep-outs, pin sides, macro
-orientation, chains, layers), `make check-timing-model` and the table
-script of `make dft-tables`; each has a `-cases` target that shows it
-failing on bad inputs, and `make cases` runs them all.
+orientation, chains, layers, and the grade's spare cells by region), `make
+check-timing-model` and the table script of `make dft-tables`; each has a
+`-cases` target that shows it failing on bad inputs, and `make cases` runs
+them all. The grade's memory-test constraints find the test's enable by
+query and stop unless exactly one register selects the test side of every
+macro (`make grade-mbist-constraints-case`), and the ECO script stops on a
+wrong name for it (`make eco-guard-case`).
 
 ## Documents
 
@@ -198,6 +236,6 @@ failing on bad inputs, and `make cases` runs them all.
 - `doc/integration.rst`: outline, pins, supplies, clocks, resets, budgets and programming, for the engineer who places the block
 - `doc/test.rst`: the memory test and scan description, with the macro-to-controller map and the chains
 - `doc/ordering_model.rst`: the model checking of the ring writer
-- `views/release-1.0`, `views/release-1.1`: the committed abstract and timing models of each release (generated by `make views-commit` and `make eco-views-commit`)
+- `views/release-1.0`, `views/release-1.1`, `views/release-1.2`: the committed abstract and timing models of each release (generated by `make views-commit`, `make eco-views-commit` and `make grade-views-commit`)
 - `eco/eco1`: the RTL and testbench changes of ECO 1, as patches on the released source
 - `runs/`: the table of runs and a record of each run that decided something
