@@ -8,7 +8,10 @@ instances, one per mesh quadrant. You place each instance from its abstract,
 time it with its timing models, feed it through its own M9 supply straps,
 and program it over AXI4-Lite after every reset and memory test. The ports
 and their behaviour are given in the Herbarium-DQP interface page, and the
-memory test and scan in the Herbarium-DQP memory test and scan page.
+memory test and scan in the Herbarium-DQP memory test and scan page. For
+the processor's faster part, release 1.2 runs the same block at 1.1 GHz in
+the same outline and pins, and the section 1.1 GHz grade (release 1.2)
+at the end of this page gives what differs.
 
 .. include:: generated/source.rst
 
