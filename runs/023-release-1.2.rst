@@ -51,5 +51,6 @@ runs 018 and 019, which signed them off.
 
 The continuous integration (``.ci/run`` with an empty HOME, on a clone of
 commit e7f0e73) passed its 15 steps in 15 minutes 45 seconds, beside the
-release run. Commit e7f0e73 carries the annotated tag ``v1.2``; the later
+release run, and on a clone of commit fcd28e5, which adds this record, in
+11 minutes on an otherwise idle machine. Commit e7f0e73 carries the annotated tag ``v1.2``; the later
 commits of main add only this record and the README's text.

@@ -190,7 +190,7 @@ estimates.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, and for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases; about 16 minutes on 15 cores, the simulations running beside the flow |
+| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, and for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases; 11 minutes on 15 cores with the simulations running beside the flow, 16 beside a sign-off run |
 | `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the 1.1 GHz grade (release 1.2), the hand-off views of all three and the pictures |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and a manifest with each file's size, SHA-256 and commit |
 | `make views-commit` | copies the LEF and the three Liberty files of release 1.0 into `views/release-1.0`, which the sign-off command holds equal to a fresh build |
