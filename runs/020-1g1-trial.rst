@@ -38,19 +38,19 @@ setup +30.8 ps and hold +15.3 ps, with the SDC, clocks, constrained and
 exceptions checks passing on the grade's constraints. Its worst setup end
 in each family of paths, at SS in the functional mode:
 
-=====================================  ========  ==================================================================
-Paths                                  Slack     Worst
-=====================================  ========  ==================================================================
-ring writer to gather                  +30.8 ps  ``u_ring_writer.retire_slot[1]`` to ``u_gather.entry_data[7]``
-selector                               +33.0 ps  ``u_select.a1_seg_count[145]`` to ``u_select.a2_rank[175]``
-AXI4-Lite crossing                     +33.9 ps  ``u_lite.req_addr[8]`` to ``u_regs.ack_rdata[4]``
-ring writer, AXI4 write data           +43.1 ps  ``axi_wready`` to ``u_ring_writer.axi_wdata[72]``
-credit message                         +45.8 ps  ``u_ring_writer.inject_consumer[3]`` to ``u_ring_writer.crd_data[31]``
-context                                +49.2 ps  ``u_burst.g_entry[3].consumer_q[2]`` to ``u_context.margin_q[2]``
-port inputs                            +66.1 ps  ``enq_valid`` to ``u_enqueue.ready_q``
-bank to line register (crossbar)       +69.6 ps  bank 0 low ``rd_out[12]`` to ``u_ring_writer.axi_wdata[396]``
-memory-test compare                    +154.8 ps context macro 1 ``rd_out[6]`` to its ``bist_fail``
-=====================================  ========  ==================================================================
+=====================================  ==========  ==================================================================
+Paths                                  Slack (ps)  Worst
+=====================================  ==========  ==================================================================
+ring writer to gather                  +30.8       ``u_ring_writer.retire_slot[1]`` to ``u_gather.entry_data[7]``
+selector                               +33.0       ``u_select.a1_seg_count[145]`` to ``u_select.a2_rank[175]``
+AXI4-Lite crossing                     +33.9       ``u_lite.req_addr[8]`` to ``u_regs.ack_rdata[4]``
+ring writer, AXI4 write data           +43.1       ``axi_wready`` to ``u_ring_writer.axi_wdata[72]``
+credit message                         +45.8       ``u_ring_writer.inject_consumer[3]`` to ``u_ring_writer.crd_data[31]``
+context                                +49.2       ``u_burst.g_entry[3].consumer_q[2]`` to ``u_context.margin_q[2]``
+port inputs                            +66.1       ``enq_valid`` to ``u_enqueue.ready_q``
+bank to line register (crossbar)       +69.6       bank 0 low ``rd_out[12]`` to ``u_ring_writer.axi_wdata[396]``
+memory-test compare                    +154.8      context macro 1 ``rd_out[6]`` to its ``bist_fail``
+=====================================  ==========  ==================================================================
 
 What limits each family is logic depth, not wire. The ring writer's retire
 pointer reaches the gather entries through 33 levels, the selector's rank
