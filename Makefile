@@ -12,18 +12,20 @@ include tests/proof/proof.mk
 ifeq ($(FLOW_GRADE),)
 include flow/eco.mk
 include flow/grade.mk
+include flow/eco2.mk
 endif
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 
 .PHONY: all test model signoff eco-signoff bench cases dft-tables dft-tables-cases
 
-# Build the layout of release 1.0, ECO 1 on it (release 1.1) and the 1.1 GHz
-# grade of release 1.1 (release 1.2), the hand-off views of each (GDS, LEF,
-# Liberty by corner, netlist, SPEF, SDC by mode and a manifest) and the
-# pictures
-all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views grade
+# Build the layout of release 1.0, ECO 1 on it (release 1.1), the 1.1 GHz
+# grade of release 1.1 (release 1.2) and ECO 2 on the grade (release 1.3),
+# the hand-off views of each (GDS, LEF, Liberty by corner, netlist, SPEF,
+# SDC by mode and a manifest) and the pictures
+all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views grade eco2-synth eco2-views \
+	eco2-picture
 
 # The checks of every landing
 test:
@@ -39,18 +41,34 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
 
-# Every level to GDS, the project's own checks on each routed netlist, and
-# the sign-off command on release 1.0, ECO 1 and the grade
+# Every level to GDS, the project's own checks on each routed netlist with
+# their bad inputs, and the sign-off command on release 1.0, ECO 1, the
+# grade and ECO 2. The four levels run side by side, SIGNOFF_PARALLEL at a
+# time, each sign-off run at SIGNOFF_JOBS threads, so that together they fit
+# the machine's cores and memory. A level alone runs after make all.
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_LEVELS := signoff-release signoff-eco1 signoff-grade signoff-eco2
+.PHONY: $(SIGNOFF_LEVELS)
 
 signoff: all
+	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS)
+
+signoff-release:
 	$(MAKE) xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
 		SCAN_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) check-clocks check-vt check-floorplan equivalence-final check-timing-model
 	$(MAKE) cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) eco-signoff
-	$(MAKE) grade-signoff
+signoff-eco1:
+	$(MAKE) eco-checks equivalence-eco eco-cases
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+signoff-grade:
+	$(MAKE) grade-checks grade-cases
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS)
+signoff-eco2:
+	$(MAKE) eco2-checks equivalence-eco2 eco2-cases
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS)
 
 # ECO 1: the project's own checks on its routed netlist and their bad
 # inputs, its equivalence with the patched RTL, and its sign-off

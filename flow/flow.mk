@@ -13,8 +13,8 @@ include flow/common.mk
 # that hash changes.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.$$$$$$$$; \
+		if cmp -s $@.$$$$$$$$ $@; then rm $@.$$$$$$$$; else mv $@.$$$$$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Run one layout stage, logged, and fail with it

@@ -746,6 +746,22 @@ class Checker:
             elif self.master(layout, name)["class"] == "CORE":
                 logic += 1
         counts = Counter(master for group in groups.values() for master in group)
+
+        # A spare gate is used once a net other than its group's tie net
+        # reaches a pin of it; the flop's clock pin is on the clock from the start
+        used = {}
+        for net_name, net in layout["nets"].items():
+            for instance, pin in net["connections"]:
+                match = re.fullmatch(r"spare_(\d+)_\w+", plain(instance))
+                if match and pin != "CLK" and plain(net_name) != f"spare_{match.group(1)}_low":
+                    used[plain(instance)] = int(match.group(1))
+        used_masters = Counter()
+        for name, component in sorted(layout["components"].items()):
+            if plain(name) in used:
+                used_masters[component["master"]] += 1
+                x, y = component["at"]
+                print(f"spares: {plain(name)} ({component['master']}) is used, at {x / dbu:.3f} {y / dbu:.3f} um")
+        intact = {index for index in groups if index not in used.values()}
         for index, group in sorted(groups.items()):
             missing = sorted(set(gates + [tie]) - set(group))
             if missing:
@@ -778,8 +794,11 @@ class Checker:
                         free[(column, region_row)] += length * row_height
 
         # Every region with a quarter of its area in free rows holds a group
+        # that no change has used
         held = Counter()
-        for group in groups.values():
+        for index, group in groups.items():
+            if index not in intact:
+                continue
             component = group.get(tie) or next(iter(group.values()))
             if component["at"] is None:
                 continue
@@ -790,12 +809,13 @@ class Checker:
             if not held[(column, row)]:
                 problems.append(f"region {column},{row} of {columns} x {rows}"
                                 f" ({(x1 + column * width) / dbu:.1f}, {(y1 + row * height) / dbu:.1f} um)"
-                                " holds no spare group")
+                                " holds no unused spare group")
         if not open_regions:
             problems.append("no region of the core has free rows")
-        by_type = ", ".join(f"{counts[master]} {master}" for master in [tie] + gates)
-        summary = (f"{len(groups)} spare groups ({by_type}) for {logic} other cells,"
-                   f" in all {len(open_regions)} regions of {columns} x {rows} with free rows")
+        by_type = ", ".join(f"{counts[master] - used_masters[master]} {master}" for master in [tie] + gates)
+        summary = (f"{len(groups)} spare groups, {len(intact)} of them unused, with {by_type} unused,"
+                   f" for {logic} other cells, in all {len(open_regions)} regions of {columns} x {rows}"
+                   " with free rows")
         self.report("spares", problems, summary)
 
     def layers(self, layout):

@@ -8,7 +8,7 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--def", dest="source", type=Path, required=True)
-parser.add_argument("--case", required=True, choices=["region_empty", "group_short", "none"])
+parser.add_argument("--case", required=True, choices=["region_empty", "group_short", "none", "region_used"])
 parser.add_argument("--columns", type=int, default=4)
 parser.add_argument("--rows", type=int, default=6)
 parser.add_argument("--out", type=Path, required=True)
@@ -41,10 +41,22 @@ if args.case == "region_empty":
 elif args.case == "group_short":
     removed = {cell[0] for cell in cells if cell[1] == first[1] and cell[2].startswith("nand2")}
     print(f"spare case: the NAND2 of group {first[1]} taken out")
+elif args.case == "region_used":
+    # use the inverter of every group in the first group's region, on nets
+    # of their own to the group's buffer
+    target = region(first[3], first[4])
+    groups = sorted({cell[1] for cell in cells if cell[2].startswith("tie") and region(cell[3], cell[4]) == target})
+    entries = "".join(f"    - case_used_{group} ( spare_{group}_invx2 Y ) ( spare_{group}_bufx2 A ) + USE SIGNAL ;\n"
+                      for group in groups)
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = re.sub(r"^NETS \d+ ;", f"NETS {count + len(groups)} ;", text, count=1, flags=re.M)
+    text = text.replace("\nEND NETS", "\n" + entries.rstrip("\n") + "\nEND NETS", 1)
+    print(f"spare case: the inverters of {len(groups)} groups in region {target[0]},{target[1]} used")
+    removed = set()
 else:
     removed = {cell[0] for cell in cells}
     print(f"spare case: all {len(removed)} spare cells taken out")
-if not removed:
+if not removed and args.case != "region_used":
     sys.exit("spare case: nothing to take out")
 
 # write the DEF without them
