@@ -111,3 +111,20 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 8
+
+# Hand-off views of release 1.3, held equal to a fresh make of the ECO's views
+[[rebuilt]]
+committed = "views/release-1.3/herbarium_dqp.lef"
+built = "$eco2/views/herbarium_dqp.lef"
+
+[[rebuilt]]
+committed = "views/release-1.3/herbarium_dqp_SS.lib"
+built = "$eco2/views/herbarium_dqp_SS.lib"
+
+[[rebuilt]]
+committed = "views/release-1.3/herbarium_dqp_TT.lib"
+built = "$eco2/views/herbarium_dqp_TT.lib"
+
+[[rebuilt]]
+committed = "views/release-1.3/herbarium_dqp_FF.lib"
+built = "$eco2/views/herbarium_dqp_FF.lib"
