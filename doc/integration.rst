@@ -10,8 +10,9 @@ and program it over AXI4-Lite after every reset and memory test. The ports
 and their behaviour are given in the Herbarium-DQP interface page, and the
 memory test and scan in the Herbarium-DQP memory test and scan page. For
 the processor's faster part, release 1.2 runs the same block at 1.1 GHz in
-the same outline and pins, and the section 1.1 GHz grade (release 1.2)
-at the end of this page gives what differs.
+the same outline and pins, and release 1.3 is release 1.2 with one change
+to the memory test made in metal alone. The sections 1.1 GHz grade (release
+1.2) and Release 1.3 at the end of this page give what differs.
 
 .. include:: generated/source.rst
 
@@ -221,7 +222,8 @@ Core reset          queues, pipeline, working tail, credit and  every context, t
                     counters
 Memory test         queues, the contents of the context         every context
                     macros, and (release 1.1) working tail,
-                    credit and lines in flight
+                    credit and lines in flight; from release
+                    1.3 every context reads 0
 ``lite_rst_n``      the AXI4-Lite transaction in progress       a write that was in flight at the reset
 alone
 ==================  ==========================================  ==========================================
@@ -236,7 +238,10 @@ To run the memory test, stop the event and request sources, wait for
 ``STATUS`` to show the block idle, write 1 to ``BIST_CTRL`` and poll
 ``STATUS``. Afterwards you must write every context again. A request that
 is still offered when the test starts waits through it and is taken at its
-end with its consumer's credit at 0, so return no credits in it. The steps, the
+end with its consumer's credit at 0. From release 1.3 its consumer's mask is
+then empty, so the burst ends at once and its credit message reports all
+its lines unserved, whatever credits it returned. Releases 1.1 and 1.2 need
+such a request to return no credits. The steps, the
 length of the test, the bit of each macro and the way to tell a dropped
 start from a test that ran are given in the memory test and scan page.
 
@@ -341,3 +346,37 @@ clock tree reaches them, and they are on no scan chain
 one needs no new chain order. A capture or shift pattern therefore never
 loads them, and each holds the low level of its D input once the clock
 runs.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2, made on its routed layout with one
+of its spare cells. Its outline, pins, cells, clock tree and wiring on M5
+to M9 are those of release 1.2, so its abstract is release 1.2's and its
+timing models differ from release 1.2's by rounding (at most 0.01 ps). You
+replace release 1.2's GDS and views with those of ``views/release-1.3``.
+
+The change is seen only after a memory test. The test runs its
+checkerboard pass first and its solid pass last, so every word of every
+macro is 0 at its end and every consumer's context reads 0. A request that
+waited through the test ends its burst at once with all its lines unserved.
+You must still write every context before you send requests, as after any
+memory test.
+
+Spares left. ECO 2 used one ``AO22x1`` (``spare_24_ao22x1``, at 123.0 um,
+55.4 um). Group 24 keeps its other cells, and 85 groups are unused, at
+least one in every region of the 4 x 6 grid that has free rows.
+
+==================  =====================
+Cell                Unused in release 1.3
+==================  =====================
+``TIELOx1_R``       86 (one drives group 24's used spare's second pair)
+``INVx2_R``         86
+``BUFx2_R``         86
+``NAND2x1_R``       86
+``NOR2x1_R``        86
+``AOI21x1_R``       86
+``OAI21x1_R``       86
+``AO22x1_R``        85
+``DFFHQNx1_R``      86
+==================  =====================

@@ -288,12 +288,23 @@ write each consumer's whole context before it sends that consumer a request.
 
 A core reset and the memory test both clear every consumer's tail, credit
 and lines in flight to 0, and the cleared tail and credit are written to the
-context memory before any context read can return them. A consumer with
-credit 0 issues no line, so no line leaves for a consumer between the end of
-a memory test and the next write of its context, unless a request returns
-credits in that time. The static fields are not cleared: after the memory
-test they hold its last pattern. Release 1.0 cleared the working registers
-on a core reset only, and kept them through the memory test.
+context memory before any context read can return them. The memory test also
+leaves every static field at 0, because its last write puts 0 in every word
+of every macro. After the test each consumer's base, size and mask read 0, so
+its mask is empty and a burst for it ends at once with all its lines
+unserved, whatever credits its request returns. No line leaves for a
+consumer between the end of a memory test and the next write of its context.
+
+A core reset leaves the static fields as they are. A memory test that a core
+reset cuts short leaves a part of its pattern in them, which can select
+queues, so after such a test every context must be written before any
+request.
+
+Release 1.0 cleared the working registers on a core reset only, and kept
+them through the memory test. Releases 1.1 and 1.2 left the test's last
+checkerboard pattern in the static fields, so a request that returned
+credits could issue lines after a test to the base, size and mask of that
+pattern. Release 1.3 ends the test on the solid background.
 
 Registers
 ---------
@@ -358,21 +369,21 @@ start is dropped, ``STATUS`` never shows the test running, and both ports
 open again at the next edge. Software that wants the test must stop both
 sources first. A read of ``STATUS`` right after the write's response shows
 bit 1 set if the test started; a dropped start leaves bit 2 and
-``BIST_DONE`` as an earlier test left them. The test runs March C- with a solid and a checkerboard background
-over all 22 macros at once, in about 5,200 cycles, and must end within
-20,000. While it runs, ``enq_ready`` and ``req_ready`` are low and context
+``BIST_DONE`` as an earlier test left them. The test runs March C- over all
+22 macros at once, first with a checkerboard and then with a solid
+background, in about 5,200 cycles, and must end within 20,000. While it runs, ``enq_ready`` and ``req_ready`` are low and context
 accesses wait. At its end
 ``STATUS`` shows done, ``BIST_DONE`` has all 22 bits set and ``BIST_FAIL``
 has a bit set for each macro that read a wrong value. The queues are then
-empty, every consumer's tail, credit and lines in flight are 0 (see Context),
-and every context must be written again.
+empty, every word of every macro is 0, so every consumer's context reads 0 in
+all its fields (see Context), and every context must be written again.
 
 A request that is offered during the test waits with ``req_valid`` high and
 is taken when ``req_ready`` rises after the test. Its returned credits are
-added to a credit of 0, so a request that returns none ends its burst at
-once with all its lines unserved, and its credit message reports them.
-Software that must send a request across a memory test therefore returns no
-credits in it.
+added to a credit of 0, and since the consumer's mask is empty, its burst
+ends at once with all its lines unserved, and its credit message reports
+them. A context read after such a request shows base, size, mask and tail 0
+and the credit that the request returned.
 
 ===========  ============================================
 Bits         Macros
@@ -446,9 +457,12 @@ Memory test start while not idle          ignored
 Memory test start with a request or an    the start is dropped; both ports reopen
 event accepted at the edge that takes it  one edge later
 Request offered during the memory test    taken after the test, with the consumer's
-                                          credit cleared to 0
+                                          credit cleared to 0 and its mask empty:
+                                          the burst ends at once, all its lines
+                                          unserved
 Core reset during the memory test         the test ends at once; STATUS shows
-                                          neither running nor done
+                                          neither running nor done, and the static
+                                          contexts keep a part of the test's pattern
 A register write and a core event on one  the core event first (a counter increment
 counter in one cycle                      or an error bit set is not lost)
 ========================================  =============================================

@@ -317,8 +317,10 @@ banks, with the BIST and bypass multiplexers in place.
 Memory test and scan
 --------------------
 
-``dqp_mbist`` runs March C- (10 operations a word) with a solid and then a
-checkerboard background on all 22 macros at once. The controller broadcasts
+``dqp_mbist`` runs March C- (10 operations a word) with a checkerboard and
+then a solid background on all 22 macros at once, so that its last write
+leaves every word at 0 (release 1.3; earlier releases ran the solid
+background first). The controller broadcasts
 address, operation and background; each wrapper compares its own read data
 and keeps a sticky fail bit, so only a fail bit and a done bit a macro come
 back. The 256-row macros set the time: 2 x 10 x 256 = 5,120 accesses plus a
@@ -504,6 +506,47 @@ later change can use them without a new chain order.
 Timing closure. Repair behind the clock tree keeps a setup margin of 20 ps,
 in hold repair too, because detailed routing took up to 23 ps from the
 global route's estimate in the trial (runs 020 and 021).
+
+Engineering change 2 (release 1.3)
+----------------------------------
+
+Release 1.3 is release 1.2 with one functional change, made on the grade's
+routed layout with its spare cells: every cell, fill included, keeps its
+place, and only wiring on M1 to M4 changes. The change stands as patches in
+``eco/eco2``, applied after ECO 1's to a copy of the released source.
+
+The change. The memory test runs its checkerboard pass first and its solid
+pass last, so that the last write of March C- (element 4, ``w0`` from the
+top row down) leaves 0 in every word of every macro. Every static context
+then has base 0, size 0 and an empty mask, and a request that waited through
+the test ends its burst at once with all its lines unserved, whatever
+credits it returned. In ``dqp_mbist`` the register ``checkerboard`` still
+marks the second pass, and the broadcast takes its complement:
+``bus.checkerboard = ~checkerboard`` in the ``MARCH`` state. The end of the
+test follows the second pass as before, so the test's length, its pass and
+fail per macro, the first line and the line rate stay as they are.
+
+The layout change. In release 1.2's netlist the broadcast register
+``u_mbist.bist[2]`` takes the AND of the ``MARCH`` decode (also the next
+state of the chip-enable broadcast ``u_mbist.bist[14]``) and the inverted
+output of the pass register. Its new next state is the decode ANDed with the
+pass register's own ``QN``, which one spare ``AO22x1`` gives with its second
+pair left on its tie cell. The script ``flow/eco2.tcl`` checks that
+structure and stops if it is not found, takes the unused spare ``AO22x1``
+nearest to the touched cells, and reconnects five nets: the decode and the
+pass register's output gain the spare's inputs, the spare's output drives
+the register, the old AND keeps its other load (the end-of-test decode) and
+loses the register, and the spare group's tie net loses two inputs. No gate
+is freed.
+
+The router would move neighbours and clock trunks where new wires pass, so
+``flow/eco2_route.tcl`` routes the five nets in a scratch session read from
+the edited DEF, in which every other net's wiring is turned into special
+wiring that the router takes as fixed. The nets are routed on M2 to M4 with
+pin access on M1, and ``scripts/def_splice.py`` copies their new wiring into
+the edited DEF. ``scripts/def_masks.py`` then counts the layers whose shapes
+differ from release 1.2's DEF and fails if a cell moved or any layer above
+M4 changed.
 
 Limits and checks
 -----------------

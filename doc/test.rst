@@ -46,11 +46,13 @@ M4       down   r1, w0
 M5       up     r0
 =======  =====  ==========
 
-The six elements run twice, first on a solid background and then on a
-checkerboard. In the solid pass every bit of a word holds the element's
-value. In the checkerboard pass the value is inverted in the odd bits of even
-rows and in the even bits of odd rows, so neighbouring bits and neighbouring
-rows hold opposite values.
+The six elements run twice, first on a checkerboard and then on a solid
+background (release 1.3; earlier releases ran the solid pass first). In the
+solid pass every bit of a word holds the element's value. In the
+checkerboard pass the value is inverted in the odd bits of even rows and in
+the even bits of odd rows, so neighbouring bits and neighbouring rows hold
+opposite values. The last write of the solid pass (M4, w0) leaves every word
+of every macro at 0.
 
 The 32-word and 64-word macros take part in the same sweep. Their wrappers
 hold the chip enable low and skip the compare on rows beyond their depth, so
@@ -86,11 +88,14 @@ Memory test sections of the Herbarium-DQP interface page. In short:
    ``BIST_FAIL``. A passing test leaves ``BIST_DONE`` at 0x3FFFFF and
    ``BIST_FAIL`` at 0. ``STATUS`` bit 3 is set when any fail bit is.
 5. Write every consumer's whole context again before you send it a request,
-   because the macros now hold the checkerboard background and the queues
+   because the macros now hold the test's last background and the queues
    are empty. From release 1.1 the test also clears every consumer's tail,
    credit and lines in flight, so a context read right after it returns
-   tail 0 and credit 0, and no line leaves for a consumer until you write
-   its context (or a request returns credits to it).
+   tail 0 and credit 0. From release 1.3 that background is solid 0, so the
+   read returns base, size and mask 0 as well, and no line leaves for a
+   consumer until you write its context, whatever credits a request
+   returns. In releases 1.1 and 1.2 the macros hold the checkerboard, and a
+   request that returns credits can issue lines before the write.
 
 Note that a dropped start leaves ``STATUS`` bit 2 and ``BIST_DONE`` as an
 earlier test left them, so only bit 1 in step 3 tells you that this test
