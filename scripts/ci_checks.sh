@@ -30,30 +30,26 @@ step() {
 }
 
 # Specification lock, design description, testbench, coverage and mutants,
-# then the same for ECO 1's patched copy of the source. These simulations
-# run beside the flow, and their steps are reported at the end.
-rm -f build/ci/function.result build/ci/eco2.result
+# then the same for the ECOs' patched copies of the source. These
+# simulations run beside the flow, and their steps are reported at the end.
+rm -f build/ci/function.result
 make eco-source > build/ci/eco_source.log 2>&1
 eco_source=$?
 (
     step function signoff run "$config" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
         --out build/ci/signoff_function
     step eco_function signoff run signoff/herbarium_dqp_eco1.toml --only lock,design,bench --out build/ci/signoff_eco
-    echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
-) > build/ci/function.steps 2>&1 &
-function_steps=$!
 
-# ECO 2: its lock, design description and testbench on its patched copy of
-# the source, and the extended memory-test run on release 1.2's source,
-# which must fail, beside the flow as well
-(
+    # ECO 2: its patched copy of the source, its lock, design description
+    # and testbench, and the extended memory-test run on release 1.2's
+    # source, which must fail
     step eco2_source make eco2-source
     step eco2_function signoff run signoff/herbarium_dqp_1g1_eco2.toml --only lock,design,bench \
         --out build/ci/signoff_eco2
     step eco2_released make eco2-test-released
-    echo "$passed $failed ${failures[*]:-}" > build/ci/eco2.result
-) > build/ci/eco2.steps 2>&1 &
-eco2_steps=$!
+    echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
+) > build/ci/function.steps 2>&1 &
+function_steps=$!
 
 # ECO 1: the patches applied to a copy of the released source
 echo "== eco_source: make eco-source"
@@ -95,19 +91,17 @@ step grade_floorplan make grade-check-floorplan
 step grade_spare_cases make grade-check-spares-cases
 
 # The simulations beside the flow
-wait $function_steps $eco2_steps
-for group in function eco2; do
-    cat build/ci/$group.steps
-    if [ -f build/ci/$group.result ]; then
-        read -r group_passed group_failed group_failures < build/ci/$group.result
-        passed=$((passed + group_passed))
-        failed=$((failed + group_failed))
-        [ -n "${group_failures:-}" ] && failures+=($group_failures)
-    else
-        failed=$((failed + 1))
-        failures+=($group)
-    fi
-done
+wait $function_steps
+cat build/ci/function.steps
+if [ -f build/ci/function.result ]; then
+    read -r function_passed function_failed function_failures < build/ci/function.result
+    passed=$((passed + function_passed))
+    failed=$((failed + function_failed))
+    [ -n "${function_failures:-}" ] && failures+=($function_failures)
+else
+    failed=$((failed + 1))
+    failures+=(function)
+fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
