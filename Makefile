@@ -16,9 +16,9 @@ include flow/eco2.mk
 endif
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 4
 
-.PHONY: all test model signoff eco-signoff bench cases dft-tables dft-tables-cases
+.PHONY: all test model signoff eco-signoff bench cases release-cases dft-tables dft-tables-cases
 
 # Build the layout of release 1.0, ECO 1 on it (release 1.1), the 1.1 GHz
 # grade of release 1.1 (release 1.2) and ECO 2 on the grade (release 1.3),
@@ -45,7 +45,10 @@ bench:
 # their bad inputs, and the sign-off command on release 1.0, ECO 1, the
 # grade and ECO 2. The four levels run side by side, SIGNOFF_PARALLEL at a
 # time, each sign-off run at SIGNOFF_JOBS threads, so that together they fit
-# the machine's cores and memory. A level alone runs after make all.
+# the machine's cores and memory: one run at 4 threads held 13 to 21 GB, and
+# two side by side with own checks reached 40 GB of the 47 (run 025).
+# Within a level the steps run one at a time. A level alone runs after
+# make all.
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LEVELS := signoff-release signoff-eco1 signoff-grade signoff-eco2
@@ -55,19 +58,19 @@ signoff: all
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS)
 
 signoff-release:
-	$(MAKE) xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
+	$(MAKE) -j 1 xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
 		SCAN_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) check-clocks check-vt check-floorplan equivalence-final check-timing-model
-	$(MAKE) cases
+	$(MAKE) -j 1 check-clocks check-vt check-floorplan equivalence-final check-timing-model
+	$(MAKE) -j 1 release-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 signoff-eco1:
-	$(MAKE) eco-checks equivalence-eco eco-cases
+	$(MAKE) -j 1 eco-checks equivalence-eco eco-cases
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 signoff-grade:
-	$(MAKE) grade-checks grade-cases
+	$(MAKE) -j 1 grade-checks grade-cases
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS)
 signoff-eco2:
-	$(MAKE) eco2-checks equivalence-eco2 eco2-cases
+	$(MAKE) -j 1 eco2-checks equivalence-eco2 eco2-cases
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS)
 
 # ECO 1: the project's own checks on its routed netlist and their bad
@@ -78,6 +81,9 @@ eco-signoff: all
 
 # Feed each own check its bad inputs, every one of which must fail it
 cases: all
+	$(MAKE) release-cases
+
+release-cases:
 	$(MAKE) xcheck-cases scan-shift-cases scan-capture-cases gate-bist-cases SCAN_NETLIST=$(ROUTED_NETLIST) \
 		CAPTURE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) check-clocks-cases check-vt-cases check-floorplan-cases dft-tables-cases \
