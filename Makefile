@@ -17,6 +17,7 @@ endif
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_OPTIONS ?=
 
 .PHONY: all test model signoff eco-signoff bench cases release-cases dft-tables dft-tables-cases
 
@@ -48,7 +49,7 @@ bench:
 # the machine's cores and memory: one run at 4 threads held 13 to 21 GB, and
 # two side by side with own checks reached 40 GB of the 47 (run 025).
 # Within a level the steps run one at a time. A level alone runs after
-# make all.
+# make all. SIGNOFF_OPTIONS=--release holds every level to the release bars.
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LEVELS := signoff-release signoff-eco1 signoff-grade signoff-eco2
@@ -62,22 +63,22 @@ signoff-release:
 		SCAN_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) -j 1 check-clocks check-vt check-floorplan equivalence-final check-timing-model
 	$(MAKE) -j 1 release-cases
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-eco1:
 	$(MAKE) -j 1 eco-checks equivalence-eco eco-cases
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-grade:
 	$(MAKE) -j 1 grade-checks grade-cases
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-eco2:
 	$(MAKE) -j 1 eco2-checks equivalence-eco2 eco2-cases
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # ECO 1: the project's own checks on its routed netlist and their bad
 # inputs, its equivalence with the patched RTL, and its sign-off
 eco-signoff: all
 	$(MAKE) eco-checks equivalence-eco eco-cases
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # Feed each own check its bad inputs, every one of which must fail it
 cases: all

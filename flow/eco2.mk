@@ -201,4 +201,4 @@ eco2-doc-picture: eco2-picture
 # its frozen table at the grade's DEF
 eco2-signoff: eco2-views $(ECO2_DIR)/synth/synth.v
 	$(MAKE) eco2-checks equivalence-eco2 eco2-cases
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)

@@ -52,7 +52,7 @@ grade-cases: grade
 # Release 1.1's layout is the start of the frozen table
 grade-signoff: grade $(ECO_DIR)/6_final.def
 	$(MAKE) grade-checks grade-cases
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 grade-views-commit: grade
 	$(GRADE_MAKE) VIEWS_RELEASE=1.2 views-commit
