@@ -16,7 +16,7 @@ include flow/eco2.mk
 endif
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_OPTIONS ?=
 
 .PHONY: all test model signoff eco-signoff bench cases release-cases dft-tables dft-tables-cases
@@ -25,8 +25,8 @@ SIGNOFF_OPTIONS ?=
 # grade of release 1.1 (release 1.2) and ECO 2 on the grade (release 1.3),
 # the hand-off views of each (GDS, LEF, Liberty by corner, netlist, SPEF,
 # SDC by mode and a manifest) and the pictures
-all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views grade eco2-synth eco2-views \
-	eco2-picture
+all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views grade eco2-design eco2-synth \
+	eco2-views eco2-picture
 
 # The checks of every landing
 test:
@@ -44,34 +44,42 @@ bench:
 
 # Every level to GDS, the project's own checks on each routed netlist with
 # their bad inputs, and the sign-off command on release 1.0, ECO 1, the
-# grade and ECO 2. The four levels run side by side, SIGNOFF_PARALLEL at a
-# time, each sign-off run at SIGNOFF_JOBS threads, so that together they fit
-# the machine's cores and memory: one run at 4 threads held 13 to 21 GB, and
-# two side by side with own checks reached 40 GB of the 47 (run 025).
-# Within a level the steps run one at a time. A level alone runs after
-# make all. SIGNOFF_OPTIONS=--release holds every level to the release bars.
+# grade and ECO 2. The own checks of the four levels run side by side, then
+# the sign-off runs SIGNOFF_PARALLEL at a time, each at SIGNOFF_JOBS
+# threads, so that together they fit the machine's cores and memory: one
+# run held 13 to 24 GB, and two side by side with own checks reached 40 GB
+# of the 47 (run 025). Within a level the steps run one at a time, and no
+# step rebuilds the layouts, which make all has built, so each target below
+# runs alone after make all. SIGNOFF_OPTIONS=--release holds every level to
+# the release bars.
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LEVELS := signoff-release signoff-eco1 signoff-grade signoff-eco2
-.PHONY: $(SIGNOFF_LEVELS)
+SIGNOFF_LEVELS := release eco1 grade eco2
+.PHONY: $(addprefix checks-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff: all
-	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS)
+	$(MAKE) -j 4 $(addprefix checks-,$(SIGNOFF_LEVELS))
+	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-signoff-release:
+checks-release:
 	$(MAKE) -j 1 xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
 		SCAN_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) -j 1 check-clocks check-vt check-floorplan equivalence-final check-timing-model
 	$(MAKE) -j 1 release-cases
+checks-eco1:
+	$(MAKE) -j 1 eco-checks equivalence-eco eco-cases
+checks-grade:
+	$(MAKE) -j 1 grade-checks grade-cases
+checks-eco2:
+	$(MAKE) -j 1 eco2-checks equivalence-eco2 eco2-cases
+
+signoff-release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-eco1:
-	$(MAKE) -j 1 eco-checks equivalence-eco eco-cases
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-grade:
-	$(MAKE) -j 1 grade-checks grade-cases
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-eco2:
-	$(MAKE) -j 1 eco2-checks equivalence-eco2 eco2-cases
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # ECO 1: the project's own checks on its routed netlist and their bad

@@ -14,6 +14,15 @@ $(ECO2_DIR)/source.sha: $(ECO2_PATCHES) $(ECO_SOURCE_FILES) design.json scripts/
 $(ECO2_SOURCE)/design.json: $(ECO2_DIR)/source.sha
 	python3 scripts/eco_source.py --out $(ECO2_SOURCE) $(ECO2_PATCHES)
 
+# The patched copy's description at the grade's clock periods, which the
+# ECO's sign-off reads, so that its bench and workload run at 909 ps
+.PHONY: eco2-design
+eco2-design: $(ECO2_DIR)/design.json
+$(ECO2_DIR)/design.sha: $(ECO2_SOURCE)/design.json constraints/1g1/func.sdc scripts/grade_design.py FORCE
+	$(call content_stamp)
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/design.sha
+	python3 scripts/grade_design.py --source $(ECO2_SOURCE)/design.json --sdc constraints/1g1/func.sdc --out $@
+
 # A fresh synthesis of the patched RTL at the grade's clock, which the
 # ECO's netlist must equal; a change of the testbench alone keeps it
 ECO2_RTL = $(shell test -f $(ECO2_SOURCE)/design.json && python3 -c \
@@ -121,7 +130,7 @@ equivalence-eco2-cases: $(ECO2_DIR)/6_final.v $(ECO_SOURCE)/design.json
 
 # The patched testbench on the patched RTL, as sign-off runs it
 .PHONY: eco2-bench eco2-checks eco2-cases eco2-test-released eco2-guard-case eco2-picture eco2-doc-picture eco2-signoff
-eco2-bench: $(ECO2_SOURCE)/design.json
+eco2-bench: $(ECO2_DIR)/design.json
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(ECO2_DIR)/bench
 
 # The project's own checks on the ECO's routed netlist: four-state reset,
@@ -199,6 +208,6 @@ eco2-doc-picture: eco2-picture
 
 # ECO 2's own checks and their bad inputs, and its sign-off, which starts
 # its frozen table at the grade's DEF
-eco2-signoff: eco2-views $(ECO2_DIR)/synth/synth.v
+eco2-signoff: eco2-views $(ECO2_DIR)/synth/synth.v $(ECO2_DIR)/design.json
 	$(MAKE) eco2-checks equivalence-eco2 eco2-cases
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)

@@ -43,7 +43,7 @@ eco_source=$?
     # ECO 2: its patched copy of the source, its lock, design description
     # and testbench, and the extended memory-test run on release 1.2's
     # source, which must fail
-    step eco2_source make eco2-source
+    step eco2_source make eco2-design
     step eco2_function signoff run signoff/herbarium_dqp_1g1_eco2.toml --only lock,design,bench \
         --out build/ci/signoff_eco2
     step eco2_released make eco2-test-released

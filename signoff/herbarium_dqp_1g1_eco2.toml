@@ -1,6 +1,6 @@
 # Herbarium-DQP sign-off configuration for ECO 2 on the 1.1 GHz grade
 include = "signoff/herbarium_dqp_1g1.limits.toml"
-design = "$eco2/source/design.json"
+design = "$eco2/design.json"
 
 # clk and lite_clk are one synchronous pair: lite_clk rises on every other
 # rising edge of clk.
