@@ -6,7 +6,7 @@ the functional mode with 5% on-chip variation; before the clock tree it uses
 ideal clocks. Area is the standard-cell area without the 14,620 um2 of
 macros. A dash means the stage was not reached or the figure was not
 measured. Rows 020 on are the 1.1 GHz grade at a period of 909 ps, with
-sign-off's timing.
+sign-off's timing, except row 024, which gives the flow's own report.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``--record`` (run 008 for the block, run 017 for ECO 1, run 022 for the
@@ -38,4 +38,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 021   grade: three routed layouts  48       +22.7       0         +15.3      0         --     9,749.5      021-1g1-spares-and-margin
 022   grade: whole sign-off        48       +22.7       0         +15.3      0         0      9,749.5      022-1g1-signoff
 023   grade: release run (1.2)     48       +22.7       0         +15.3      0         0      9,749.5      023-release-1.2
+024   ECO 2 on the grade (flow)    48       +20.0       0         +13.4      0         0      see 025      024-eco2-layout
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
