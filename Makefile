@@ -47,11 +47,12 @@ bench:
 # grade and ECO 2. The own checks of the four levels run side by side, then
 # the sign-off runs SIGNOFF_PARALLEL at a time, each at SIGNOFF_JOBS
 # threads, so that together they fit the machine's cores and memory: one
-# run held 13 to 24 GB, and two side by side with own checks reached 40 GB
-# of the 47 (run 025). Within a level the steps run one at a time, and no
-# step rebuilds the layouts, which make all has built, so each target below
-# runs alone after make all. SIGNOFF_OPTIONS=--release holds every level to
-# the release bars.
+# run held 13 to 24 GB after its testbench builds, which took up to 27 GB,
+# and two side by side with own checks reached 40 GB of the 47 (run 025).
+# Within a level the steps run one at a time, and no step rebuilds the
+# layouts, which make all has built, so each target below runs alone after
+# make all. SIGNOFF_OPTIONS=--release holds every level to the release
+# bars.
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LEVELS := release eco1 grade eco2
@@ -73,13 +74,19 @@ checks-grade:
 checks-eco2:
 	$(MAKE) -j 1 eco2-checks equivalence-eco2 eco2-cases
 
+# The second of each pair starts SIGNOFF_STAGGER seconds late, so that the
+# testbench builds at the start of two runs, which take the most memory, do
+# not overlap
+SIGNOFF_STAGGER ?= 480
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-eco1:
+	sleep $(SIGNOFF_STAGGER)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-grade:
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-eco2:
+	sleep $(SIGNOFF_STAGGER)
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # ECO 1: the project's own checks on its routed netlist and their bad
