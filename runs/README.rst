@@ -10,7 +10,8 @@ sign-off's timing, except row 024, which gives the flow's own report.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``--record`` (run 008 for the block, run 017 for ECO 1, run 022 for the
-1.1 GHz grade), and later runs compare their figures with it.
+1.1 GHz grade, run 025 for ECO 2), and later runs compare their figures
+with it.
 
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
 Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
@@ -39,4 +40,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 022   grade: whole sign-off        48       +22.7       0         +15.3      0         0      9,749.5      022-1g1-signoff
 023   grade: release run (1.2)     48       +22.7       0         +15.3      0         0      9,749.5      023-release-1.2
 024   ECO 2 on the grade (flow)    48       +20.0       0         +13.4      0         0      see 025      024-eco2-layout
+025   ECO 2: whole sign-off        48       +23.5       0         +15.3      0         0      9,749.5      025-eco2-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
