@@ -796,20 +796,22 @@ class Checker:
         # Every region with a quarter of its area in free rows holds a group
         # that no change has used
         held = Counter()
+        unused = Counter()
         for index, group in groups.items():
-            if index not in intact:
-                continue
             component = group.get(tie) or next(iter(group.values()))
             if component["at"] is None:
                 continue
             x, y = component["at"]
-            held[(min(int((x - x1) / width), columns - 1), min(int((y - y1) / height), rows - 1))] += 1
+            region = (min(int((x - x1) / width), columns - 1), min(int((y - y1) / height), rows - 1))
+            held[region] += 1
+            if index in intact:
+                unused[region] += 1
         open_regions = [region for region in free if free[region] >= 0.25 * width * height]
         for column, row in sorted(open_regions):
-            if not held[(column, row)]:
+            if not unused[(column, row)]:
                 problems.append(f"region {column},{row} of {columns} x {rows}"
                                 f" ({(x1 + column * width) / dbu:.1f}, {(y1 + row * height) / dbu:.1f} um)"
-                                " holds no unused spare group")
+                                + (" holds no unused spare group" if held[(column, row)] else " holds no spare group"))
         if not open_regions:
             problems.append("no region of the core has free rows")
         by_type = ", ".join(f"{counts[master] - used_masters[master]} {master}" for master in [tie] + gates)
