@@ -357,8 +357,8 @@ Release 1.1 (commit 3ed793c) was read again from main: the README, run
 records 016 to 019, the ECO's patches, script, make rules and sign-off
 configuration, the interface page on the context and the memory test, and
 the layout picture. No flow was run for the review. Rows G2 and G4 are
-fixed with the 1.1 GHz grade (release 1.2); G1 stays open under a software
-rule, and G3 is a record of how the ECO's goals were set.
+fixed with the 1.1 GHz grade (release 1.2), G1 with ECO 2 (release 1.3),
+and G3 is a record of how the ECO's goals were set.
 
 .. list-table::
    :header-rows: 1
@@ -375,12 +375,16 @@ rule, and G3 is a record of how the ECO's goals were set.
        of 0, and its burst issues lines to the base, size and mask that the
        March test left in the static context.
      - low
-     - Open. Release 1.1 covers the request that returns no credits, and
-       the interface page makes the rest a software rule: write every
-       context before any request after a test. A later functional change
-       can leave the static contexts selecting no queue after a test.
-     - the interface page's rule; no test offers a credit-returning request
-       through a test
+     - Fixed in release 1.3 by ECO 2 (``eco/eco2``, ``flow/eco2.tcl``): the
+       memory test runs its solid pass last, so every static context is
+       left with an empty mask and a burst after the test ends at once with
+       all its lines unserved, whatever credits its request returns.
+       Releases 1.1 and 1.2 left it to a software rule.
+     - ``bist`` (two requests of consumer 3 held through the test, one
+       returning 6 credits: no line, both reported unserved, every context
+       read 0, traffic again after a context write), which fails on release
+       1.2's source (``make eco2-test-released``); the ECO's equivalence and
+       sign-off
    * - G2
      - The ECO script and the memory-test constraints name the test's
        enable by its bit position (``u_mbist.bist[15]``), so a reordered
@@ -412,3 +416,40 @@ rule, and G3 is a record of how the ECO's goals were set.
      - low
      - The README names each count by its stage.
      - the README
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (commit e7f0e73) was read again from main: the README, run
+records 020 to 023, the grade's settings, spare-cell script and checks, and
+the make rules of ``make signoff``. No flow was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``make signoff`` runs the three configurations' sign-offs and own
+       checks one after another, over four hours, and was not run whole for
+       release 1.2.
+     - medium
+     - The own checks of the four levels (release 1.0, ECO 1, the grade
+       and ECO 2) run side by side, then the sign-off runs two at a time,
+       each at 6 threads, after one run's memory was measured (13 to 24 GB).
+       ``make signoff`` for release 1.3 ran whole from a clean checkout in
+       3 hours 26 minutes and gave SIGNOFF PASS at every level (run 026).
+     - runs 025 (memory) and 026 (``make signoff``, clean checkout)
+   * - H2
+     - The grade's spare flip-flops are clocked by ``clk``, so the tree
+       carries 86 sinks that do no work and a change that uses one keeps
+       that clock.
+     - low
+     - Recorded, as the README states it. The flops stay on the tree, since
+       a flop joined to a clock after the tree is built would need a new
+       clock route and a new balance. ECO 2 uses none of them.
+     - the README's weaknesses
