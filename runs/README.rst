@@ -41,4 +41,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 023   grade: release run (1.2)     48       +22.7       0         +15.3      0         0      9,749.5      023-release-1.2
 024   ECO 2 on the grade (flow)    48       +20.0       0         +13.4      0         0      see 025      024-eco2-layout
 025   ECO 2: whole sign-off        48       +23.5       0         +15.3      0         0      9,749.5      025-eco2-signoff
+026   make signoff, four levels    48       +23.5       0         +15.3      0         0      9,749.5      026-release-1.3-make-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

@@ -9,7 +9,9 @@ lines are acknowledged. It is a flat ASAP7 block at 1.0 GHz at the SS
 corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
 16 scan chains. Release 1.2 is its 1.1 GHz grade (`herbarium_dqp_1g1`):
 release 1.1's function in a new layout of the same outline and pins, with
-spare cells.
+spare cells. Release 1.3 is release 1.2 with ECO 2, made in metal alone on
+one of those spare cells, so that a memory test leaves every context with
+an empty queue mask.
 
 <img src="doc/layout.png" width="560" alt="Placement with the macros, fences and pin groups named, beside the routed signal wires">
 
@@ -18,26 +20,27 @@ The picture shows the placement of run 013, which release 1.1 keeps with
 the crossbar band, the line buffers, the context macros, the fences and the
 pin groups named, beside its routed signal wires (`make doc-picture`).
 The same picture of the 1.1 GHz grade, with its spare cells in green,
-stands in `doc/layout_1g1.png` (`make grade-doc-picture`).
+stands in `doc/layout_1g1.png` (`make grade-doc-picture`), and a close-up
+of ECO 2's edit, with the used spare and the five edited nets, in
+`doc/eco2_edit.png` (`make eco2-doc-picture`).
 
-**Status: release 1.2, the 1.1 GHz grade, signed off; releases 1.0 and
-1.1 stay signed off.** Release 1.2 (`herbarium_dqp_1g1`) is a new layout of
-release 1.1's source, unchanged, at 909 ps in the same die, pins and
-supplies, with 86 groups of spare cells. It gave SIGNOFF PASS with
-`signoff/herbarium_dqp_1g1.toml` (run 022), whose frozen table holds the
-ports, pins, pin order and outline of release 1.1, and every own check
-passed on its routed netlist and failed on its bad inputs. The `--release`
-run then gave SIGNOFF PASS with nothing left out (run 023), and `make` on a
-clean clone of commit e7f0e73 rebuilt all three layouts and their views bit
-for bit. `make signoff` was not run whole from a clean checkout for release
-1.2; run 023 says which of its parts ran. Releases 1.0 and 1.1 were not
-signed off again, since their layouts (DEF SHA-256 prefixes
-365006676b2bfe36 and 6c24263d7cb31f1d) and views are unchanged from runs
-018 and 019, which signed them off. Release 1.1 is release 1.0 with ECO 1
-(design review row F5), made on the routed layout of release 1.0 by
-`flow/eco1.tcl` with the RTL and testbench changes as patches in
-`eco/eco1`. The RTL under `rtl/` stays that of release 1.0.
-`signoff/pending` is empty.
+**Status: release 1.3, ECO 2 on the 1.1 GHz grade, signed off; releases
+1.0, 1.1 and 1.2 stay signed off.** Release 1.3 is release 1.2 with ECO 2
+(design review row G1), made in metal alone on release 1.2's routed layout
+by `flow/eco2.tcl`, with the RTL and testbench changes as patches in
+`eco/eco2`: one spare `AO22x1` takes the new logic, five nets are routed
+again on M2 to M4, and no cell and no wire on M5 to M9 moved. It gave
+SIGNOFF PASS with `signoff/herbarium_dqp_1g1_eco2.toml` (run 025), whose
+frozen table holds release 1.2's ports, pins, pin order, outline,
+placement, base layers, clock tree, logic and M5 to M9, and every own check
+passed on its routed netlist and failed on its bad inputs. Then `make signoff
+SIGNOFF_OPTIONS=--release` ran whole on a fresh clone in 3 hours 26
+minutes (run 026): it rebuilt all four layouts bit for bit (DEF SHA-256
+prefixes 365006676b2bfe36, 6c24263d7cb31f1d, 68bbe21e8e7992f4 and
+456eaba9c7d222da) with every committed view, every own check passed and
+each of the 55 bad inputs failed as expected, and all four configurations
+gave SIGNOFF PASS with the release bars. The clone was brought forward
+twice while it ran, as run 026 states. `signoff/pending` is empty.
 
 ## Releases
 
@@ -46,10 +49,11 @@ signed off again, since their layouts (DEF SHA-256 prefixes
 | 1.0 | 38f4ead | first signed-off release: closure fixes D1 to D8, RTL frozen at 1be25b7 | 014 (`make signoff`, clean checkout), 015 (`--release`) |
 | 1.1 | 3ed793c | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout), 019 (`make signoff` on a new machine, then `--release`) |
 | 1.2 | e7f0e73 | the 1.1 GHz grade of release 1.1 in the same outline and pins, with spare cells; the memory test's enable found by query (G2); counts named by stage (G4) | 020 (trial), 021 (three layouts), 022 (sign-off, `--record`), 023 (`--release`, clean `make`) |
+| 1.3 | 7e6f53b | ECO 2 on the grade's layout in metal alone, one spare cell used (G1); `make signoff` runs its levels side by side (H1) | 024 (ECO layout), 025 (sign-off, `--record`), 026 (`make signoff` with `--release`, clean checkout) |
 
-Each release also has an annotated tag (`v1.0`, `v1.1`, `v1.2`) on its
-commit. The views of each release stand in `views/release-1.0`,
-`views/release-1.1` and `views/release-1.2`.
+Each release also has an annotated tag (`v1.0` to `v1.3`) on its commit.
+The views of each release stand in `views/release-1.0` to
+`views/release-1.3`.
 
 **Outline:** a die of 166.050 x 262.980 um (43,667.8 um2) around a core of
 161.730 x 258.660 um, fixed at the first RTL freeze and set in the
@@ -57,43 +61,45 @@ floorplan settings since; `doc/specification.rst` derives it. At 48 queues
 release 1.0 has 60,796 cells after synthesis, 64,239 after placement and
 71,009 logic cells once routed, with the clock trees and repair buffers
 (runs 013 and 014); the grade has 60,633, 66,431 and 74,880, of which 774
-are spare cells (run 022). The requirements estimate 50,000.
+are spare cells (run 022), and ECO 2 keeps those 74,880 cells with one
+spare in use (run 025). The requirements estimate 50,000.
 
 ## Targets and results
 
-Release 1.2's figures are from the grade's sign-off (run 022), release
+Release 1.3's figures are from ECO 2's sign-off (run 025), release 1.2's
+from the grade's sign-off (run 022), release
 1.1's from the sign-off of ECO 1 (run 017, on the ECO of commit cdabda8),
 release 1.0's from run 013 (commit 1be25b7's RTL), the last two repeated
 from a clean checkout (runs 018 and 014). The run records in `runs/` give
 the commit of each run. Where a bound differs between the grade and the
 base, the grade's comes first.
 
-| Target | Bound | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|
-| Core clock at SS | 909 ps (1.2), 1,000 ps (1.0, 1.1) | 909 ps | 1,000 ps | 1,000 ps | 022, 017, 013 |
-| Grade: ports, pins, pin order, outline | unchanged from release 1.1 | unchanged | -- | -- | 022 |
-| ECO: cells added, removed, moved, resized | at most 30, 0, 0, 0 | -- | 25, 0, 0, 0 | -- | 017 |
-| ECO: nets routed again | at most 60 | -- | 47 | -- | 017 |
-| ECO: ports, pins, pin order, outline, placement, clock trees | unchanged from release 1.0 | -- | unchanged | -- | 017 |
-| Setup, SS, all modes | slack at least 0 | +22.7 ps | +43.7 ps | +44.7 ps | 022, 017, 013 |
-| Hold, SS, TT and FF, all modes | slack at least 0 | +15.3 ps at FF | +15.7 ps at FF | +15.7 ps at FF | 022, 017, 013 |
-| `lite_clk` offset from `clk` at the pins | 50 ps either way | met, timed as inter-clock uncertainty | met | met | 022, 017, 013 |
-| Cells after synthesis | at most 100,000 (planned 50,000) | 60,633 | 59,397 (the ECO's reference synthesis) | 60,796 | 022, 017, 013 |
-| Logic cells, routed | -- | 74,880, of them 774 spare | 71,034 | 71,009 | 022, 017, 014 |
-| Spare cells | about 1% of the cells, in every region with free rows | 86 groups of 8 gates and a tie cell, in all 20 open regions of 4 x 6 | none | none | 022 |
-| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 022, 017, 013 |
-| Utilization in the frozen outline | 56% at freeze | 55.92% | 56.06% | 56.06% | 022, 017, 013 |
-| Static IR drop, VDD and VSS, share of the 0.63 V SS supply | at most 3% each | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.13% (7.10 mV) and 0.79% (4.99 mV), estimate | 1.13% and 0.79%, estimate | 022, 017, 013 |
-| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 0 | 0 | 022, 017, 013 |
-| SLVT share | at most 25% | 15.1% | 5.9% | 5.9% | 022, 017, 014 |
-| Sustained lines a thousand cycles | at least 500 | 599 | 599 | 599 | bench `workload` |
-| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
-| First line, request to AWVALID | at most 8 cycles | 7 | 7 | 7 | every bench run |
-| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and the routed netlist | 5,136 on RTL and netlists | 5,136 | 022, 017, 013 |
-| Scan | 16 chains within 10% | 588 to 589 cells, spare flops in none; shift and bypass capture pass on the routed netlist | 588 to 589 cells, no flop added; shift and capture pass | the same | 022, 017, 014 |
-| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 022, 017, 013 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 022, 017, 013 |
-| Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | largest difference 0.90 ps (SS) | 0.99 ps (SS) | 0.98 ps (SS) | `make grade-checks` (022), `make eco-views`, `make check-timing-model` |
+| Target | Bound | Release 1.3 (ECO 2) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|---|
+| Core clock at SS | 909 ps (1.2, 1.3), 1,000 ps (1.0, 1.1) | 909 ps | 909 ps | 1,000 ps | 1,000 ps | 025, 022, 017, 013 |
+| Grade: ports, pins, pin order, outline | unchanged from release 1.1 | unchanged | unchanged | -- | -- | 025, 022 |
+| ECO: cells added, removed, moved, resized | at most 30, 0, 0, 0 | 0, 0, 0, 0 (ECO 2's goals 0) | -- | 25, 0, 0, 0 | -- | 025, 017 |
+| ECO: nets routed again | at most 60 | 5 (ECO 2's goal at most 8) | -- | 47 | -- | 025, 017 |
+| ECO: ports, pins, pin order, outline, placement, clock trees | unchanged from release 1.0 | unchanged from release 1.2, with base layers, logic but the background register, and M5 to M9 and V4 to V8 | -- | unchanged | -- | 025, 017 |
+| Setup, SS, all modes | slack at least 0 | +23.5 ps | +22.7 ps | +43.7 ps | +44.7 ps | 025, 022, 017, 013 |
+| Hold, SS, TT and FF, all modes | slack at least 0 | +15.3 ps at FF | +15.3 ps at FF | +15.7 ps at FF | +15.7 ps at FF | 025, 022, 017, 013 |
+| `lite_clk` offset from `clk` at the pins | 50 ps either way | met | met, timed as inter-clock uncertainty | met | met | 025, 022, 017, 013 |
+| Cells after synthesis | at most 100,000 (planned 50,000) | 61,429 (the ECO's reference synthesis) | 60,633 | 59,397 (the ECO's reference synthesis) | 60,796 | 025, 022, 017, 013 |
+| Logic cells, routed | -- | 74,880, of them 774 spare, one used | 74,880, of them 774 spare | 71,034 | 71,009 | 025, 022, 017, 014 |
+| Spare cells | about 1% of the cells, in every region with free rows | 85 groups unused and one with its AO22 used, unused groups in all 20 open regions | 86 groups of 8 gates and a tie cell, in all 20 open regions of 4 x 6 | none | none | 025, 022 |
+| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 025, 022, 017, 013 |
+| Utilization in the frozen outline | 56% at freeze | 55.92% | 55.92% | 56.06% | 56.06% | 025, 022, 017, 013 |
+| Static IR drop, VDD and VSS, share of the 0.63 V SS supply | at most 3% each | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.13% (7.10 mV) and 0.79% (4.99 mV), estimate | 1.13% and 0.79%, estimate | 025, 022, 017, 013 |
+| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 0 judged on the sampled windows | 0 | 0 | 025, 022, 017, 013 |
+| SLVT share | at most 25% | 15.1% | 15.1% | 5.9% | 5.9% | 025, 022, 017, 014 |
+| Sustained lines a thousand cycles | at least 500 | 599 | 599 | 599 | 599 | bench `workload` |
+| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
+| First line, request to AWVALID | at most 8 cycles | 7 | 7 | 7 | 7 | every bench run |
+| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and the synthesized and routed netlists | 5,136 on RTL and the routed netlist | 5,136 on RTL and netlists | 5,136 | 025, 022, 017, 013 |
+| Scan | 16 chains within 10% | 588 to 589 cells, as release 1.2; shift and capture pass on the routed netlist | 588 to 589 cells, spare flops in none; shift and bypass capture pass on the routed netlist | 588 to 589 cells, no flop added; shift and capture pass | the same | 025, 022, 017, 014 |
+| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 025, 022, 017, 013 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 025, 022, 017, 013 |
+| Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | 0.90 ps (SS) | largest difference 0.90 ps (SS) | 0.99 ps (SS) | 0.98 ps (SS) | `make eco2-views` (024), `make grade-checks` (022), `make eco-views`, `make check-timing-model` |
 
 The static IR drop is judged by the sign-off command as a share of its
 0.70 V (release 1.2: 1.11% on VDD and 0.78% on VSS; releases 1.0 and 1.1:
@@ -132,16 +138,29 @@ estimates.
 - A memory-test start that a request or event drops leaves `STATUS` bit 2
   and `BIST_DONE` as an earlier test left them; only `STATUS` bit 1, read
   right after the start, tells software that the test runs.
-- A request offered through a memory test is taken right after the test
-  with its consumer's credit cleared to 0, so it issues no line; but the
-  credits that such a request returns are added, and with them it issues
-  lines from the test's last pattern in the context memories. The
-  interface page tells software to return no credits in a request that can
-  wait through a test. The `bist` run offers its held request right after
-  the start write's response, not before the start, and the line that
-  release 1.0 wrongly issued there rests on the checkerboard that the test
-  leaves keeping queue 10 in consumer 3's mask; the context reads right
-  after the test fail on release 1.0 whatever the pattern.
+- In releases 1.0 to 1.2 a request offered through a memory test and
+  returning credits issues lines from the test's last pattern in the
+  context memories; the interface page of those releases tells software to
+  return no credits in such a request. Release 1.3 (ECO 2) leaves every
+  context at 0, so such a burst ends at once (review row G1).
+- After a memory test that a core reset cuts short, the static contexts
+  hold part of the test's pattern, which can select queues. The interface
+  page says so, and the testbench's model assumes zeros there, which no
+  check reads before the context is written again.
+- In `dqp_mbist` the register `checkerboard` keeps its name, which the
+  frozen layout keeps, but from release 1.3 it is high in the second pass,
+  which runs the solid background.
+- ECO 2's database is read from the spliced DEF, which holds no dont_touch
+  marks, so a later change on it must mark the spare cells again before any
+  repair.
+- ECO 2's mask count (`scripts/def_masks.py`) compares wiring statements of
+  the two DEFs, not shapes, so wiring rewritten with the same shapes would
+  count as a change. It judges the nets, special nets and pins, and the
+  cells by name, master and place.
+- ECO 2's route holds every other net as special wiring, so the router
+  keeps the kit's spacing to them (0 violations) but not the clock nets'
+  double-spacing rule. Whether a new wire runs beside a clock wire at less
+  than double spacing was not checked.
 - No test measures the gap between bursts.
 - The ECO's layout is held to seven of the eight floorplan checks; the
   fence check reads a placement before hold repair, so the fences are
@@ -182,16 +201,20 @@ estimates.
   region under a quarter free rows (4 of the 24) may hold no group.
 - The grade's trial (run 020) had no spare cells, and its cell area was
   not measured.
-- For release 1.2 the shared layout scripts changed without changing what
-  they do for releases 1.0 and 1.1: both layouts rebuilt bit for bit, but
-  neither was signed off whole again (runs 018 and 019 hold that).
+- `make signoff` takes about 3.5 hours on 15 cores (run 026). Its memory
+  limit rests on samples of three runs (run 025), and the 8-minute stagger
+  between the two sign-off runs of a pair keeps their testbench builds
+  apart by time alone.
+- Run 026's clone was brought forward twice while it ran, to take ECO 2's
+  recorded figures and a fix of the spare check's message, each before any
+  step read the changed file (the record lists both).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, and for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases; 11 minutes on 15 cores with the simulations running beside the flow, 16 beside a sign-off run |
-| `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the 1.1 GHz grade (release 1.2), the hand-off views of all three and the pictures |
+| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases, and for ECO 2 its lock, design and bench checks on its patched copy and the extended `bist` run on release 1.2's source, which must fail; 14 minutes on 15 cores with the simulations running beside the flow, while a `make signoff` ran its own checks |
+| `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the 1.1 GHz grade (release 1.2), ECO 2 on the grade (release 1.3), the hand-off views of all four and the pictures |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and a manifest with each file's size, SHA-256 and commit |
 | `make views-commit` | copies the LEF and the three Liberty files of release 1.0 into `views/release-1.0`, which the sign-off command holds equal to a fresh build |
 | `make check-timing-model` | each port's setup, hold and output arrival from the timing model against flat timing of the routed netlist, at three clock slews, input slews and loads, in the functional and memory-test modes, at each corner |
@@ -206,7 +229,11 @@ estimates.
 | `make grade`, `make grade-STAGE` | the 1.1 GHz grade to GDS with its views and pictures in `build/1g1`, or one stage or check of the flow on it (`make grade-place`, `make grade-check-floorplan`); `GRADE_DIR=FOLDER` lays out a trial elsewhere |
 | `make grade-checks`, `make grade-cases` | the own checks on the grade's routed netlist (four-state reset, shift, capture, memory test, clocks, SLVT, floorplan with spares, equivalence of the placed and routed netlists, timing models), and their bad inputs |
 | `make grade-views-commit`, `make grade-doc-picture` | the copy of the grade's LEF and Liberty into `views/release-1.2`, and its picture `doc/layout_1g1.png` |
-| `make signoff` | the whole flow, the project's own checks on each routed netlist and on their bad inputs, and the sign-off command, for release 1.0, then for ECO 1 (`make eco-signoff`) and for the grade (`make grade-signoff`), each with its own configuration |
+| `make eco2`, `make eco2-source`, `make eco2-synth` | ECO 2 on the grade's routed database into `build/eco2`: the edit on a spare cell (`flow/eco2.tcl`), the route of the edited nets alone with every other wire held (`flow/eco2_route.tcl`), the splice into the edited DEF, its database, extraction and timing; the patched copy of the source, and its synthesis for the equivalence reference |
+| `make eco2-views`, `make eco2-views-commit`, `make eco2-doc-picture` | the views of release 1.3 and their model check, the copy into `views/release-1.3`, and the close-up `doc/eco2_edit.png` |
+| `make eco2-checks`, `make eco2-cases`, `make eco2-masks` | the own checks on ECO 2's routed netlist (as for the grade, and the masks that changed, counted from the two DEFs), and their bad inputs: the masks count on a shifted M5 wire, a moved cell and a cut DEF, a region whose spares are used, the extended `bist` run on release 1.2's source (`make eco2-test-released`), the ECO's netlist against release 1.1's RTL and the edit given another register (`make eco2-guard-case`) |
+| `make eco2-bench`, `make equivalence-eco2` | ECO 2's lock, design and bench checks; its netlist against its patched RTL |
+| `make signoff` | the whole flow; then the project's own checks on the routed netlists of release 1.0, ECO 1, the grade and ECO 2 and on their bad inputs, the four levels side by side (`make checks-release`, `checks-eco1`, `checks-grade`, `checks-eco2`); then the sign-off command on each level's configuration, two at a time at 6 threads (`make signoff-release`, `signoff-eco1`, `signoff-grade`, `signoff-eco2`); each of these targets runs alone after `make`. `SIGNOFF_OPTIONS=--release` holds every level to the release bars |
 | `make cases` | each own check on its bad inputs, every one of which must fail it |
 
 `build/` holds every result; make it a link to a folder outside the
@@ -236,6 +263,6 @@ wrong name for it (`make eco-guard-case`).
 - `doc/integration.rst`: outline, pins, supplies, clocks, resets, budgets and programming, for the engineer who places the block
 - `doc/test.rst`: the memory test and scan description, with the macro-to-controller map and the chains
 - `doc/ordering_model.rst`: the model checking of the ring writer
-- `views/release-1.0`, `views/release-1.1`, `views/release-1.2`: the committed abstract and timing models of each release (generated by `make views-commit`, `make eco-views-commit` and `make grade-views-commit`)
-- `eco/eco1`: the RTL and testbench changes of ECO 1, as patches on the released source
+- `views/release-1.0` to `views/release-1.3`: the committed abstract and timing models of each release (generated by `make views-commit`, `make eco-views-commit`, `make grade-views-commit` and `make eco2-views-commit`)
+- `eco/eco1`, `eco/eco2`: the RTL and testbench changes of ECO 1 and ECO 2, as patches on the released source (ECO 2's after ECO 1's)
 - `runs/`: the table of runs and a record of each run that decided something
