@@ -90,28 +90,71 @@ eco2-views-commit: eco2-views
 	$(ECO2_VIEWS_MAKE) VIEWS_RELEASE=1.3 views-commit
 
 # Masks that the ECO changed, counted from the grade's DEF and the ECO's;
-# only M1 to M4 and the vias between them may change, and no cell
+# only M1 to M4 and the vias between them may change, and no cell. Only the
+# edited nets may change their wiring and pins; no net's attributes, no
+# special wiring and no non-default rule may change.
 ECO2_MASKS = python3 scripts/def_masks.py --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	--allowed M1 V1 M2 V2 M3 V3 M4
+	--allowed M1 V1 M2 V2 M3 V3 M4 --edit $(ECO2_DIR)/edit.txt
 ECO2_MASK_CASES := metal5:'layers outside the allowed ones changed: M5' cell_moved:'base layers changed' \
-	truncated:'masks: cannot read'
+	truncated:'masks: cannot read' clock_rule_dropped:'attributes removed NONDEFAULTRULE CTS_NDR_0' \
+	clock_use_signal:'attributes removed USE CLOCK added USE SIGNAL' \
+	master_changed:'base layers changed (new masters in place: 1;' \
+	pins_changed:'pin lists changed outside the edited nets: _000001_' grid_shortened:'special wiring changed: VDD' \
+	rule_changed:'non-default rules changed: CTS_NDR_0'
+ECO2_CELL_LEFS := $(foreach kind,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef)
 
 .PHONY: eco2-masks eco2-masks-cases
 eco2-masks: $(ECO2_DIR)/6_final.def
 	$(ECO2_MASKS) --start $(GRADE_DIR)/6_final.def --final $< --out $(ECO2_DIR)/masks.txt
 
-# The count must fail on an M5 wire shifted by a track and on a cell moved
-# by a site, and stop on a DEF cut short, each made from the ECO's DEF
+# The count must fail on an M5 wire shifted by a track, on a cell moved by
+# a site, on a clock net that lost its non-default rule or became a signal
+# net, on a cell given another threshold's master, on a pin taken off an
+# untouched net, on a shortened M2 rail and on a widened non-default rule,
+# and stop on a DEF cut short, each made from the ECO's DEF. A new master in
+# place must pass where a threshold swap allows it, with the cell listed.
 eco2-masks-cases: $(ECO2_DIR)/6_final.def
 	@mkdir -p $(ECO2_DIR)/mask_cases
 	@for entry in $(ECO2_MASK_CASES); do \
 		case=$${entry%%:*}; expect=$${entry#*:}; \
-		python3 scripts/mask_case.py --def $< --case $$case --out $(ECO2_DIR)/mask_cases/$$case.def || exit 1; \
+		python3 scripts/mask_case.py --def $< --case $$case --edit $(ECO2_DIR)/edit.txt \
+			--out $(ECO2_DIR)/mask_cases/$$case.def || exit 1; \
 		status=0; $(ECO2_MASKS) --start $(GRADE_DIR)/6_final.def --final $(ECO2_DIR)/mask_cases/$$case.def \
 			> $(ECO2_DIR)/mask_cases/$$case.log 2>&1 || status=$$?; \
 		python3 scripts/expect_failure.py --name masks_$$case --status $$status \
 			--log $(ECO2_DIR)/mask_cases/$$case.log --verdict 'masks: ' --expect "$$expect" || exit 1; \
 	done
+	status=0; python3 scripts/def_masks.py --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+		$(addprefix --lef ,$(ECO2_CELL_LEFS)) --allowed --masters-may-change \
+		--masters $(ECO2_DIR)/mask_cases/masters.txt --start $< --final $(ECO2_DIR)/mask_cases/master_changed.def \
+		--out $(ECO2_DIR)/mask_cases/masters_table.txt > $(ECO2_DIR)/mask_cases/masters.log 2>&1 || status=$$?; \
+		grep -E '^masks: (PASS|FAIL)|^(base layers|wiring statements):' $(ECO2_DIR)/mask_cases/masters.log; \
+		test $$status -eq 0 && test "$$(wc -l < $(ECO2_DIR)/mask_cases/masters.txt)" -eq 1 \
+		&& grep -q '^base layers: changed only by masters swapped in place (1 cells' $(ECO2_DIR)/mask_cases/masters_table.txt \
+		&& grep -q '^wiring statements: none changed' $(ECO2_DIR)/mask_cases/masters_table.txt \
+		|| { echo "case masks_master_allowed: NOT SHOWN (exit status $$status, log $(ECO2_DIR)/mask_cases/masters.log)"; exit 1; }; \
+		echo "case masks_master_allowed: passed as expected, listed: $$(cat $(ECO2_DIR)/mask_cases/masters.txt)"
+
+# Spacing of the edited nets' wires to every clock net's wires on the same
+# layer, against the clock net's non-default rule or the layer's spacing
+ECO2_SPACING = python3 scripts/clock_spacing.py --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	--edit $(ECO2_DIR)/edit.txt
+
+.PHONY: eco2-clock-spacing eco2-clock-spacing-case
+eco2-clock-spacing: $(ECO2_DIR)/6_final.def
+	$(ECO2_SPACING) --def $< --out $(ECO2_DIR)/clock_spacing.txt
+
+# The spacing check must fail on an edited net's M3 wire moved beside a
+# clock wire that the clock's non-default rule governs, made from the ECO's DEF
+eco2-clock-spacing-case: $(ECO2_DIR)/6_final.def
+	@mkdir -p $(ECO2_DIR)/mask_cases
+	python3 scripts/mask_case.py --def $< --case clock_neighbour --edit $(ECO2_DIR)/edit.txt \
+		--out $(ECO2_DIR)/mask_cases/clock_neighbour.def
+	status=0; $(ECO2_SPACING) --def $(ECO2_DIR)/mask_cases/clock_neighbour.def \
+		> $(ECO2_DIR)/mask_cases/clock_neighbour.log 2>&1 || status=$$?; \
+		python3 scripts/expect_failure.py --name clock_spacing_neighbour --status $$status \
+			--log $(ECO2_DIR)/mask_cases/clock_neighbour.log --verdict 'spacing: FAIL' \
+			--expect 'below 36 (rule CTS_NDR_0 M3 SPACING 36)'
 
 # Equivalence of the ECO's netlist with a synthesis of the patched RTL, and
 # its failure against release 1.1's RTL, where the background register's
@@ -137,7 +180,8 @@ eco2-bench: $(ECO2_DIR)/design.json
 # shift through every chain, capture through the macro bypass, the memory
 # test and the extended memory-test run on the synthesized and routed
 # netlists, clock arrivals, threshold shares, the floorplan with the spares
-# left, and the masks. The chains are the grade's, which the ECO keeps.
+# left, the masks and the edited nets' spacing to the clock nets. The chains
+# are the grade's, which the ECO keeps.
 ECO2_NETLIST := $(ECO2_DIR)/6_final.v
 ECO2_DFT = DFT_DIR=$(ECO2_DIR)/dft DFT_RTL="$(ECO2_RTL)" DFT_TB="$(ECO2_TB)" \
 	GATE_NETLISTS="$(ECO2_DIR)/synth/synth.v $(ECO2_NETLIST)" SCAN_NETLIST=$(ECO2_NETLIST) \
@@ -151,7 +195,7 @@ eco2-checks: $(ECO2_NETLIST) $(ECO2_DIR)/synth/synth.v $(ECO2_SOURCE)/design.jso
 	python3 scripts/check_vt.py $(ECO2_SETTINGS) $(ECO2_DIR)/6_final.def
 	python3 scripts/check_floorplan.py $(ECO2_SETTINGS) --floorplan $(GRADE_DIR)/2_3_scan.def \
 		--placed $(ECO2_DIR)/6_final.def $(addprefix --only ,$(ECO2_FLOORPLAN_CHECKS))
-	$(MAKE) eco2-masks
+	$(MAKE) eco2-masks eco2-clock-spacing
 
 # The extended memory-test run on the source of release 1.2, which must
 # fail it: a line leaves for a consumer whose context was not written again
@@ -178,8 +222,9 @@ eco2-guard-case: eco2-start
 		test ! -e $(ECO2_DIR)/guard_case/edit.def
 
 # Bad inputs of the checks: the simulation checks' cases made from the ECO's
-# netlist, a region whose spares are all used, the masks, the equivalence
-# against the released RTL, the bench on release 1.2's source and the guard
+# netlist, a region whose spares are all used, the masks, the clock spacing,
+# the equivalence against the released RTL, the bench on release 1.2's
+# source and the guard
 eco2-cases: $(ECO2_NETLIST) $(ECO2_SOURCE)/design.json
 	$(MAKE) scan-shift-cases scan-capture-cases gate-bist-cases $(ECO2_DFT)
 	@mkdir -p $(ECO2_DIR)/spare_cases
@@ -192,7 +237,7 @@ eco2-cases: $(ECO2_NETLIST) $(ECO2_SOURCE)/design.json
 		python3 scripts/expect_failure.py --name spares_region_used --status $$status \
 			--log $(ECO2_DIR)/spare_cases/region_used.log --verdict 'spares: FAIL' \
 			--expect 'holds no unused spare group'
-	$(MAKE) eco2-masks-cases equivalence-eco2-cases eco2-test-released eco2-guard-case
+	$(MAKE) eco2-masks-cases eco2-clock-spacing-case equivalence-eco2-cases eco2-test-released eco2-guard-case
 ECO2_SPARE_REGIONS := $(subst {,,$(subst },,$(shell sed -n 's/^set spare_regions \(.*\)$$/\1/p' \
 	flow/settings_1g1.tcl)))
 
