@@ -13,6 +13,8 @@ ifeq ($(FLOW_GRADE),)
 include flow/eco.mk
 include flow/grade.mk
 include flow/eco2.mk
+include flow/leakage.mk
+include flow/vt.mk
 endif
 
 SIGNOFF_CONFIG := signoff/herbarium_dqp.toml
@@ -22,11 +24,12 @@ SIGNOFF_OPTIONS ?=
 .PHONY: all test model signoff eco-signoff bench cases release-cases dft-tables dft-tables-cases
 
 # Build the layout of release 1.0, ECO 1 on it (release 1.1), the 1.1 GHz
-# grade of release 1.1 (release 1.2) and ECO 2 on the grade (release 1.3),
-# the hand-off views of each (GDS, LEF, Liberty by corner, netlist, SPEF,
-# SDC by mode and a manifest) and the pictures
+# grade of release 1.1 (release 1.2), ECO 2 on the grade (release 1.3) and
+# the leakage recovery on ECO 2 (release 1.4), the hand-off views of each
+# (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and a manifest)
+# and the pictures
 all: gds views picture final-picture $(FLOW_DIR)/layout.png eco-synth eco-views grade eco2-design eco2-synth \
-	eco2-views eco2-picture
+	eco2-views eco2-picture vt-views vt-picture
 
 # The checks of every landing
 test:
