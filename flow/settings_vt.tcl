@@ -19,6 +19,10 @@ set vt_steps {{SL L} {L R}}
 # path that breaks a guard are taken back and kept out of the step
 set vt_rounds {400 250 160 110 80 60 48 40 34 29 25 22 20}
 
+# Cells on an input's early paths within this window (ps) of its worst
+# hold path stay as they are, so that the port views keep their hold
+set vt_port_hold_window 10
+
 # Flops are swapped like other cells. Clock-tree cells, lockup latches and
 # spares never are.
 set vt_swap_flops 1

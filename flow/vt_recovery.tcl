@@ -383,6 +383,38 @@ foreach end [dict keys $before] {
 set free [lmap inst $free {expr {[dict exists $guarded [$inst getName]] ? [continue] : $inst}}]
 puts "vt: [dict size $guarded] cells near the ends under the guard kept, [llength $free] free cells left"
 
+# Keep the cells on the early paths that set each input's hold figure,
+# within a window of the worst. A swap there reorders near-equal paths,
+# which the port views' tables then miss: with these free, the first views
+# of release 1.4 gave axi_wready a hold 3.1 ps off flat timing.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] 1
+    }
+}
+set port_kept {}
+foreach port [all_inputs] {
+    if {[dict exists $clock_ports [get_full_name $port]]} continue
+    set ends [find_timing_paths -from $port -path_delay min -scenes SS -group_path_count 100000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} continue
+    set worst [get_property [lindex $ends 0] slack]
+    foreach path_end $ends {
+        if {[get_property $path_end slack] > $worst + $vt_port_hold_window} break
+        foreach pin [[$path_end path] pins] {
+            foreach cell [get_cells -quiet -of_objects $pin] {
+                set name [db_name $cell]
+                if {$name ne ""} {
+                    dict set port_kept $name 1
+                }
+            }
+        }
+    }
+}
+set free [lmap inst $free {expr {[dict exists $port_kept [$inst getName]] ? [continue] : $inst}}]
+puts "vt: [dict size $port_kept] cells on the inputs' early paths kept, [llength $free] free cells left"
+
 # Swap by slack, step by step and round by round
 set swapped {}
 foreach step $vt_steps {
