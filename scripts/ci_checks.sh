@@ -47,6 +47,11 @@ eco_source=$?
     step eco2_function signoff run signoff/herbarium_dqp_1g1_eco2.toml --only lock,design,bench \
         --out build/ci/signoff_eco2
     step eco2_released make eco2-test-released
+
+    # Release 1.4: the leakage recovery's lock, design description and
+    # testbench, on release 1.3's patched source
+    step vt_function signoff run signoff/herbarium_dqp_1g1_vt.toml --only lock,design,bench \
+        --out build/ci/signoff_vt
     echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
 ) > build/ci/function.steps 2>&1 &
 function_steps=$!
@@ -89,6 +94,16 @@ step grade_equivalence make grade-equivalence-place
 step grade_early signoff run "$grade_config" --early build/1g1/3_3_place.def --out build/ci/signoff_grade_early
 step grade_floorplan make grade-check-floorplan
 step grade_spare_cases make grade-check-spares-cases
+
+# Release 1.4's own scripts: the footprint guard on the kit's LEFs and on
+# the grade's placed masters, and the bad inputs of the guard, the leakage
+# report (made from the grade's placed layout) and the swap's timing guard
+# (from the committed excerpts of its files)
+step vt_footprint make vt-footprint VT_FOOTPRINT_DEF=build/1g1/3_3_place.def FOOTPRINT_DIR=build/ci/footprint
+step vt_footprint_cases make vt-footprint-cases FOOTPRINT_DIR=build/ci/footprint
+step vt_leakage_cases make leakage-cases LEAKAGE_CASE_DEF=build/1g1/3_3_place.def LEAKAGE_DIR=build/ci/leakage
+step vt_guard_cases make vt-guard-case VT_GUARD_BEFORE=tests/cases/vt_guard_before.txt \
+    VT_GUARD_AFTER=tests/cases/vt_guard_after.txt VT_GUARD_CASE_DIR=build/ci/vt_guard
 
 # The simulations beside the flow
 wait $function_steps
