@@ -47,22 +47,23 @@ bench:
 
 # Every level to GDS, the project's own checks on each routed netlist with
 # their bad inputs, and the sign-off command on release 1.0, ECO 1, the
-# grade and ECO 2. The own checks of the four levels run side by side, then
-# the sign-off runs SIGNOFF_PARALLEL at a time, each at SIGNOFF_JOBS
-# threads, so that together they fit the machine's cores and memory: one
-# run held 13 to 24 GB after its testbench builds, which took up to 27 GB,
-# and two side by side with own checks reached 40 GB of the 47 (run 025).
+# grade, ECO 2 and the leakage recovery. The own checks of the five levels
+# run side by side, then the sign-off runs SIGNOFF_PARALLEL at a time, each
+# at SIGNOFF_JOBS threads, so that together they fit the machine's cores
+# and memory: one run held 13 to 24 GB after its testbench builds, which
+# took up to 27 GB, and two side by side with own checks reached 40 GB of
+# the 47 (run 025). With five levels the sign-off runs take three rounds.
 # Within a level the steps run one at a time, and no step rebuilds the
 # layouts, which make all has built, so each target below runs alone after
 # make all. SIGNOFF_OPTIONS=--release holds every level to the release
 # bars.
 ROUTED_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LEVELS := release eco1 grade eco2
+SIGNOFF_LEVELS := release eco1 grade eco2 vt
 .PHONY: $(addprefix checks-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff: all
-	$(MAKE) -j 4 $(addprefix checks-,$(SIGNOFF_LEVELS))
+	$(MAKE) -j 5 $(addprefix checks-,$(SIGNOFF_LEVELS))
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 checks-release:
@@ -76,6 +77,8 @@ checks-grade:
 	$(MAKE) -j 1 grade-checks grade-cases
 checks-eco2:
 	$(MAKE) -j 1 eco2-checks equivalence-eco2 eco2-cases
+checks-vt:
+	$(MAKE) -j 1 vt-checks equivalence-vt vt-cases
 
 # The second of each pair starts SIGNOFF_STAGGER seconds late, so that the
 # testbench builds at the start of two runs, which take the most memory, do
@@ -91,6 +94,8 @@ signoff-grade:
 signoff-eco2:
 	sleep $(SIGNOFF_STAGGER)
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+signoff-vt:
+	signoff run $(VT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # ECO 1: the project's own checks on its routed netlist and their bad
 # inputs, its equivalence with the patched RTL, and its sign-off
