@@ -453,3 +453,67 @@ the make rules of ``make signoff``. No flow was run for the review.
        a flop joined to a clock after the tree is built would need a new
        clock route and a new balance. ECO 2 uses none of them.
      - the README's weaknesses
+
+Review of release 1.3
+---------------------
+
+Release 1.3 (commit 7e6f53b) was read again from main: the README, run
+records 024 to 026, ECO 2's scripts and the sign-off reports of runs 022,
+025 and 026. The timing of both layouts was run again from the sign-off's
+own database, parasitics and constraints for row I1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - In run 025, ECO 2's worst setup rose by 0.8 ps and its worst output
+       setup fell by 0.8 ps, although no net on either path changed.
+     - medium
+     - Explained, with no change to release 1.3's layout. Every data arc
+       and the capture clock path are equal in both layouts. The port
+       budgets count from the clock pin of the register nearest the mean
+       arrival of all 9,421 ``clk`` registers. ECO 2's new wires moved the
+       arrival of the 568 registers under the gated clock ``_009480_`` by
+       18 to 54 fs, the mean by 1.8 fs, and so the nearest register from
+       ``u_ring_writer.g_slot[49].aw_done_q`` to
+       ``u_gather.entry_data[209]``, whose late arrival is 0.8 ps earlier.
+       Timing the grade with ECO 2's reference pin gives ECO 2's slacks,
+       and the reverse. The two DEFs differ in the five edited nets alone.
+       The mask count now compares each net's pins and attributes, the
+       special wiring and the non-default rules too, and passes on ECO 2.
+     - ``make eco2-masks`` and ``eco2-masks-cases`` (a clock net that
+       loses its rule or becomes a signal net, a rail shortened, a rule
+       widened, a pin moved); run 028
+   * - I2
+     - The spacing of ECO 2's new wires to the clock nets, whose roots
+       carry a double-spacing rule, was not checked.
+     - low
+     - ``scripts/clock_spacing.py`` measures the five edited nets' wires
+       against every clock net's wires on the same layer, under the clock
+       net's rule or the layer's spacing. On ECO 2's DEF the nearest
+       clock wires under the rule lie 16.9 um away or more; on M3 and M4
+       the edited nets sit at the layer's spacing (18 and 24 nm) beside
+       leaf clock nets, which carry no rule. It passes, and fails on a
+       wire moved beside a rule-carrying clock wire.
+     - ``make eco2-clock-spacing`` and ``eco2-clock-spacing-case``
+   * - I3
+     - Release 1.3's ``make signoff`` took in two fixes that landed while
+       it ran.
+     - low
+     - Release 1.4's clean ``make signoff`` is to hold one commit from
+       start to end, with five configurations in about four and a half
+       hours. It has not run yet; the README states this.
+     - open
+   * - I4
+     - The README promised an annotated tag for each release, but a clone
+       of main holds none.
+     - low
+     - The release table by commit is the record; the promise of tags is
+       dropped.
+     - the README

@@ -10,9 +10,11 @@ and program it over AXI4-Lite after every reset and memory test. The ports
 and their behaviour are given in the Herbarium-DQP interface page, and the
 memory test and scan in the Herbarium-DQP memory test and scan page. For
 the processor's faster part, release 1.2 runs the same block at 1.1 GHz in
-the same outline and pins, and release 1.3 is release 1.2 with one change
-to the memory test made in metal alone. The sections 1.1 GHz grade (release
-1.2) and Release 1.3 at the end of this page give what differs.
+the same outline and pins, release 1.3 is release 1.2 with one change
+to the memory test made in metal alone, and release 1.4 is release 1.3
+with its leakage cut by threshold swaps. The sections 1.1 GHz grade
+(release 1.2), Release 1.3 and Release 1.4 at the end of this page give
+what differs.
 
 .. include:: generated/source.rst
 
@@ -380,3 +382,21 @@ Cell                Unused in release 1.3
 ``AO22x1_R``        85
 ``DFFHQNx1_R``      86
 ==================  =====================
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with 20,125 of its cells swapped to a
+higher-threshold flavour of the same footprint: 6,403 from SLVT to LVT,
+3,575 from SLVT to RVT and 10,147 from LVT to RVT. Every cell keeps its
+place and every wire and via stays, so the outline, pins, abstract and
+spare cells are those of release 1.3, and the abstract in
+``views/release-1.4`` equals release 1.3's. The timing models differ,
+since the swapped cells are slower, and you replace release 1.3's GDS and
+views with those of ``views/release-1.4``. The clock-tree cells were not
+swapped.
+
+The standard cells leak 513.0 uW at SS (100 C, 0.63 V), against 1,298.8 uW
+in release 1.3, and 61.8 uW at TT, against 191.3 uW. The macros' leakage
+comes from the abstract SRAM models and is not part of these figures.
+

@@ -544,9 +544,27 @@ The router would move neighbours and clock trunks where new wires pass, so
 the edited DEF, in which every other net's wiring is turned into special
 wiring that the router takes as fixed. The nets are routed on M2 to M4 with
 pin access on M1, and ``scripts/def_splice.py`` copies their new wiring into
-the edited DEF. ``scripts/def_masks.py`` then counts the layers whose shapes
-differ from release 1.2's DEF and fails if a cell moved or any layer above
-M4 changed.
+the edited DEF. ``scripts/def_masks.py`` then counts the layers whose
+wiring differs from release 1.2's DEF and fails if a cell moved, any layer
+above M4 changed, or a net other than the five changed its pins or
+attributes.
+
+Leakage recovery (release 1.4)
+------------------------------
+
+Release 1.4 is release 1.3 with cells swapped to a higher-threshold flavour
+of the same footprint on its routed database, every cell in its place and
+every wire kept, to cut standard-cell leakage at SS (100 C, 0.63 V) by at
+least half. ``flow/vt_recovery.tcl`` swaps by slack, from SLVT to LVT and
+then from LVT to RVT, flops included, with the functional and memory-test
+modes timed together. No swap may take a setup end at SS under 20 ps in the
+flow's own timing, and hold keeps at least 0 at SS and FF. The clock-tree
+cells, the lockup latch, the spare cells, the flops on the leaves of the
+port budgets' reference registers and the cells on the inputs' early hold
+paths are kept as they are. Before any swap, ``scripts/vt_footprint.py``
+holds each master's LEF to its twins' (size, site, pins and obstructions),
+and ``scripts/leakage.py`` measures the leakage before and after from the
+kit's Liberty.
 
 Limits and checks
 -----------------
