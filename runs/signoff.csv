@@ -56,6 +56,25 @@ herbarium_dqp_1g1_eco2,setup_slack_ns,0.023521
 herbarium_dqp_1g1_eco2,synth_cells,61429
 herbarium_dqp_1g1_eco2,timed_endpoints,63888
 herbarium_dqp_1g1_eco2,wire_length_um,816022
+herbarium_dqp_1g1_vt,bench_first_line_cycles,7
+herbarium_dqp_1g1_vt,bench_mbist_cycles,5136
+herbarium_dqp_1g1_vt,bench_sustained_events_per_kcycle,1000
+herbarium_dqp_1g1_vt,bench_sustained_lines_per_kcycle,599
+herbarium_dqp_1g1_vt,bench_workload_window_end_ns,14344
+herbarium_dqp_1g1_vt,bench_workload_window_start_ns,5254
+herbarium_dqp_1g1_vt,cell_area_um2,9749.49
+herbarium_dqp_1g1_vt,core_area_um2,41833.1
+herbarium_dqp_1g1_vt,die_area_um2,43667.8
+herbarium_dqp_1g1_vt,excepted_endpoints,9084
+herbarium_dqp_1g1_vt,exceptions,11
+herbarium_dqp_1g1_vt,hold_slack_ns,0.016055
+herbarium_dqp_1g1_vt,max_delays_ns,12.727
+herbarium_dqp_1g1_vt,period_ns,0.909
+herbarium_dqp_1g1_vt,power_mw,125.854
+herbarium_dqp_1g1_vt,setup_slack_ns,0.011015
+herbarium_dqp_1g1_vt,synth_cells,61429
+herbarium_dqp_1g1_vt,timed_endpoints,63888
+herbarium_dqp_1g1_vt,wire_length_um,816022
 herbarium_dqp_eco1,bench_first_line_cycles,7
 herbarium_dqp_eco1,bench_mbist_cycles,5136
 herbarium_dqp_eco1,bench_sustained_events_per_kcycle,1000
