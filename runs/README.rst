@@ -6,12 +6,14 @@ the functional mode with 5% on-chip variation; before the clock tree it uses
 ideal clocks. Area is the standard-cell area without the 14,620 um2 of
 macros. A dash means the stage was not reached or the figure was not
 measured. Rows 020 on are the 1.1 GHz grade at a period of 909 ps, with
-sign-off's timing, except row 024, which gives the flow's own report.
+sign-off's timing, except rows 024 and 028, which give the flow's own
+report (row 028 its worst over the modes, in the memory-test mode), and
+row 027, which gives release 1.3's figures.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``--record`` (run 008 for the block, run 017 for ECO 1, run 022 for the
-1.1 GHz grade, run 025 for ECO 2), and later runs compare their figures
-with it.
+1.1 GHz grade, run 025 for ECO 2, run 029 for release 1.4), and later runs
+compare their figures with it.
 
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
 Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
@@ -42,4 +44,7 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 024   ECO 2 on the grade (flow)    48       +20.0       0         +13.4      0         0      see 025      024-eco2-layout
 025   ECO 2: whole sign-off        48       +23.5       0         +15.3      0         0      9,749.5      025-eco2-signoff
 026   make signoff, four levels    48       +23.5       0         +15.3      0         0      9,749.5      026-release-1.3-make-signoff
+027   release 1.4: plan            48       +23.5       0         +15.3      0         0      9,749.5      027-vt-plan
+028   release 1.4: swap (flow)     48       +9.8        0         +16.4      0         0      see 029      028-vt-swap
+029   release 1.4: sign-off twice  48       +11.0       0         +16.1      0         0      9,749.5      029-vt-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

@@ -11,7 +11,10 @@ corner, with about 60,000 standard cells, 22 SRAM macros, memory BIST and
 release 1.1's function in a new layout of the same outline and pins, with
 spare cells. Release 1.3 is release 1.2 with ECO 2, made in metal alone on
 one of those spare cells, so that a memory test leaves every context with
-an empty queue mask.
+an empty queue mask. Release 1.4 is release 1.3 with 20,125 cells swapped
+to a higher-threshold flavour of the same footprint on its routed layout,
+every cell in its place and every wire kept, which cuts the standard
+cells' leakage at SS by 60.5%.
 
 <img src="doc/layout.png" width="560" alt="Placement with the macros, fences and pin groups named, beside the routed signal wires">
 
@@ -22,25 +25,32 @@ pin groups named, beside its routed signal wires (`make doc-picture`).
 The same picture of the 1.1 GHz grade, with its spare cells in green,
 stands in `doc/layout_1g1.png` (`make grade-doc-picture`), and a close-up
 of ECO 2's edit, with the used spare and the five edited nets, in
-`doc/eco2_edit.png` (`make eco2-doc-picture`).
+`doc/eco2_edit.png` (`make eco2-doc-picture`). Release 1.4's swapped cells,
+coloured by the flavour that they took, are drawn in `doc/vt_swaps.png`
+(`make vt-doc-picture`).
 
-**Status: release 1.3, ECO 2 on the 1.1 GHz grade, signed off; releases
-1.0, 1.1 and 1.2 stay signed off.** Release 1.3 is release 1.2 with ECO 2
-(design review row G1), made in metal alone on release 1.2's routed layout
-by `flow/eco2.tcl`, with the RTL and testbench changes as patches in
-`eco/eco2`: one spare `AO22x1` takes the new logic, five nets are routed
-again on M2 to M4, and no cell and no wire on M5 to M9 moved. It gave
-SIGNOFF PASS with `signoff/herbarium_dqp_1g1_eco2.toml` (run 025), whose
-frozen table holds release 1.2's ports, pins, pin order, outline,
-placement, base layers, clock tree, logic and M5 to M9, and every own check
-passed on its routed netlist and failed on its bad inputs. Then `make signoff
-SIGNOFF_OPTIONS=--release` ran whole on a fresh clone in 3 hours 26
-minutes (run 026): it rebuilt all four layouts bit for bit (DEF SHA-256
-prefixes 365006676b2bfe36, 6c24263d7cb31f1d, 68bbe21e8e7992f4 and
-456eaba9c7d222da) with every committed view, every own check passed and
-each of the 55 bad inputs failed as expected, and all four configurations
-gave SIGNOFF PASS with the release bars. The clone was brought forward
-twice while it ran, as run 026 states. `signoff/pending` is empty.
+**Status: release 1.4, the leakage recovery on release 1.3, gave SIGNOFF
+PASS in its own configuration, also with the release bars, and every own
+check passed on its routed netlist and failed on its bad inputs; the clean
+`make signoff` of all five levels on one commit, which signs a release off
+whole, has not run for it yet (design review row I3). Releases 1.0 to 1.3
+stay signed off.** Release 1.4 is release 1.3 with 20,125 cells swapped to
+a higher-threshold twin of the same footprint by `flow/vt_recovery.tcl` on
+release 1.3's routed database, with no cell moved and no wire or via
+changed (run 028). Its standard cells leak 513.0 uW at SS (100 C, 0.63 V),
+60.5% below release 1.3's 1,298.8 uW, and 61.8 uW at TT. No end went under
+the 20 ps setup guard in the flow's own timing in any mode, the clock trees
+kept their cells and masters, and the views pass the timing-model check at
+1.1 GHz. `signoff/herbarium_dqp_1g1_vt.toml`, whose frozen table holds
+release 1.3's ports, pins, pin order, outline, placement, clock tree, logic
+and every routing layer and via, gave SIGNOFF PASS with `--record` and
+again with `--release` (run 029): setup +11.0 ps, hold +16.1 ps, 125.85 mW.
+Release 1.3's `make signoff` (run 026) rebuilt releases 1.0 to 1.3 bit for
+bit with SIGNOFF PASS at every level. No file that their layouts, views or
+configurations are made from has changed since, though ECO 2's own checks
+gained the wider mask count and the spacing check, and that run has not
+been repeated with release 1.4.
+`signoff/pending` is empty.
 
 ## Releases
 
@@ -50,10 +60,10 @@ twice while it ran, as run 026 states. `signoff/pending` is empty.
 | 1.1 | 3ed793c | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout), 019 (`make signoff` on a new machine, then `--release`) |
 | 1.2 | e7f0e73 | the 1.1 GHz grade of release 1.1 in the same outline and pins, with spare cells; the memory test's enable found by query (G2); counts named by stage (G4) | 020 (trial), 021 (three layouts), 022 (sign-off, `--record`), 023 (`--release`, clean `make`) |
 | 1.3 | 7e6f53b | ECO 2 on the grade's layout in metal alone, one spare cell used (G1); `make signoff` runs its levels side by side (H1) | 024 (ECO layout), 025 (sign-off, `--record`), 026 (`make signoff` with `--release`, clean checkout) |
+| 1.4 | da0ae55 | leakage recovery by threshold swap on release 1.3's routed layout, every wire kept; ECO 2's 0.8 ps explained and the mask count widened to net attributes (I1); a clock spacing check of ECO 2's nets (I2) | 027 (plan), 028 (the swap and its attempts), 029 (sign-off, `--record` and `--release`); the clean `make signoff` is still to run (I3) |
 
-Each release also has an annotated tag (`v1.0` to `v1.3`) on its commit.
-The views of each release stand in `views/release-1.0` to
-`views/release-1.3`.
+The commit in this table is the record of each release. The views of each
+release stand in `views/release-1.0` to `views/release-1.4`.
 
 **Outline:** a die of 166.050 x 262.980 um (43,667.8 um2) around a core of
 161.730 x 258.660 um, fixed at the first RTL freeze and set in the
@@ -74,39 +84,46 @@ from a clean checkout (runs 018 and 014). The run records in `runs/` give
 the commit of each run. Where a bound differs between the grade and the
 base, the grade's comes first.
 
-| Target | Bound | Release 1.3 (ECO 2) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|---|
-| Core clock at SS | 909 ps (1.2, 1.3), 1,000 ps (1.0, 1.1) | 909 ps | 909 ps | 1,000 ps | 1,000 ps | 025, 022, 017, 013 |
-| Grade: ports, pins, pin order, outline | unchanged from release 1.1 | unchanged | unchanged | -- | -- | 025, 022 |
-| ECO: cells added, removed, moved, resized | at most 30, 0, 0, 0 | 0, 0, 0, 0 (ECO 2's goals 0) | -- | 25, 0, 0, 0 | -- | 025, 017 |
-| ECO: nets routed again | at most 60 | 5 (ECO 2's goal at most 8) | -- | 47 | -- | 025, 017 |
-| ECO: ports, pins, pin order, outline, placement, clock trees | unchanged from release 1.0 | unchanged from release 1.2, with base layers, logic but the background register, and M5 to M9 and V4 to V8 | -- | unchanged | -- | 025, 017 |
-| Setup, SS, all modes | slack at least 0 | +23.5 ps | +22.7 ps | +43.7 ps | +44.7 ps | 025, 022, 017, 013 |
-| Hold, SS, TT and FF, all modes | slack at least 0 | +15.3 ps at FF | +15.3 ps at FF | +15.7 ps at FF | +15.7 ps at FF | 025, 022, 017, 013 |
-| `lite_clk` offset from `clk` at the pins | 50 ps either way | met | met, timed as inter-clock uncertainty | met | met | 025, 022, 017, 013 |
-| Cells after synthesis | at most 100,000 (planned 50,000) | 61,429 (the ECO's reference synthesis) | 60,633 | 59,397 (the ECO's reference synthesis) | 60,796 | 025, 022, 017, 013 |
-| Logic cells, routed | -- | 74,880, of them 774 spare, one used | 74,880, of them 774 spare | 71,034 | 71,009 | 025, 022, 017, 014 |
-| Spare cells | about 1% of the cells, in every region with free rows | 85 groups unused and one with its AO22 used, unused groups in all 20 open regions | 86 groups of 8 gates and a tie cell, in all 20 open regions of 4 x 6 | none | none | 025, 022 |
-| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 025, 022, 017, 013 |
-| Utilization in the frozen outline | 56% at freeze | 55.92% | 55.92% | 56.06% | 56.06% | 025, 022, 017, 013 |
-| Static IR drop, VDD and VSS, share of the 0.63 V SS supply | at most 3% each | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.13% (7.10 mV) and 0.79% (4.99 mV), estimate | 1.13% and 0.79%, estimate | 025, 022, 017, 013 |
-| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 0 judged on the sampled windows | 0 | 0 | 025, 022, 017, 013 |
-| SLVT share | at most 25% | 15.1% | 15.1% | 5.9% | 5.9% | 025, 022, 017, 014 |
-| Sustained lines a thousand cycles | at least 500 | 599 | 599 | 599 | 599 | bench `workload` |
-| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
-| First line, request to AWVALID | at most 8 cycles | 7 | 7 | 7 | 7 | every bench run |
-| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and the synthesized and routed netlists | 5,136 on RTL and the routed netlist | 5,136 on RTL and netlists | 5,136 | 025, 022, 017, 013 |
-| Scan | 16 chains within 10% | 588 to 589 cells, as release 1.2; shift and capture pass on the routed netlist | 588 to 589 cells, spare flops in none; shift and bypass capture pass on the routed netlist | 588 to 589 cells, no flop added; shift and capture pass | the same | 025, 022, 017, 014 |
-| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 025, 022, 017, 013 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 025, 022, 017, 013 |
-| Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | 0.90 ps (SS) | largest difference 0.90 ps (SS) | 0.99 ps (SS) | 0.98 ps (SS) | `make eco2-views` (024), `make grade-checks` (022), `make eco-views`, `make check-timing-model` |
+| Target | Bound | Release 1.4 (threshold swap) | Release 1.3 (ECO 2) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS | 909 ps (1.2 to 1.4), 1,000 ps (1.0, 1.1) | 909 ps | 909 ps | 909 ps | 1,000 ps | 1,000 ps | 029, 025, 022, 017, 013 |
+| Grade: ports, pins, pin order, outline | unchanged from release 1.1 | unchanged | unchanged | unchanged | -- | -- | 029, 025, 022 |
+| ECO: cells added, removed, moved, resized | at most 30, 0, 0, 0 (ECO 1); release 1.4 its own goals | 0, 0, 0, 20,125 (swap's goals 0, 0, 0, at most 27,473) | 0, 0, 0, 0 (ECO 2's goals 0) | -- | 25, 0, 0, 0 | -- | 029, 025, 017 |
+| ECO: nets routed again | at most 60 | 0 (goal 0) | 5 (ECO 2's goal at most 8) | -- | 47 | -- | 029, 025, 017 |
+| ECO: ports, pins, pin order, outline, placement, clock trees | unchanged from release 1.0 | unchanged from release 1.3, with logic and every routing layer and via; base layers differ only by the swapped masters | unchanged from release 1.2, with base layers, logic but the background register, and M5 to M9 and V4 to V8 | -- | unchanged | -- | 029, 025, 017 |
+| Setup, SS, all modes | slack at least 0 | +11.0 ps | +23.5 ps | +22.7 ps | +43.7 ps | +44.7 ps | 029, 025, 022, 017, 013 |
+| Hold, SS, TT and FF, all modes | slack at least 0 | +16.1 ps at FF | +15.3 ps at FF | +15.3 ps at FF | +15.7 ps at FF | +15.7 ps at FF | 029, 025, 022, 017, 013 |
+| `lite_clk` offset from `clk` at the pins | 50 ps either way | met | met | met, timed as inter-clock uncertainty | met | met | 029, 025, 022, 017, 013 |
+| Cells after synthesis | at most 100,000 (planned 50,000) | 61,429 (release 1.3's reference synthesis) | 61,429 (the ECO's reference synthesis) | 60,633 | 59,397 (the ECO's reference synthesis) | 60,796 | 029, 025, 022, 017, 013 |
+| Logic cells, routed | -- | 74,880, of them 774 spare, one used | 74,880, of them 774 spare, one used | 74,880, of them 774 spare | 71,034 | 71,009 | 029, 025, 022, 017, 014 |
+| Spare cells | about 1% of the cells, in every region with free rows | as release 1.3, all RVT and unswapped | 85 groups unused and one with its AO22 used, unused groups in all 20 open regions | 86 groups of 8 gates and a tie cell, in all 20 open regions of 4 x 6 | none | none | 029, 025, 022 |
+| Die area, frozen outline | at most 43,668 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 43,667.8 um2 | 029, 025, 022, 017, 013 |
+| Utilization in the frozen outline | 56% at freeze | 55.92% | 55.92% | 55.92% | 56.06% | 56.06% | 029, 025, 022, 017, 013 |
+| Static IR drop, VDD and VSS, share of the 0.63 V SS supply | at most 3% each | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.23% (7.77 mV) and 0.87% (5.47 mV), estimate | 1.13% (7.10 mV) and 0.79% (4.99 mV), estimate | 1.13% and 0.79%, estimate | 029, 025, 022, 017, 013 |
+| DRC | no class beyond a stock block's | 0 judged on the sampled windows | 0 judged on the sampled windows | 0 judged on the sampled windows | 0 | 0 | 029, 025, 022, 017, 013 |
+| SLVT share | at most 25% | 1.8% (028) | 15.1% | 15.1% | 5.9% | 5.9% | 029, 025, 022, 017, 014 |
+| Standard-cell leakage at SS (100 C, 0.63 V), `scripts/leakage.py` | release 1.4: at least 50% below release 1.3 | 513.0 uW, 60.5% below | 1,298.8 uW | 1,298.8 uW | -- | -- | 028, 027 |
+| Standard-cell leakage at TT (25 C, 0.70 V) | -- | 61.8 uW, 67.7% below | 191.3 uW | 191.3 uW | -- | -- | 028, 027 |
+| Cells by threshold, SLVT, LVT, RVT | -- | 1,355, 13,217, 60,308 (1.8%, 17.7%, 80.5%) | 11,333, 16,961, 46,586 (15.1%, 22.7%, 62.2%) | the same as 1.3 | -- | -- | 028, 027 |
+| Release 1.4: setup guard in the flow's own timing, SS, every mode | no end taken under 20 ps | met; 3 functional and 4 memory-test ends under 20 ps before and after, moved only with the port reference (0.51 ps) | -- | -- | -- | -- | 028 |
+| Release 1.4: clock trees (`clk` insertion and skew at SS) | cells and masters kept | 323.3 ps and 48.3 ps | 323.4 ps and 48.4 ps | -- | -- | -- | 028 |
+| Power, sustained workload, TT (sign-off) | release 1.4: not above 126.19 mW | 125.85 mW, estimate | 126.2 mW, estimate | 126.2 mW, estimate | -- | -- | 029, 025, 022 |
+| Sustained lines a thousand cycles | at least 500 | 599 | 599 | 599 | 599 | 599 | bench `workload` |
+| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
+| First line, request to AWVALID | at most 8 cycles | 7 | 7 | 7 | 7 | 7 | every bench run |
+| Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and the routed netlist | 5,136 on RTL and the synthesized and routed netlists | 5,136 on RTL and the routed netlist | 5,136 on RTL and netlists | 5,136 | 029, 025, 022, 017, 013 |
+| Scan | 16 chains within 10% | as release 1.3; shift and capture pass on the routed netlist | 588 to 589 cells, as release 1.2; shift and capture pass on the routed netlist | 588 to 589 cells, spare flops in none; shift and bypass capture pass on the routed netlist | 588 to 589 cells, no flop added; shift and capture pass | the same | 029, 025, 022, 017, 014 |
+| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 029, 025, 022, 017, 013 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 029, 025, 022, 017, 013 |
+| Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | 0.90 ps (SS) | 0.90 ps (SS) | largest difference 0.90 ps (SS) | 0.99 ps (SS) | 0.98 ps (SS) | `make vt-views` (028), `make eco2-views` (024), `make grade-checks` (022), `make eco-views`, `make check-timing-model` |
 
 The static IR drop is judged by the sign-off command as a share of its
 0.70 V (release 1.2: 1.11% on VDD and 0.78% on VSS; releases 1.0 and 1.1:
 1.01% and 0.71%); the table gives the same drops as shares of the 0.63 V on
 which the specification sets its limit. The grade's drop uses each macro's
 power raised by 10% with the clock, as its limits state. Figures of power
-(126.2 mW in the sustained workload at 1.1 GHz, 114.7 mW at 1.0 GHz), IR
+(125.85 mW in the sustained workload at 1.1 GHz for release 1.4, 126.2 mW
+for releases 1.2 and 1.3, 114.7 mW at 1.0 GHz), IR
 drop and the macro paths rest on the abstract SRAM models and are
 estimates.
 
@@ -151,16 +168,25 @@ estimates.
   frozen layout keeps, but from release 1.3 it is high in the second pass,
   which runs the solid background.
 - ECO 2's database is read from the spliced DEF, which holds no dont_touch
-  marks, so a later change on it must mark the spare cells again before any
-  repair.
-- ECO 2's mask count (`scripts/def_masks.py`) compares wiring statements of
+  marks. Release 1.4's swap marks the 774 spare cells before it runs; any
+  later change on either database must do the same.
+- The mask count (`scripts/def_masks.py`) compares wiring statements of
   the two DEFs, not shapes, so wiring rewritten with the same shapes would
-  count as a change. It judges the nets, special nets and pins, and the
-  cells by name, master and place.
+  count as a change. It judges each net's wiring, pins and attributes, the
+  special nets, the non-default rules and the pins, and the cells by name,
+  master and place. Its bad inputs take about 17 minutes, since each reads
+  two DEFs of 148 MB.
 - ECO 2's route holds every other net as special wiring, so the router
-  keeps the kit's spacing to them (0 violations) but not the clock nets'
-  double-spacing rule. Whether a new wire runs beside a clock wire at less
-  than double spacing was not checked.
+  keeps the kit's spacing but not the clock nets' double-spacing rule.
+  `scripts/clock_spacing.py` now measures it (review row I2): the five
+  edited nets stay 16.9 um or more from every clock wire under the rule,
+  and on M3 and M4 sit at the layer's spacing beside leaf clock nets,
+  which carry none. It measures wire segments, patches and via pads, not
+  cut, end-of-line or corner rules.
+- The port budgets count from the register nearest the mean clock arrival,
+  so any change to the tree can pick another reference and move every port
+  budget at once: ECO 2 moved it by 0.8 ps (review row I1) and release
+  1.4's swapped flops by 0.5 ps.
 - No test measures the gap between bursts.
 - The ECO's layout is held to seven of the eight floorplan checks; the
   fence check reads a placement before hold repair, so the fences are
@@ -201,10 +227,30 @@ estimates.
   region under a quarter free rows (4 of the 24) may hold no group.
 - The grade's trial (run 020) had no spare cells, and its cell area was
   not measured.
-- `make signoff` takes about 3.5 hours on 15 cores (run 026). Its memory
-  limit rests on samples of three runs (run 025), and the 8-minute stagger
-  between the two sign-off runs of a pair keeps their testbench builds
-  apart by time alone.
+- Release 1.4's swap leaves the 135 SLVT clock gates (73.9 uW of the
+  513.0 uW at SS) and keeps 1,357 cells on the inputs' early hold paths,
+  since swaps there reordered near-equal paths and left `axi_wready`'s
+  timing model 3.1 ps off flat timing (run 028). Its guard lets the 4 ends
+  that were under 20 ps before move with the port budgets' reference, by
+  0.51 ps at most, and the swap leaves 2,769 functional ends between 20
+  and 40 ps of setup slack, against 134 before.
+- Release 1.4's sign-off setup margin is +11.0 ps, against +23.5 ps in
+  release 1.3, on a static context macro's read into the selector. The
+  swap's guard is in the flow's own timing, which reads 20.7 ps there; on
+  the macro paths the sign-off reads about 10 ps less than the flow.
+- At FF, the kit's RVT `XOR2` and `XNOR2` cells come from a newer Liberty
+  file whose `A` to `Y` group the slow file's cell lacks, so the flow's
+  own timing passes that group by; 71 of release 1.4's swaps went to such
+  masters, and only the sign-off's hold at FF judges them.
+- The leakage figures take each cell's leakage without state conditions
+  from the kit's Liberty, with no state probabilities from a workload, and
+  the macros' leakage is the abstract models' typical view at both
+  corners, an estimate.
+- `make signoff` took about 3.5 hours on 15 cores for four levels (run
+  026). With release 1.4 it runs five and has not been run whole or timed
+  (review row I3). Its memory limit rests on samples of three runs (run
+  025), and the 8-minute stagger between the two sign-off runs of a pair
+  keeps their testbench builds apart by time alone.
 - Run 026's clone was brought forward twice while it ran, to take ECO 2's
   recorded figures and a fix of the spare check's message, each before any
   step read the changed file (the record lists both).
@@ -213,8 +259,8 @@ estimates.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases, and for ECO 2 its lock, design and bench checks on its patched copy and the extended `bist` run on release 1.2's source, which must fail; 14 minutes on 15 cores with the simulations running beside the flow, while a `make signoff` ran its own checks |
-| `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the 1.1 GHz grade (release 1.2), ECO 2 on the grade (release 1.3), the hand-off views of all four and the pictures |
+| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases, for ECO 2 its lock, design and bench checks on its patched copy and the extended `bist` run on release 1.2's source, which must fail, and for release 1.4 its lock, design and bench checks, the footprint guard and the bad inputs of the footprint guard, the leakage report (on the grade's placed layout) and the timing guard (on committed excerpts of its files); 18 minutes on 15 cores with the simulations running beside the flow, while a sign-off run of release 1.4 ran beside it |
+| `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the 1.1 GHz grade (release 1.2), ECO 2 on the grade (release 1.3), the threshold swap on ECO 2 (release 1.4), the hand-off views of all five and the pictures |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and a manifest with each file's size, SHA-256 and commit |
 | `make views-commit` | copies the LEF and the three Liberty files of release 1.0 into `views/release-1.0`, which the sign-off command holds equal to a fresh build |
 | `make check-timing-model` | each port's setup, hold and output arrival from the timing model against flat timing of the routed netlist, at three clock slews, input slews and loads, in the functional and memory-test modes, at each corner |
@@ -233,7 +279,12 @@ estimates.
 | `make eco2-views`, `make eco2-views-commit`, `make eco2-doc-picture` | the views of release 1.3 and their model check, the copy into `views/release-1.3`, and the close-up `doc/eco2_edit.png` |
 | `make eco2-checks`, `make eco2-cases`, `make eco2-masks` | the own checks on ECO 2's routed netlist (as for the grade, and the masks that changed, counted from the two DEFs), and their bad inputs: the masks count on a shifted M5 wire, a moved cell and a cut DEF, a region whose spares are used, the extended `bist` run on release 1.2's source (`make eco2-test-released`), the ECO's netlist against release 1.1's RTL and the edit given another register (`make eco2-guard-case`) |
 | `make eco2-bench`, `make equivalence-eco2` | ECO 2's lock, design and bench checks; its netlist against its patched RTL |
-| `make signoff` | the whole flow; then the project's own checks on the routed netlists of release 1.0, ECO 1, the grade and ECO 2 and on their bad inputs, the four levels side by side (`make checks-release`, `checks-eco1`, `checks-grade`, `checks-eco2`); then the sign-off command on each level's configuration, two at a time at 6 threads (`make signoff-release`, `signoff-eco1`, `signoff-grade`, `signoff-eco2`); each of these targets runs alone after `make`. `SIGNOFF_OPTIONS=--release` holds every level to the release bars |
+| `make vt`, `make vt-gds` | release 1.4's swap on ECO 2's routed database into `build/vt` (`flow/vt_recovery.tcl`, after the footprint guard `make vt-footprint-guard`), with its netlist, extraction and timing, and the GDS streamed from its DEF |
+| `make vt-views`, `make vt-views-commit`, `make vt-doc-picture` | the views of release 1.4 and their model check, the copy into `views/release-1.4`, and the picture `doc/vt_swaps.png` |
+| `make vt-checks`, `make vt-cases` | the own checks on release 1.4's routed netlist (as for ECO 2, with the clocks before and after, the masks with the swapped cells listed, the per-mode timing guard `make vt-timing` and the leakage `make vt-leakage`), and their bad inputs: the guard, the leakage report, the footprint guard, the simulation checks and the netlist against release 1.1's RTL |
+| `make leakage LEAKAGE_DEF=DEF`, `make vt-footprint` | the standard-cell leakage of any DEF at SS and TT by flavour and class, and the footprint guard over the kit's three flavours |
+| `make equivalence-vt` | release 1.4's netlist against release 1.3's patched RTL |
+| `make signoff` | the whole flow; then the project's own checks on the routed netlists of release 1.0, ECO 1, the grade, ECO 2 and release 1.4 and on their bad inputs, the five levels side by side (`make checks-release`, `checks-eco1`, `checks-grade`, `checks-eco2`, `checks-vt`); then the sign-off command on each level's configuration, two at a time at 6 threads (`make signoff-release`, `signoff-eco1`, `signoff-grade`, `signoff-eco2`, `signoff-vt`); each of these targets runs alone after `make`. `SIGNOFF_OPTIONS=--release` holds every level to the release bars |
 | `make cases` | each own check on its bad inputs, every one of which must fail it |
 
 `build/` holds every result; make it a link to a folder outside the
@@ -263,6 +314,6 @@ wrong name for it (`make eco-guard-case`).
 - `doc/integration.rst`: outline, pins, supplies, clocks, resets, budgets and programming, for the engineer who places the block
 - `doc/test.rst`: the memory test and scan description, with the macro-to-controller map and the chains
 - `doc/ordering_model.rst`: the model checking of the ring writer
-- `views/release-1.0` to `views/release-1.3`: the committed abstract and timing models of each release (generated by `make views-commit`, `make eco-views-commit`, `make grade-views-commit` and `make eco2-views-commit`)
+- `views/release-1.0` to `views/release-1.4`: the committed abstract and timing models of each release (generated by `make views-commit`, `make eco-views-commit`, `make grade-views-commit`, `make eco2-views-commit` and `make vt-views-commit`)
 - `eco/eco1`, `eco/eco2`: the RTL and testbench changes of ECO 1 and ECO 2, as patches on the released source (ECO 2's after ECO 1's)
 - `runs/`: the table of runs and a record of each run that decided something
