@@ -95,6 +95,17 @@ never both at once. The machine's used memory read 23 GB the one time it
 was read, a minute after the second run started; it was not sampled
 otherwise.
 
+Rebuild from a fresh clone
+--------------------------
+
+``make`` on a fresh clone of commit b9d0146, in a build folder of its own,
+ended with exit status 0 in 46 minutes 30 seconds. All five layouts came
+out bit for bit (DEF SHA-256 prefixes 365006676b2bfe36, 6c24263d7cb31f1d,
+68bbe21e8e7992f4, 456eaba9c7d222da and, for release 1.4, ee51641496a27d05),
+release 1.4's views equal those in ``views/release-1.4``, its picture
+equals ``doc/vt_swaps.png``, and no committed file changed. The own checks
+and sign-off runs were not repeated on that clone.
+
 Not run
 -------
 

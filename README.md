@@ -45,6 +45,9 @@ kept their cells and masters, and the views pass the timing-model check at
 release 1.3's ports, pins, pin order, outline, placement, clock tree, logic
 and every routing layer and via, gave SIGNOFF PASS with `--record` and
 again with `--release` (run 029): setup +11.0 ps, hold +16.1 ps, 125.85 mW.
+`make` on a fresh clone rebuilt all five layouts bit for bit in 47 minutes
+(DEF SHA-256 prefix of release 1.4 ee51641496a27d05), with release 1.4's
+views and picture equal to the committed ones.
 Release 1.3's `make signoff` (run 026) rebuilt releases 1.0 to 1.3 bit for
 bit with SIGNOFF PASS at every level. No file that their layouts, views or
 configurations are made from has changed since, though ECO 2's own checks
