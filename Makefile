@@ -47,12 +47,14 @@ bench:
 
 # Every level to GDS, the project's own checks on each routed netlist with
 # their bad inputs, and the sign-off command on release 1.0, ECO 1, the
-# grade, ECO 2 and the leakage recovery. The own checks of the five levels
-# run side by side, then the sign-off runs SIGNOFF_PARALLEL at a time, each
-# at SIGNOFF_JOBS threads, so that together they fit the machine's cores
-# and memory: one run held 13 to 24 GB after its testbench builds, which
-# took up to 27 GB, and two side by side with own checks reached 40 GB of
-# the 47 (run 025). With five levels the sign-off runs take three rounds.
+# grade, ECO 2 and the leakage recovery, each run at SIGNOFF_JOBS threads
+# so that together they fit the machine's cores and memory: one run held
+# 13 to 24 GB after its testbench builds, which took up to 27 GB, and two
+# side by side with own checks reached 40 GB of the 47 (run 025). Five
+# sign-off runs take three rounds of at most two, so the first round holds
+# one run, the leakage recovery's, beside the own checks of the five
+# levels, which used to take a round of their own; the other four follow
+# SIGNOFF_PARALLEL at a time.
 # Within a level the steps run one at a time, and no step rebuilds the
 # layouts, which make all has built, so each target below runs alone after
 # make all. SIGNOFF_OPTIONS=--release holds every level to the release
@@ -63,8 +65,8 @@ SIGNOFF_LEVELS := release eco1 grade eco2 vt
 .PHONY: $(addprefix checks-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff: all
-	$(MAKE) -j 5 $(addprefix checks-,$(SIGNOFF_LEVELS))
-	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	$(MAKE) -j 6 $(addprefix checks-,$(SIGNOFF_LEVELS)) signoff-vt
+	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff-,$(filter-out vt,$(SIGNOFF_LEVELS)))
 
 checks-release:
 	$(MAKE) -j 1 xcheck xcheck-gates scan-shift scan-capture gate-bist GATE_NETLISTS=$(ROUTED_NETLIST) \
