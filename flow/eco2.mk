@@ -162,7 +162,8 @@ eco2-clock-spacing-case: $(ECO2_DIR)/6_final.def
 # ECO 1's case asks for: the check does not prove, and a simulation run
 # made paired registers differ. Run 024 ended it NOT EQUAL with a trace;
 # run 030 ended it with no answer (exit 2) at 1, 4 and 8 threads, the
-# registers seen to differ but no port showing it. The stricter form,
+# registers seen to differ but no port showing it, and release 1.4's like
+# case ended each way in two attempts on one commit. The stricter form,
 # which asks for NOT EQUAL, stays as equivalence-eco2-cases-strict, a
 # listed miss outside make signoff (design review row I3).
 .PHONY: equivalence-eco2 equivalence-eco2-cases equivalence-eco2-cases-strict
