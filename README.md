@@ -33,8 +33,11 @@ coloured by the flavour that they took, are drawn in `doc/vt_swaps.png`
 PASS in its own configuration, also with the release bars, and every own
 check passed on its routed netlist and failed on its bad inputs; the clean
 `make signoff` of all five levels on one commit, which signs a release off
-whole, has not run for it yet (design review row I3). Releases 1.0 to 1.3
-stay signed off.** Release 1.4 is release 1.3 with 20,125 cells swapped to
+whole, has not yet ended with exit status 0 (design review row I3): in
+run 030 two attempts stopped on the equivalence check's bad inputs of ECO
+2 and release 1.4, whose verdict changed from run to run, and a third,
+on the corrected cases, could not end before the landing time. Releases
+1.0 to 1.3 stay signed off.** Release 1.4 is release 1.3 with 20,125 cells swapped to
 a higher-threshold twin of the same footprint by `flow/vt_recovery.tcl` on
 release 1.3's routed database, with no cell moved and no wire or via
 changed (run 028). Its standard cells leak 513.0 uW at SS (100 C, 0.63 V),
@@ -63,7 +66,7 @@ been repeated with release 1.4.
 | 1.1 | 3ed793c | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout), 019 (`make signoff` on a new machine, then `--release`) |
 | 1.2 | e7f0e73 | the 1.1 GHz grade of release 1.1 in the same outline and pins, with spare cells; the memory test's enable found by query (G2); counts named by stage (G4) | 020 (trial), 021 (three layouts), 022 (sign-off, `--record`), 023 (`--release`, clean `make`) |
 | 1.3 | 7e6f53b | ECO 2 on the grade's layout in metal alone, one spare cell used (G1); `make signoff` runs its levels side by side (H1) | 024 (ECO layout), 025 (sign-off, `--record`), 026 (`make signoff` with `--release`, clean checkout) |
-| 1.4 | da0ae55 | leakage recovery by threshold swap on release 1.3's routed layout, every wire kept; ECO 2's 0.8 ps explained and the mask count widened to net attributes (I1); a clock spacing check of ECO 2's nets (I2) | 027 (plan), 028 (the swap and its attempts), 029 (sign-off, `--record` and `--release`); the clean `make signoff` is still to run (I3) |
+| 1.4 | da0ae55 | leakage recovery by threshold swap on release 1.3's routed layout, every wire kept; ECO 2's 0.8 ps explained and the mask count widened to net attributes (I1); a clock spacing check of ECO 2's nets (I2) | 027 (plan), 028 (the swap and its attempts), 029 (sign-off, `--record` and `--release`), 030 (`make signoff` on one commit, clean checkout: not ended with exit status 0, I3 open) |
 
 The commit in this table is the record of each release. The views of each
 release stand in `views/release-1.0` to `views/release-1.4`.
@@ -198,7 +201,16 @@ estimates.
 - The ECO's netlist checked against the released RTL, the equivalence
   check's bad input, ends without a proof (status 2, registers seen to
   differ in a simulation run) rather than with a trace, because the
-  difference shows only after a whole memory test.
+  difference shows only after a whole memory test. ECO 2's netlist
+  against the same RTL ended NOT EQUAL in run 024, but with no answer in
+  run 030 (at 1, 4 and 8 threads, on another machine of the same kind),
+  so its case now asks for what ECO 1's asks for; the stricter form,
+  `make equivalence-eco2-cases-strict`, fails there and is a listed miss.
+  Release 1.4's netlist against that RTL ended NOT EQUAL in the first
+  attempt of run 030 and with no answer in the second, on the same commit,
+  so the verdict depends on the run; its case asks the same as ECO 1's,
+  and `make equivalence-vt-cases-strict` is a listed miss too. Every form
+  fails on a proof.
 - Mutants that survive the testbench at the default draw (13, 15, 27) and
   at `--seed 2` (5, 11, 24), in run 013 and again on the patched RTL of
   release 1.1 (run 017, and a run of the ECO configuration's mutants at
@@ -250,8 +262,11 @@ estimates.
   the macros' leakage is the abstract models' typical view at both
   corners, an estimate.
 - `make signoff` took about 3.5 hours on 15 cores for four levels (run
-  026). With release 1.4 it runs five and has not been run whole or timed
-  (review row I3). Its memory limit rests on samples of three runs (run
+  026). With release 1.4 it runs five and has not yet run whole (review
+  row I3): in run 030, on a faster machine of the same kind, `make` took
+  about 24 minutes and the first round, release 1.4's sign-off run beside
+  the own checks of the five levels, about 40; the whole is estimated
+  there at about two and three quarter hours, not measured. Its memory limit rests on samples of three runs (run
   025), and the 8-minute stagger between the two sign-off runs of a pair
   keeps their testbench builds apart by time alone.
 - Run 026's clone was brought forward twice while it ran, to take ECO 2's
