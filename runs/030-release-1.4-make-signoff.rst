@@ -107,9 +107,29 @@ Attempt 3: commit bbd289d
 -------------------------
 
 Started at 18:21:08 on a new clone, after CI had passed on the same
-commit. At five and a half hours into this session it could not end
-before the landing time; what it reached when it was stopped is given
-here.
+commit. ``make`` rebuilt the five layouts bit for bit once more (the same
+five prefixes) in about 22 minutes. The first round then passed whole by
+19:25:20: every own check of the five levels passed on its routed
+netlist, all 87 bad inputs failed as expected, and release 1.4's sign-off
+run gave SIGNOFF PASS with the release bars, 31 checks passed, in 40
+minutes, with the same figures. The three equivalence bad inputs ended
+this time with no answer (ECO 1 and release 1.4) and NOT EQUAL (ECO 2),
+which the cases' present form accepts; ECO 2's had ended with no answer
+in attempts 1 and 2.
+
+The machine's used memory peaked at 44.4 GB of 47 at 18:51, in the
+first round, with release 1.4's sign-off run in its first minutes beside
+the own checks: more than the 40.1 GB of attempt 1 and of run 025, and
+too near the limit to rest on. A later run should stagger the sign-off
+run behind the checks' start, or hold the checks to fewer at once.
+
+The second round, release 1.0's and ECO 1's sign-off runs, started at
+19:25 and 19:33. Release 1.0's gave SIGNOFF PASS with the
+release bars, 30 checks passed (setup +44.7 ps, hold +15.7 ps, as in run
+026), in 36 minutes, ending at 20:01:46. The grade's run had just started
+and ECO 1's was still running when the run was stopped at 20:05 to land
+within the session's time; ECO 1's, the grade's and ECO 2's sign-off runs
+did not end, and the run has no exit status.
 
 Time
 ----

@@ -266,7 +266,9 @@ estimates.
   row I3): in run 030, on a faster machine of the same kind, `make` took
   about 24 minutes and the first round, release 1.4's sign-off run beside
   the own checks of the five levels, about 40; the whole is estimated
-  there at about two and three quarter hours, not measured. Its memory limit rests on samples of three runs (run
+  there at about two and three quarter hours, not measured. That first
+  round took the machine's used memory to 44.4 GB of 47 in its third
+  attempt, more than any earlier sample. Its memory limit rests on samples of three runs (run
   025), and the 8-minute stagger between the two sign-off runs of a pair
   keeps their testbench builds apart by time alone.
 - Run 026's clone was brought forward twice while it ran, to take ECO 2's
