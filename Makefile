@@ -84,7 +84,9 @@ checks-vt:
 
 # The second of each pair starts SIGNOFF_STAGGER seconds late, so that the
 # testbench builds at the start of two runs, which take the most memory, do
-# not overlap
+# not overlap. The leakage recovery's run starts as late in the first round,
+# so that its testbench builds do not overlap the first builds of the five
+# levels' own checks: together they reached 44.4 GB of the 47 (run 030).
 SIGNOFF_STAGGER ?= 480
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
@@ -97,6 +99,7 @@ signoff-eco2:
 	sleep $(SIGNOFF_STAGGER)
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 signoff-vt:
+	sleep $(SIGNOFF_STAGGER)
 	signoff run $(VT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # ECO 1: the project's own checks on its routed netlist and their bad

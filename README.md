@@ -270,7 +270,10 @@ estimates.
   round took the machine's used memory to 44.4 GB of 47 in its third
   attempt, more than any earlier sample. Its memory limit rests on samples of three runs (run
   025), and the 8-minute stagger between the two sign-off runs of a pair
-  keeps their testbench builds apart by time alone.
+  keeps their testbench builds apart by time alone. Since run 030 release
+  1.4's sign-off run also starts 8 minutes into the first round, after
+  the first builds of the own checks, which lengthens that round by up to
+  8 minutes.
 - Run 026's clone was brought forward twice while it ran, to take ECO 2's
   recorded figures and a fix of the spare check's message, each before any
   step read the changed file (the record lists both).
@@ -304,7 +307,7 @@ estimates.
 | `make vt-checks`, `make vt-cases` | the own checks on release 1.4's routed netlist (as for ECO 2, with the clocks before and after, the masks with the swapped cells listed, the per-mode timing guard `make vt-timing` and the leakage `make vt-leakage`), and their bad inputs: the guard, the leakage report, the footprint guard, the simulation checks and the netlist against release 1.1's RTL |
 | `make leakage LEAKAGE_DEF=DEF`, `make vt-footprint` | the standard-cell leakage of any DEF at SS and TT by flavour and class, and the footprint guard over the kit's three flavours |
 | `make equivalence-vt` | release 1.4's netlist against release 1.3's patched RTL |
-| `make signoff` | the whole flow; then the project's own checks on the routed netlists of release 1.0, ECO 1, the grade, ECO 2 and release 1.4 and on their bad inputs, the five levels side by side (`make checks-release`, `checks-eco1`, `checks-grade`, `checks-eco2`, `checks-vt`) beside the sign-off command on release 1.4 (`make signoff-vt`); then the sign-off command on the other four levels' configurations, two at a time (`make signoff-release`, `signoff-eco1`, `signoff-grade`, `signoff-eco2`); each sign-off run takes 6 threads; each of these targets runs alone after `make`. `SIGNOFF_OPTIONS=--release` holds every level to the release bars |
+| `make signoff` | the whole flow; then the project's own checks on the routed netlists of release 1.0, ECO 1, the grade, ECO 2 and release 1.4 and on their bad inputs, the five levels side by side (`make checks-release`, `checks-eco1`, `checks-grade`, `checks-eco2`, `checks-vt`) beside the sign-off command on release 1.4 (`make signoff-vt`, which starts 8 minutes late); then the sign-off command on the other four levels' configurations, two at a time (`make signoff-release`, `signoff-eco1`, `signoff-grade`, `signoff-eco2`); each sign-off run takes 6 threads; each of these targets runs alone after `make`. `SIGNOFF_OPTIONS=--release` holds every level to the release bars |
 | `make cases` | each own check on its bad inputs, every one of which must fail it |
 
 `build/` holds every result; make it a link to a folder outside the
