@@ -514,9 +514,14 @@ own database, parasitics and constraints for row I1.
        ECO 2 and release 1.4, whose verdict (NOT EQUAL or no answer)
        changed from run to run; those cases now ask what ECO 1's asks,
        with the stricter forms kept as listed misses. A third attempt
-       could not end before the landing time. Still open; the README
-       states this.
-     - open (run 030)
+       could not end before the landing time. Since 0954bf3 release
+       1.4's sign-off run starts 8 minutes into the first round, which
+       held memory to 25.1 GB there. In run 031 ``make signoff`` on
+       0954bf3, a fresh clone and an empty build folder, with the
+       release bars, ended with exit status 0 in 2 hours 31 minutes:
+       every level SIGNOFF PASS, every own check passed and all 87 bad
+       inputs failed as expected.
+     - done (run 031)
    * - I4
      - The README promised an annotated tag for each release, but a clone
        of main holds none.

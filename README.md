@@ -29,15 +29,13 @@ of ECO 2's edit, with the used spare and the five edited nets, in
 coloured by the flavour that they took, are drawn in `doc/vt_swaps.png`
 (`make vt-doc-picture`).
 
-**Status: release 1.4, the leakage recovery on release 1.3, gave SIGNOFF
-PASS in its own configuration, also with the release bars, and every own
-check passed on its routed netlist and failed on its bad inputs; the clean
-`make signoff` of all five levels on one commit, which signs a release off
-whole, has not yet ended with exit status 0 (design review row I3): in
-run 030 two attempts stopped on the equivalence check's bad inputs of ECO
-2 and release 1.4, whose verdict changed from run to run, and a third,
-on the corrected cases, could not end before the landing time. Releases
-1.0 to 1.3 stay signed off.** Release 1.4 is release 1.3 with 20,125 cells swapped to
+**Status: release 1.4, the leakage recovery on release 1.3, is signed
+off. The clean `make signoff` of all five levels on one commit (0954bf3),
+on a fresh clone with an empty build folder and the release bars, ended
+with exit status 0 in 2 hours 31 minutes (run 031): the five layouts came
+out bit for bit, every own check passed and all 87 bad inputs failed as
+expected, and releases 1.0 to 1.4 each gave SIGNOFF PASS with the release
+bars.** Release 1.4 is release 1.3 with 20,125 cells swapped to
 a higher-threshold twin of the same footprint by `flow/vt_recovery.tcl` on
 release 1.3's routed database, with no cell moved and no wire or via
 changed (run 028). Its standard cells leak 513.0 uW at SS (100 C, 0.63 V),
@@ -49,13 +47,11 @@ release 1.3's ports, pins, pin order, outline, placement, clock tree, logic
 and every routing layer and via, gave SIGNOFF PASS with `--record` and
 again with `--release` (run 029): setup +11.0 ps, hold +16.1 ps, 125.85 mW.
 `make` on a fresh clone rebuilt all five layouts bit for bit in 47 minutes
-(DEF SHA-256 prefix of release 1.4 ee51641496a27d05), with release 1.4's
-views and picture equal to the committed ones.
-Release 1.3's `make signoff` (run 026) rebuilt releases 1.0 to 1.3 bit for
-bit with SIGNOFF PASS at every level. No file that their layouts, views or
-configurations are made from has changed since, though ECO 2's own checks
-gained the wider mask count and the spacing check, and that run has not
-been repeated with release 1.4.
+on the machine of run 029 and in 27 minutes in run 031 (DEF SHA-256 prefix
+of release 1.4 ee51641496a27d05), with release 1.4's views and picture
+equal to the committed ones. Run 031's `make signoff` also took in ECO 2's
+own checks as they stand since release 1.4 (the wider mask count and the
+spacing check), which release 1.3's `make signoff` (run 026) predates.
 `signoff/pending` is empty.
 
 ## Releases
@@ -66,7 +62,7 @@ been repeated with release 1.4.
 | 1.1 | 3ed793c | ECO 1 on the layout of release 1.0 (F5); timing models derated in their output arcs and a wider model check (F1); this table (F2); records and IR figures corrected (F3, F4) | 017 (ECO sign-off), 018 (`make signoff`, clean checkout), 019 (`make signoff` on a new machine, then `--release`) |
 | 1.2 | e7f0e73 | the 1.1 GHz grade of release 1.1 in the same outline and pins, with spare cells; the memory test's enable found by query (G2); counts named by stage (G4) | 020 (trial), 021 (three layouts), 022 (sign-off, `--record`), 023 (`--release`, clean `make`) |
 | 1.3 | 7e6f53b | ECO 2 on the grade's layout in metal alone, one spare cell used (G1); `make signoff` runs its levels side by side (H1) | 024 (ECO layout), 025 (sign-off, `--record`), 026 (`make signoff` with `--release`, clean checkout) |
-| 1.4 | da0ae55 | leakage recovery by threshold swap on release 1.3's routed layout, every wire kept; ECO 2's 0.8 ps explained and the mask count widened to net attributes (I1); a clock spacing check of ECO 2's nets (I2) | 027 (plan), 028 (the swap and its attempts), 029 (sign-off, `--record` and `--release`), 030 (`make signoff` on one commit, clean checkout: not ended with exit status 0, I3 open) |
+| 1.4 | da0ae55 | leakage recovery by threshold swap on release 1.3's routed layout, every wire kept; ECO 2's 0.8 ps explained and the mask count widened to net attributes (I1); a clock spacing check of ECO 2's nets (I2) | 027 (plan), 028 (the swap and its attempts), 029 (sign-off, `--record` and `--release`), 030 (`make signoff` on one commit, clean checkout: not ended with exit status 0), 031 (`make signoff` on 0954bf3, clean checkout: exit status 0 in 2 h 31 min, I3 done) |
 
 The commit in this table is the record of each release. The views of each
 release stand in `views/release-1.0` to `views/release-1.4`.
@@ -209,8 +205,9 @@ estimates.
   Release 1.4's netlist against that RTL ended NOT EQUAL in the first
   attempt of run 030 and with no answer in the second, on the same commit,
   so the verdict depends on the run; its case asks the same as ECO 1's,
-  and `make equivalence-vt-cases-strict` is a listed miss too. Every form
-  fails on a proof.
+  and `make equivalence-vt-cases-strict` is a listed miss too. In run
+  031 ECO 2's ended with no answer again and release 1.4's NOT EQUAL.
+  Every form fails on a proof.
 - Mutants that survive the testbench at the default draw (13, 15, 27) and
   at `--seed 2` (5, 11, 24), in run 013 and again on the patched RTL of
   release 1.1 (run 017, and a run of the ECO configuration's mutants at
@@ -262,18 +259,16 @@ estimates.
   the macros' leakage is the abstract models' typical view at both
   corners, an estimate.
 - `make signoff` took about 3.5 hours on 15 cores for four levels (run
-  026). With release 1.4 it runs five and has not yet run whole (review
-  row I3): in run 030, on a faster machine of the same kind, `make` took
-  about 24 minutes and the first round, release 1.4's sign-off run beside
-  the own checks of the five levels, about 40; the whole is estimated
-  there at about two and three quarter hours, not measured. That first
-  round took the machine's used memory to 44.4 GB of 47 in its third
-  attempt, more than any earlier sample. Its memory limit rests on samples of three runs (run
-  025), and the 8-minute stagger between the two sign-off runs of a pair
-  keeps their testbench builds apart by time alone. Since run 030 release
-  1.4's sign-off run also starts 8 minutes into the first round, after
-  the first builds of the own checks, which lengthens that round by up to
-  8 minutes.
+  026), and 2 hours 31 minutes for five on a faster machine of the same
+  kind (run 031: `make` 27 minutes, then three rounds of about 40, 41 and
+  43 minutes), measured once. Its memory limit rests on the samples of
+  runs 025, 030 and 031, taken once a minute, which can miss a
+  shorter peak. The first round, release 1.4's sign-off run beside the own
+  checks of the five levels, reached 44.4 GB of 47 in run 030; since
+  0954bf3 that sign-off run starts 8 minutes into the round, and the
+  round then peaked at 25.1 GB and the whole run at 36.3 GB, with two
+  sign-off runs side by side (run 031). The 8-minute staggers keep the
+  testbench builds apart by time alone.
 - Run 026's clone was brought forward twice while it ran, to take ECO 2's
   recorded figures and a fix of the spare check's message, each before any
   step read the changed file (the record lists both).
