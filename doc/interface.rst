@@ -94,8 +94,9 @@ low in functional operation.
 
 Valid/ready transfers follow the AXI4 rules: a transfer happens at a rising
 edge where both are high, and a ``valid`` once raised stays high with stable
-data until its transfer. AW and W of one line are offered at the same edge but
-complete independently, in either order.
+data until its transfer. AW and W of a line are offered at the same edge when
+neither channel is held. While one channel is held, the other can run one
+line ahead of it. AW and W of a line complete independently, in either order.
 
 Enqueue
 -------
@@ -107,11 +108,13 @@ arrival. Its outcome depends on the queue number and on the queue's fill:
 Case                                        Outcome
 ==========================================  ===============================================
 ``enq_queue`` below ``QUEUES``, room        accepted, appended to the queue
-``enq_queue`` below ``QUEUES``, queue full  ``enq_ready`` stays low until an event of that
-                                            queue has been read out; later events wait too
+``enq_queue`` below ``QUEUES``, queue full  the event and at most one event behind it
+                                            are accepted and wait, then ``enq_ready``
+                                            stays low until an event of that queue has
+                                            been read out
 ``enq_queue`` of ``QUEUES`` or above        accepted and dropped; ``DROP_COUNT`` counts it
 During the memory test or a core reset      ``enq_ready`` low
-Memory-test start taken, for one cycle      ``enq_ready`` low; then low for the test,
+Memory-test start taken, for two cycles     ``enq_ready`` low; then low for the test,
                                             or open again if the start was dropped
 ==========================================  ===============================================
 
@@ -175,10 +178,11 @@ The selector decides on queue state up to two cycles old, corrected for the
 events taken and added since, so level order is checked only where a
 consumer's queues are filled before its request.
 
-The address of a line is ``base + 64 * (issue_tail mod 2^size)``, where
-``issue_tail`` is the consumer's tail plus its lines in flight at issue.
-Lines take the 64 line-buffer slots in issue order, round the ring from
-slot 0 after a core reset, and a line's AXI ID is its slot.
+The address of a line is ``base + 64 * (issue_tail mod 2^size)``, taken
+modulo 2^48, where ``issue_tail`` is the consumer's tail plus its lines in
+flight at issue. Lines take the 64 line-buffer slots in issue order, round
+the ring, and a line's AXI ID is its slot. A core reset restarts the order at
+slot 0. The memory test leaves it where it was.
 
 First-line latency
 ------------------
@@ -226,8 +230,10 @@ Credit messages
 
 A run of retiring lines of one consumer, at most eight, becomes one credit
 message. A run also ends before a line whose burst would take the message's
-lines not served above 63. A burst that ends without issuing any line sends a message of its
-own with no line retired.
+lines not served above 63. Within these two limits, how retiring lines are
+grouped into messages is free, and a testbench must not depend on it. A burst
+that ends without issuing any line sends a message of its own with no line
+retired.
 
 ==========  ================================================================
 Bits        Field
@@ -237,7 +243,8 @@ Bits        Field
             than OKAY
 9:6         lines retired, 0 to 8
 15:10       lines not served by the bursts that this message completes
-31:16       consumer's tail after this message
+31:16       consumer's tail after this message (for a message that retires no
+            line, the tail after the messages sent ahead of it)
 47:32       events in each retired line, minus one, two bits a line: the
             first retired line in bits 33:32, the next in 35:34 and so on;
             zero beyond the lines retired
@@ -253,11 +260,20 @@ at its old tail and taking the count of events from bits 47:32.
 
 A message for a burst that issued no line can leave before or after the
 messages that retire earlier lines of the same consumer; the order between
-them is free. Messages that retire lines leave in issue order. While
-``crd_ready`` is low, one more message can still be formed behind the one
-that waits, and its lines retire; after that, retirement stops, and once all
-64 slots are held new lines stop too. A message of a burst that issued no line
-waits in a register of its own; while it waits, no new line is issued.
+them is free. Messages that retire lines leave in issue order.
+
+While ``crd_ready`` is low, two more messages can still be formed behind the
+one that waits, one in the skid entry of the credit output and one in the run
+being gathered, and their lines retire. Retirement then stops, and once all
+64 slots are held new lines stop too. Up to 88 lines (24 in the three
+messages and 64 in the slots) can therefore be issued that no transferred
+message covers yet.
+
+A message of a burst that issued no line passes through a register of its
+own. It waits there only while the credit output already holds two messages,
+or while a message of retiring lines takes the room in the same cycle. While
+it waits, no new line is issued, and no later message of its consumer leaves
+ahead of it.
 
 Context
 -------
@@ -282,9 +298,11 @@ flight.
 Software writes a context through the registers ``CTX_*`` and the command
 ``CTX_CMD``. A context write waits, with its AXI4-Lite response held back,
 while the consumer has a request waiting, a burst running or lines in flight.
-A context read returns the static fields and the current tail and credit.
-After power-on, after a core reset and after the memory test, software must
-write each consumer's whole context before it sends that consumer a request.
+Every later AXI4-Lite access, read or write, waits behind it, so stop the
+consumer's requests before you write its context. A context read returns the
+static fields and the current tail and credit. After power-on, after a core
+reset and after the memory test, software must write each consumer's whole
+context before it sends that consumer a request.
 
 A core reset and the memory test both clear every consumer's tail, credit
 and lines in flight to 0, and the cleared tail and credit are written to the
@@ -310,9 +328,11 @@ Registers
 ---------
 
 The registers are 32 bits wide at 4-byte aligned addresses. Reads of an
-address not listed, and writes to a read-only or unlisted address, return
-SLVERR and change nothing; all other accesses return OKAY. Byte strobes are
-ignored: every write writes the whole register.
+address not listed or of the write-only ``BIST_CTRL``, and writes to a
+read-only or unlisted address, return SLVERR and change nothing. All other
+accesses return OKAY. Byte strobes are ignored, so every write writes the
+whole register. Bits outside a register's fields read 0, and writes to them
+are ignored.
 
 ===========  ==================  ======  ============================================
 Address      Name                Access  Fields
@@ -345,14 +365,16 @@ Address      Name                Access  Fields
 ===========  ==================  ======  ============================================
 
 ``STATUS`` bit 0 (idle) is set when no request is waiting, no burst is
-running and no line is in flight. Queues may still hold events. Mask bits of
+running, no line is in flight, no credit message waits for ``crd_ready`` and
+the memory test is not running. Queues may still hold events. Mask bits of
 queues at ``QUEUES`` and above read as zero and are ignored.
 
 A write of ``CTX_CMD`` with bit 8 set copies the staging registers
 ``CTX_BASE_LO`` to ``CTX_MASK2`` into the consumer's context, and its
 response returns once the context is written. A write with bit 9 set loads
 the staging registers from the context. With both bits set, the write is
-done first. The staging registers are only read and written by software
+done first. A read of ``CTX_CMD`` returns the bits 9, 8 and 4:0 last
+written. The staging registers are only read and written by software
 otherwise.
 
 Priority levels reset to 0.
@@ -451,11 +473,14 @@ in the same cycle                         at most three cycles after the line th
 Two bursts of consumers sharing a queue   each event goes to exactly one of them, in
                                           queue order
 B responses in any order                  retirement in issue order
-Context write while the consumer is busy  the write waits until it is idle
+Context write while the consumer is busy  the write waits until the consumer is idle,
+                                          and every later AXI4-Lite access waits
+                                          behind it
 Context read during a write-back          the read returns the current tail and credit
 Memory test start while not idle          ignored
 Memory test start with a request or an    the start is dropped; both ports reopen
-event accepted at the edge that takes it  one edge later
+event accepted at the edge that takes it  two edges after the edge that takes
+                                          the start
 Request offered during the memory test    taken after the test, with the consumer's
                                           credit cleared to 0 and its mask empty:
                                           the burst ends at once, all its lines

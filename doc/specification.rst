@@ -310,9 +310,9 @@ through four candidates.
 The bank read path, from the macro clock to the line register, takes the
 macro access of 218 ps, 240 ps with the 10% derate, the scan bypass
 multiplexer, the three levels of the 8-to-1 select and at most about 200 um of
-wire, about 400 ps in all. With the 60 ps early macro clock it has several
-hundred picoseconds of slack when the floorplan keeps the crossbar beside the
-banks, with the BIST and bypass multiplexers in place.
+wire, about 400 ps in all. With the macro clock about 70 ps early it has
+several hundred picoseconds of slack when the floorplan keeps the crossbar
+beside the banks, with the BIST and bypass multiplexers in place.
 
 Memory test and scan
 --------------------

@@ -131,9 +131,11 @@ estimates.
 
 ## Known weaknesses
 
-- A full queue reopens up to three cycles after its event is selected, and
-  round robin within a level advances once a candidate pass, so a queue can
-  wait up to about 15 lines. The interface page states both.
+- A full queue reopens up to three cycles after its event is selected.
+  Within a level a candidate keeps its place until it runs empty, so a
+  queue can wait up to `DEPTH` / 4 lines for each other queue of its level
+  ahead of it: with 16 full queues of one level at 48 queues, each queue
+  is served 10 lines in a row, and a queue waited 144 lines.
 - The DRC deck judges a sample of the die's windows (92 of 459 a draw).
   About 88,000 markers a draw lie in 15 rules that stock blocks also break,
   which the check does not judge. Most are the via rules V2.M3.AUX.2 to
