@@ -171,8 +171,14 @@ Second review
      - The interface page fixes the sustained workload: every mask holds all
        queues, 16-line requests from consumers in turn, events spread
        uniformly. A cycle model of an ideal selector gives about 840 lines a
-       thousand cycles under it (``model/workload_rate.py``).
-     - ``workload``
+       thousand cycles under it (``model/workload_rate.py``). The block
+       itself gives 228 lines and 794 events a thousand cycles under it
+       (release 1.0's RTL), below the bounds of 500 and 1,000; the miss
+       is listed in ``signoff/pending`` until the selector's line rate is
+       repaired.
+     - bench run ``workload`` (``+test=workload``), which drives exactly
+       that workload, prints the figures that the goals read and fails
+       below either bound
 
 Closure review
 --------------

@@ -896,12 +896,12 @@ module herbarium_dqp_tb;
     return 48'h1_0000_0000 + 48'(consumer) * 48'h4000 + 48'(generation) * 48'h10_0000;
   endfunction
 
-  // The sustained workload's contexts
+  // The sustained workload's contexts, every mask holding all queues
   task automatic workload_contexts(int generation);
     for (int c = 0; c < CONSUMERS; c++) begin
       logic [MAX_QUEUES-1:0] mask = '0;
       for (int q = 0; q < queues; q++) begin
-        mask[q] = (q % 4) == (c % 4);
+        mask[q] = 1;
       end
       write_context(c, ring_base(c, generation), 8, 0, 256, mask);
     end
@@ -1186,7 +1186,7 @@ module herbarium_dqp_tb;
     u_fabric.b_delay_min = 1;
     u_fabric.b_delay_max = 64;
     all_consumers();
-    set_line_pattern(1, 2);
+    set_line_pattern(16);
     req_return_credit = 1;
     enq_queue_set.delete();
     enq_generate_permille = 1000;
