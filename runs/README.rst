@@ -49,4 +49,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 029   release 1.4: sign-off twice  48       +11.0       0         +16.1      0         0      9,749.5      029-vt-signoff
 030   make signoff, five levels    48       +11.0       0         +16.1      0         0      9,749.5      030-release-1.4-make-signoff
 031   make signoff, five, exit 0   48       +11.0       0         +16.1      0         0      9,749.5      031-release-1.4-make-signoff-whole
+032   defined workload, misses     48       +11.0       0         +16.1      0         0      9,749.5      032-defined-workload
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

@@ -29,13 +29,24 @@ of ECO 2's edit, with the used spare and the five edited nets, in
 coloured by the flavour that they took, are drawn in `doc/vt_swaps.png`
 (`make vt-doc-picture`).
 
-**Status: release 1.4, the leakage recovery on release 1.3, is signed
-off. The clean `make signoff` of all five levels on one commit (0954bf3),
-on a fresh clone with an empty build folder and the release bars, ended
-with exit status 0 in 2 hours 31 minutes (run 031): the five layouts came
-out bit for bit, every own check passed and all 87 bad inputs failed as
-expected, and releases 1.0 to 1.4 each gave SIGNOFF PASS with the release
-bars.** Release 1.4 is release 1.3 with 20,125 cells swapped to
+**Status: no release is signed off under the sustained workload that the
+interface page defines.** The `workload` run now drives that workload
+exactly (every mask holding all queues, 16-line requests), and the block
+gives 228 lines and 794 events a thousand cycles against 500 and 1,000
+(run 032). The bench, netlist, goal and mutant items of that run are
+listed in `signoff/pending`; the coverage check, the power estimate and
+the IR drop, which takes its currents from that run, cannot be judged
+while the run fails, and the goal and record checks find its figures
+unmeasured, since the sign-off command takes no figure from a failing run;
+so a sign-off run of any level now ends SIGNOFF FAIL (release 1.4's, run
+032), and CI leaves coverage out. Releases 1.0 to 1.4 carry
+this line-rate fault and four more (see Known weaknesses); their repair,
+in one new layout, is open. Before the workload was corrected, the clean
+`make signoff` of all five levels on one commit (0954bf3), on a fresh
+clone with an empty build folder and the release bars, ended with exit
+status 0 in 2 hours 31 minutes (run 031): the five layouts came out bit
+for bit, every own check passed, all 87 bad inputs failed as expected,
+and every level gave SIGNOFF PASS with the lighter workload. Release 1.4 is release 1.3 with 20,125 cells swapped to
 a higher-threshold twin of the same footprint by `flow/vt_recovery.tcl` on
 release 1.3's routed database, with no cell moved and no wire or via
 changed (run 028). Its standard cells leak 513.0 uW at SS (100 C, 0.63 V),
@@ -52,7 +63,8 @@ of release 1.4 ee51641496a27d05), with release 1.4's views and picture
 equal to the committed ones. Run 031's `make signoff` also took in ECO 2's
 own checks as they stand since release 1.4 (the wider mask count and the
 spacing check), which release 1.3's `make signoff` (run 026) predates.
-`signoff/pending` is empty.
+`signoff/pending` lists the five items of the `workload` run that the
+line-rate fault leaves unmet.
 
 ## Releases
 
@@ -109,13 +121,13 @@ base, the grade's comes first.
 | Cells by threshold, SLVT, LVT, RVT | -- | 1,355, 13,217, 60,308 (1.8%, 17.7%, 80.5%) | 11,333, 16,961, 46,586 (15.1%, 22.7%, 62.2%) | the same as 1.3 | -- | -- | 028, 027 |
 | Release 1.4: setup guard in the flow's own timing, SS, every mode | no end taken under 20 ps | met; 3 functional and 4 memory-test ends under 20 ps before and after, moved only with the port reference (0.51 ps) | -- | -- | -- | -- | 028 |
 | Release 1.4: clock trees (`clk` insertion and skew at SS) | cells and masters kept | 323.3 ps and 48.3 ps | 323.4 ps and 48.4 ps | -- | -- | -- | 028 |
-| Power, sustained workload, TT (sign-off) | release 1.4: not above 126.19 mW | 125.85 mW, estimate | 126.2 mW, estimate | 126.2 mW, estimate | -- | -- | 029, 025, 022 |
-| Sustained lines a thousand cycles | at least 500 | 599 | 599 | 599 | 599 | 599 | bench `workload` |
-| Sustained events a thousand cycles | at least 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
+| Power, sustained workload, TT (sign-off) | release 1.4: not above 126.19 mW | not measured on the defined workload, whose run fails (125.85 mW on the lighter workload, estimate) | not measured (126.2 mW on the lighter workload, estimate) | not measured (126.2 mW on the lighter workload, estimate) | -- | -- | 032; 029, 025, 022 |
+| Sustained lines a thousand cycles | at least 500 | 228, missed | 228, missed | not measured | not measured | 228, missed | 032, bench `workload` |
+| Sustained events a thousand cycles | at least 1,000 | 794, missed | 794, missed | not measured | not measured | 794, missed | 032, bench `workload` |
 | First line, request to AWVALID | at most 8 cycles | 7 | 7 | 7 | 7 | 7 | every bench run |
 | Memory test, all 22 macros | at most 20,000 cycles | 5,136 on RTL and the routed netlist | 5,136 on RTL and the synthesized and routed netlists | 5,136 on RTL and the routed netlist | 5,136 on RTL and netlists | 5,136 | 029, 025, 022, 017, 013 |
 | Scan | 16 chains within 10% | as release 1.3; shift and capture pass on the routed netlist | 588 to 589 cells, as release 1.2; shift and capture pass on the routed netlist | 588 to 589 cells, spare flops in none; shift and bypass capture pass on the routed netlist | 588 to 589 cells, no flop added; shift and capture pass | the same | 029, 025, 022, 017, 014 |
-| Coverage | 90% of lines and branches | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 99.9% and 98.2% | 029, 025, 022, 017, 013 |
+| Coverage | 90% of lines and branches | not judged while the workload run fails (99.9% and 98.2% with the lighter workload) | the same | the same | the same | the same | 032; 029, 025, 022, 017, 013 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20 at the default draw | 27 of 30 and 20 of 20, default draw and seed 2 | 029, 025, 022, 017, 013 |
 | Timing model against flat timing, 9 points, func and mbist | each port within 2 ps | 0.90 ps (SS) | 0.90 ps (SS) | largest difference 0.90 ps (SS) | 0.99 ps (SS) | 0.98 ps (SS) | `make vt-views` (028), `make eco2-views` (024), `make grade-checks` (022), `make eco-views`, `make check-timing-model` |
 
@@ -124,12 +136,32 @@ The static IR drop is judged by the sign-off command as a share of its
 1.01% and 0.71%); the table gives the same drops as shares of the 0.63 V on
 which the specification sets its limit. The grade's drop uses each macro's
 power raised by 10% with the clock, as its limits state. Figures of power
-(125.85 mW in the sustained workload at 1.1 GHz for release 1.4, 126.2 mW
-for releases 1.2 and 1.3, 114.7 mW at 1.0 GHz), IR
+(125.85 mW at 1.1 GHz for release 1.4, 126.2 mW for releases 1.2 and
+1.3, 114.7 mW at 1.0 GHz, all on the lighter workload that the `workload`
+run drove before run 032), IR
 drop and the macro paths rest on the abstract SRAM models and are
 estimates.
 
 ## Known weaknesses
+
+- Releases 1.0 to 1.4 carry five RTL faults, whose repair in one new
+  layout is open:
+  - Under the defined sustained workload a burst issues a line only every
+    four to five cycles, because stage B waits for a whole new candidate
+    pass each time a candidate runs empty (228 lines a thousand cycles at
+    48 queues).
+  - A burst can end with lines not served while a queue of its mask holds
+    events that arrived after its candidate pass, since a pass that found
+    four or fewer queues is taken as complete however old it is.
+  - A zero-line burst's message can be passed by the message of its
+    consumer's later lines, and lines are issued while it waits in its own
+    register, against the interface page (Credit messages).
+  - A context write that waits across a core reset writes zeros, because
+    the reset clears the staging registers while the AXI4-Lite side still
+    holds the command.
+  - A reset pulse that spans no clock edge opens the handshake gate one
+    edge before the synchronous reset acts, so a transfer at that edge
+    completes and is then lost, in both clock domains.
 
 - A full queue reopens up to three cycles after its event is selected.
   Within a level a candidate keeps its place until it runs empty, so a
@@ -279,7 +311,7 @@ estimates.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: testbench, coverage and mutants, the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases, for ECO 2 its lock, design and bench checks on its patched copy and the extended `bist` run on release 1.2's source, which must fail, and for release 1.4 its lock, design and bench checks, the footprint guard and the bad inputs of the footprint guard, the leakage report (on the grade's placed layout) and the timing guard (on committed excerpts of its files); 18 minutes on 15 cores with the simulations running beside the flow, while a sign-off run of release 1.4 ran beside it |
+| `make test` | the landing checks that CI runs: testbench and mutants (coverage is left out while the workload run fails), the ECO configuration's lock, design and bench checks on the patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the four-state reset check, for the grade its flow through placement, lock and design checks, equivalence of its placed netlist, early sign-off, floorplan check and spare cases, for ECO 2 its lock, design and bench checks on its patched copy and the extended `bist` run on release 1.2's source, which must fail, and for release 1.4 its lock, design and bench checks, the footprint guard and the bad inputs of the footprint guard, the leakage report (on the grade's placed layout) and the timing guard (on committed excerpts of its files); 18 minutes on 15 cores with the simulations running beside the flow, while a sign-off run of release 1.4 ran beside it |
 | `make` | synthesis and layout of release 1.0 to GDS, ECO 1 on it (release 1.1), the 1.1 GHz grade (release 1.2), ECO 2 on the grade (release 1.3), the threshold swap on ECO 2 (release 1.4), the hand-off views of all five and the pictures |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and a manifest with each file's size, SHA-256 and commit |
 | `make views-commit` | copies the LEF and the three Liberty files of release 1.0 into `views/release-1.0`, which the sign-off command holds equal to a fresh build |
