@@ -195,13 +195,7 @@ package dqp_ref_pkg;
       drop_edges.delete();
       bid_drops = 0;
       for (int c = 0; c < CONSUMERS; c++) begin
-        ctx_written[c] = 0;
-        tail[c] = 0;
-        credit[c] = 0;
-        inflight[c] = 0;
-        era[c]++;
-        old_tail[c] = 0;
-        credit_unsure[c] = 0;
+        clear_working(c);
         open_requests[c].delete();
         wanted_sum[c] = 0;
         requests_sum[c] = 0;
@@ -212,7 +206,6 @@ package dqp_ref_pkg;
         line_start[c] = 0;
         lines_of[c] = 0;
         consumer_lines[c].delete();
-        retired_since_request[c] = 0;
         error_line_b[c].delete();
         error_line_message[c].delete();
         error_seen[c] = 0;
@@ -233,11 +226,30 @@ package dqp_ref_pkg;
       measure_consumer = -1;
     endfunction
 
-    // Memory test: the queues are emptied and every context must be written again
+    // Working registers as a core reset or the memory test leaves them, with
+    // the context to be written again
+    function void clear_working(int consumer);
+      ctx_written[consumer] = 0;
+      tail[consumer] = 0;
+      credit[consumer] = 0;
+      inflight[consumer] = 0;
+      era[consumer]++;
+      old_tail[consumer] = 0;
+      credit_unsure[consumer] = 0;
+      retired_since_request[consumer] = 0;
+    endfunction
+
+    // Memory test: the queues are emptied, the working registers cleared and
+    // the static fields left at 0 by the test's last write. A test cut by a
+    // core reset leaves a pattern of its own there instead, which no check
+    // reads before the context is written again.
     function void memory_test();
       clear_queues();
       for (int c = 0; c < CONSUMERS; c++) begin
-        ctx_written[c] = 0;
+        clear_working(c);
+        base[c] = '0;
+        size[c] = 0;
+        mask[c] = '0;
       end
       next_slot = -1;
     endfunction
