@@ -37,7 +37,6 @@ module dqp_burst #(
   output logic        a2_load,
   output logic        cand_load,
   output logic        cand_offer,
-  output logic        a2_fresh,
 
   // burst in stage B, and the consumer of the burst that enters it at
   // this edge when cur_load is set
@@ -55,7 +54,6 @@ module dqp_burst #(
   input  logic        b_exhausted,
   input  logic        b_complete,
   input  logic        b_hole,
-  input  logic        b_more,
 
   // lines held between stage B and the ring writer
   input  logic        line_valid,
@@ -179,131 +177,84 @@ module dqp_burst #(
 
   // passes through the selector
 
-  // The selector ranks each burst once on its way in. A burst waiting for
-  // stage B keeps its pass and the pass ages; an aged pass cannot end a
-  // burst as having nothing, it asks for a new pass instead.
+  // A pass is a context read followed by the selector's stages A1 and A2,
+  // one of each per cycle. It loads the candidates as it leaves A2 or is
+  // dropped there, so no pass waits and the pipeline never stops. While a
+  // burst is in stage B, every pass is a refresh of its consumer, which
+  // replaces candidates that ran empty without stopping stage B. In the last
+  // STREAM_END lines of a burst with full candidates, the passes are of the
+  // next request instead, so that one reaches A2 as the burst ends.
+  localparam logic [4:0] STREAM_END = 5'd4;
+
   logic        cur_active;
-  logic [2:0]  read_slot;
-  logic        refresh_wanted;
+  logic        read_next;
   logic        read_valid;
   logic        read_refresh;
   logic [2:0]  read_from;
   logic        a1_valid;
   logic        a1_refresh;
   logic [2:0]  a1_slot;
-  logic        a1_aged;
   logic [35:0] a1_base;
   logic [3:0]  a1_size;
   logic        a2_valid;
   logic        a2_refresh;
   logic [2:0]  a2_slot;
-  logic [1:0]  a2_age;
   logic [35:0] a2_base;
   logic [3:0]  a2_size;
   logic        cur_end;
-  logic        refresh_request;
-  logic        refresh_busy;
   logic [2:0]  next_slot;
-  logic        unread;
-  logic        a2_leaves;
-  logic        a1_free;
-  logic        read_lost;
   logic [4:0]  cur_remaining;
 
   assign next_slot = cur_active ? head + 3'd1 : head;
+  assign read_next = cur_active & (cur_remaining <= STREAM_END) & (count > 4'd1) & ~b_hole & ~b_empty;
 
-  // a burst not yet ranked
-  always_comb begin
-    logic [2:0] passed;
-    passed = read_slot - head;
-    unread = entry_valid[read_slot] && ({1'b0, passed} < count) && !(read_slot == head && cur_active);
-  end
-
-  // Read while the selector can take the pass, which it surely can when a
-  // stage is free or the burst in stage B is on its last line.
   always_comb begin
     burst_read     = 1'b0;
-    burst_consumer = entry_consumer[read_slot];
+    burst_consumer = entry_consumer[next_slot];
     if (!hold && !squash) begin
-      if (refresh_wanted) begin
-        burst_read     = 1'b1;
+      burst_read = cur_active | entry_valid[head];
+      if (cur_active && !read_next) begin
         burst_consumer = entry_consumer[head];
-      end else if (unread && (!a1_valid || !a2_valid || !cur_active || cur_remaining == 5'd1)) begin
-        burst_read = 1'b1;
       end
     end
   end
 
-  assign a2_leaves = a2_valid & (cand_load | (a2_refresh & (~cur_active | cur_end)));
-  assign a1_free   = ~a1_valid | ~a2_valid | a2_leaves;
-  assign a1_load   = read_valid & a1_free & ~squash;
-  assign a2_load   = a1_valid & (~a2_valid | a2_leaves) & ~squash;
-  assign read_lost = read_valid & ~a1_load;
-
+  // A refresh pass serves only the burst that was in stage B when it was
+  // read, and a request's pass only while stage B is free for it.
   always_comb begin
     cand_load = 1'b0;
     if (a2_valid && !squash) begin
       if (a2_refresh) begin
-        cand_load = cur_active & ~cur_end;
+        cand_load = cur_active & ~cur_end & (a2_slot == head);
       end else if (a2_slot == next_slot) begin
         cand_load = ~cur_active | cur_end;
       end
     end
   end
 
-  assign a2_fresh   = (a2_age <= 2'd1);
+  assign a1_load    = read_valid & ~squash;
+  assign a2_load    = a1_valid & ~squash;
   assign cand_offer = a2_valid | cur_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_slot      <= 3'd0;
-      refresh_wanted <= 1'b0;
-      read_valid     <= 1'b0;
-      read_refresh   <= 1'b0;
-      read_from      <= 3'd0;
-      a1_valid       <= 1'b0;
-      a2_valid       <= 1'b0;
-    end else if (squash || refresh_request) begin
-      // a squash drops a refresh pass on its way, so ask for it again
-      read_slot      <= cur_end ? head + 3'd1 : next_slot;
-      refresh_wanted <= refresh_request | (refresh_busy & cur_active & ~cur_end);
-      read_valid     <= 1'b0;
-      a1_valid       <= 1'b0;
-      a2_valid       <= 1'b0;
+      read_valid   <= 1'b0;
+      read_refresh <= 1'b0;
+      read_from    <= 3'd0;
+      a1_valid     <= 1'b0;
+      a2_valid     <= 1'b0;
     end else begin
-      // a read whose data found A1 full is made again
-      if (read_lost) begin
-        read_slot <= read_refresh ? read_slot : read_from;
-        if (read_refresh) begin
-          refresh_wanted <= 1'b1;
-        end
-      end else if (burst_read && burst_read_taken && !refresh_wanted) begin
-        read_slot <= read_slot + 3'd1;
-      end
-      if (burst_read && burst_read_taken && refresh_wanted && !read_lost) begin
-        refresh_wanted <= 1'b0;
-      end
-      read_valid   <= burst_read & burst_read_taken & ~read_lost;
-      read_refresh <= refresh_wanted;
-      read_from    <= read_slot;
-      if (a1_load) begin
-        a1_valid <= 1'b1;
-      end else if (a2_load) begin
-        a1_valid <= 1'b0;
-      end
-      if (a2_load) begin
-        a2_valid <= 1'b1;
-      end else if (a2_leaves) begin
-        a2_valid <= 1'b0;
-      end
+      read_valid   <= burst_read & burst_read_taken;
+      read_refresh <= cur_active & ~read_next;
+      read_from    <= (cur_active & ~read_next) ? head : next_slot;
+      a1_valid     <= a1_load;
+      a2_valid     <= a2_load;
     end
   end
 
   logic a1_gclk;
   logic a2_gclk;
 
-  // Both pass registers are clocked whenever a pass may arrive or wait, so
-  // their gates do not wait for the end of the burst in stage B.
   dqp_clock_gate u_a1_gate (
     .clk     (clk),
     .en      (read_valid | a1_valid),
@@ -314,12 +265,9 @@ module dqp_burst #(
   always_ff @(posedge a1_gclk) begin
     if (a1_load) begin
       a1_refresh <= read_refresh;
-      a1_slot    <= read_refresh ? head : read_from;
-      a1_aged    <= 1'b0;
+      a1_slot    <= read_from;
       a1_base    <= ctx_base;
       a1_size    <= ctx_size;
-    end else begin
-      a1_aged <= 1'b1;
     end
   end
 
@@ -334,11 +282,8 @@ module dqp_burst #(
     if (a2_load) begin
       a2_refresh <= a1_refresh;
       a2_slot    <= a1_slot;
-      a2_age     <= 2'(a1_aged);
       a2_base    <= a1_base;
       a2_size    <= a1_size;
-    end else if (a2_age != 2'd3) begin
-      a2_age <= a2_age + 2'd1;
     end
   end
 
@@ -365,34 +310,25 @@ module dqp_burst #(
     end
   end
 
-  // A candidate that ran empty while more queues were eligible than the
-  // four candidates is replaced by a new pass before the next line, so that
-  // every line is taken from the best four queues that hold events.
-  assign b_ok = cur_active & room & credit_one & ~refresh_busy & ~(b_hole & b_more);
+  // A pass's completeness holds only in the cycle after its load, so a
+  // burst ends for want of events only on recent queue state. Otherwise
+  // stage B waits for the next refresh pass.
+  assign b_ok = cur_active & room & credit_one;
 
   always_comb begin
-    end_line        = 1'b0;
-    end_token       = 1'b0;
-    refresh_request = 1'b0;
-    unserved        = cur_remaining;
-    if (cur_active && room && !refresh_busy) begin
-      if (b_hole && b_more) begin
-        refresh_request = 1'b1;
-      end else if (!credit_one) begin
+    end_line  = 1'b0;
+    end_token = 1'b0;
+    unserved  = cur_remaining;
+    if (cur_active && room) begin
+      if (!credit_one) begin
         end_token = 1'b1;
       end else if (b_issue) begin
         unserved = cur_remaining - 5'd1;
         if (cur_remaining == 5'd1 || !credit_two || (b_exhausted && b_complete)) begin
           end_line = 1'b1;
-        end else if (b_exhausted) begin
-          refresh_request = 1'b1;
         end
-      end else if (b_empty) begin
-        if (b_complete) begin
-          end_token = 1'b1;
-        end else begin
-          refresh_request = 1'b1;
-        end
+      end else if (b_empty && b_complete) begin
+        end_token = 1'b1;
       end else if (b_blocked && cur_blocked == 2'd2) begin
         end_token = 1'b1;
       end
@@ -408,17 +344,14 @@ module dqp_burst #(
       cur_remaining <= 5'd0;
       cur_issued    <= 1'b0;
       cur_blocked   <= 2'd0;
-      refresh_busy  <= 1'b0;
     end else begin
       if (cur_load) begin
         cur_active    <= 1'b1;
         cur_remaining <= 5'(entry_lines[a2_slot]) + 5'd1;
         cur_issued    <= 1'b0;
         cur_blocked   <= 2'd0;
-        refresh_busy  <= 1'b0;
       end else if (cur_end) begin
-        cur_active   <= 1'b0;
-        refresh_busy <= 1'b0;
+        cur_active <= 1'b0;
       end else begin
         if (b_issue) begin
           cur_remaining <= cur_remaining - 5'd1;
@@ -428,11 +361,6 @@ module dqp_burst #(
           cur_blocked <= cur_blocked + 2'd1;
         end else if (b_issue) begin
           cur_blocked <= 2'd0;
-        end
-        if (refresh_request) begin
-          refresh_busy <= 1'b1;
-        end else if (cand_load) begin
-          refresh_busy <= 1'b0;
         end
       end
     end

@@ -40,7 +40,6 @@ module dqp_select #(
   input  logic                           a2_load,
   input  logic                           cand_load,
   input  logic                           cand_offer,
-  input  logic                           a2_fresh,
 
   // stage B control
   input  logic                           b_ok,
@@ -50,7 +49,6 @@ module dqp_select #(
   output logic                           b_exhausted,
   output logic                           b_complete,
   output logic                           b_hole,
-  output logic                           b_more,
 
   // bank reads at the edge after this one
   output logic [7:0]                     read_en,
@@ -368,7 +366,6 @@ module dqp_select #(
   logic [3:0][RW-1:0]  cand_row;
   logic [3:0][CW-1:0]  cand_count;
   logic                cand_complete;
-  logic                cand_more;
 
   logic [3:0][2:0]     new_bank;
   logic [3:0][RW-1:0]  new_row;
@@ -452,7 +449,6 @@ module dqp_select #(
       cand_row      <= '0;
       cand_count    <= '0;
       cand_complete <= 1'b0;
-      cand_more     <= 1'b0;
     end else if (cand_load) begin
       cand_valid    <= pick_valid;
       cand_queue    <= pick_queue;
@@ -460,17 +456,17 @@ module dqp_select #(
       cand_bank     <= load_bank;
       cand_row      <= load_row;
       cand_count    <= load_count;
-      cand_complete <= a2_fresh & ~a3_more;
-      cand_more     <= a3_more;
+      cand_complete <= ~a3_more;
     end else begin
-      cand_bank  <= new_bank;
-      cand_row   <= new_row;
-      cand_count <= new_count;
+      cand_bank     <= new_bank;
+      cand_row      <= new_row;
+      cand_count    <= new_count;
+      cand_complete <= 1'b0;
     end
   end
 
+  // A pass found every eligible queue, and it was loaded at the last edge
   assign b_complete = cand_complete;
-  assign b_more     = cand_more;
 
   // stage B, events placed into the line
 

@@ -329,14 +329,12 @@ module herbarium_dqp #(
   logic            a2_load;
   logic            cand_load;
   logic            cand_offer;
-  logic            a2_fresh;
   logic            b_ok;
   logic            b_empty;
   logic            b_blocked;
   logic            b_exhausted;
   logic            b_complete;
   logic            b_hole;
-  logic            b_more;
   logic [7:0]      read_en;
   logic [7:0][7:0] read_row;
   logic            line_valid;
@@ -367,7 +365,6 @@ module herbarium_dqp #(
     .a2_load         (a2_load),
     .cand_load       (cand_load),
     .cand_offer      (cand_offer),
-    .a2_fresh        (a2_fresh),
     .b_ok            (b_ok),
     .b_issue         (b_issue),
     .b_empty         (b_empty),
@@ -375,7 +372,6 @@ module herbarium_dqp #(
     .b_exhausted     (b_exhausted),
     .b_complete      (b_complete),
     .b_hole          (b_hole),
-    .b_more          (b_more),
     .read_en         (read_en),
     .read_row        (read_row),
     .line_valid      (line_valid),
@@ -418,7 +414,6 @@ module herbarium_dqp #(
     .a2_load             (a2_load),
     .cand_load           (cand_load),
     .cand_offer          (cand_offer),
-    .a2_fresh            (a2_fresh),
     .cur_consumer        (cur_consumer),
     .cur_select          (cur_select),
     .next_consumer       (next_consumer),
@@ -433,7 +428,6 @@ module herbarium_dqp #(
     .b_exhausted         (b_exhausted),
     .b_complete          (b_complete),
     .b_hole              (b_hole),
-    .b_more              (b_more),
     .line_valid          (line_valid),
     .queued_next         (queued_next),
     .line_token          (line_token),

@@ -15,6 +15,8 @@ package dqp_ref_pkg;
   // Messages held back by a stalled credit port may keep this many retired
   // lines from showing, so the bound on lines ahead of the messages allows it.
   localparam int HELD_LINES = 24;
+  // lines that a replaced candidate can lag behind the queue state
+  localparam int CANDIDATE_LAG = 4;
 
   class dqp_event;
     longint serial;
@@ -138,6 +140,8 @@ package dqp_ref_pkg;
     int quiet_lines;
     int lines_total;
     int events_total;
+    // line number that took the last event of each queue
+    int emptied_line[128];
 
     function new();
       errors = 0;
@@ -149,6 +153,9 @@ package dqp_ref_pkg;
       first_line_max = -1;
       first_line_count = 0;
       quiet_lines = 0;
+      foreach (emptied_line[q]) begin
+        emptied_line[q] = -1000;
+      end
       lines_total = 0;
       events_total = 0;
       for (int c = 0; c < CONSUMERS; c++) begin
@@ -614,6 +621,7 @@ package dqp_ref_pkg;
       int candidate_floor;
       int definite[$];
       int definite_bank[$];
+      bit settled[int];
       item.checked = 1;
       consumer = item.consumer;
       if (consumer < 0) begin
@@ -692,6 +700,36 @@ package dqp_ref_pkg;
         end
       end
 
+      // The candidates rest on the queue state that the lines up to
+      // CANDIDATE_LAG lines before this one left, so a queue emptied since
+      // can still hold a candidate's place. A queue must be a candidate only
+      // where it was already among the best four on that state.
+      settled.delete();
+      if (quiet) begin
+        int by_level[8];
+        int taken = 0;
+        bit held[128];
+        foreach (by_level[l]) begin
+          by_level[l] = 0;
+        end
+        for (int q = 0; q < queues; q++) begin
+          held[q] = fifo[q].size() != 0 || emptied_line[q] >= next_check - CANDIDATE_LAG;
+          if (mask[consumer][q] && held[q]) begin
+            by_level[level[q]]++;
+          end
+        end
+        for (int l = 7; l >= 0; l--) begin
+          if (taken < 4 && by_level[l] != 0 && taken + by_level[l] <= 4) begin
+            for (int q = 0; q < queues; q++) begin
+              if (mask[consumer][q] && held[q] && level[q] == l) begin
+                settled[q] = 1;
+              end
+            end
+          end
+          taken += by_level[l];
+        end
+      end
+
       // take each event from its queue head
       banks = '0;
       for (int k = 0; k < used; k++) begin
@@ -727,6 +765,9 @@ package dqp_ref_pkg;
           void'(fifo[found.queue_number].pop_front());
         end
         by_serial.delete(serial);
+        if (fifo[found.queue_number].size() == 0) begin
+          emptied_line[found.queue_number] = next_check;
+        end
         if (!mask[consumer][found.queue_number]) begin
           fail($sformatf("line %0d: event of queue %0d to consumer %0d, whose mask does not hold it",
                          item.index, found.queue_number, consumer));
@@ -774,7 +815,7 @@ package dqp_ref_pkg;
                 present = 1;
               end
             end
-            if (!present && !banks[definite_bank[j]]) begin
+            if (!present && !banks[definite_bank[j]] && settled.exists(definite[j])) begin
               fail($sformatf("line %0d of consumer %0d: candidate queue %0d gave nothing though its head bank %0d is free",
                              item.index, consumer, definite[j], definite_bank[j]));
             end
