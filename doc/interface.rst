@@ -176,7 +176,11 @@ depend on the following, which always hold:
 
 The selector decides on queue state up to two cycles old, corrected for the
 events taken and added since, so level order is checked only where a
-consumer's queues are filled before its request.
+consumer's queues are filled before its request. A queue that a line
+empties can stay a candidate that gives nothing for up to four more lines of
+the block, so the queue that takes its place among the best four can join
+the candidates that much later. A burst ends for want of events only in the
+cycle after the load of a selection that found no further queue.
 
 The address of a line is ``base + 64 * (issue_tail mod 2^size)``, taken
 modulo 2^48, where ``issue_tail`` is the consumer's tail plus its lines in

@@ -115,12 +115,18 @@ registers directly, and the line queue takes only lines that cannot go
 straight out. The first line of a burst to an idle block has
 ``axi_awvalid`` high seven cycles after the request is accepted, one inside
 the bound of eight. A stage
-added anywhere on this path must be taken out elsewhere. The next request's
-context read and stage A run while the current burst is in stage B, so
-bursts normally follow each other with at most one idle cycle. A refresh
-pass of stage A, taken when a burst's candidates run dry before its lines
-are served, can add idle cycles beyond that one; the testbench does not
-measure the gap between bursts.
+added anywhere on this path must be taken out elsewhere.
+
+A pass (the context read, A1 and A2) starts in every cycle and never waits.
+It loads the candidate register as it leaves A2, or is dropped there. While
+a burst is in stage B, each pass reads its own consumer's context again, and
+its load replaces the candidates with the best four queues on queue state
+two cycles older than the load. A candidate that runs empty is therefore
+replaced within three lines without stopping stage B. In the last four lines
+of a burst whose candidates all hold events, the passes read the next
+request instead, so that its pass reaches A2 as the burst ends and the next
+burst follows with no idle cycle. A candidate that runs empty then brings
+the refresh passes back, and its replacement takes four lines.
 
 Selector
 ~~~~~~~~
@@ -212,7 +218,7 @@ demand. Every single-port macro has its access budget:
 Macro                                Reads                  Writes
 ===================================  =====================  ===============================
 bank                                 up to one a line       one an accepted event
-context, static fields               one a burst, software  software
+context, static fields               each cycle of a burst  software
 context, tail and credit             software, BIST         one per changed consumer when
                                                             the port is free
 line buffer                          one a backlogged beat  one a line
