@@ -1,4 +1,4 @@
-# Herbarium-DQP 1.1 GHz speed grade of release 1.1
+# Herbarium-DQP release 1.5: the repaired source at the 1.1 GHz grade's periods
 
 GRADE := 1g1
 GRADE_DIR := build/$(GRADE)
@@ -7,30 +7,28 @@ GRADE_MAKE = $(MAKE) FLOW_GRADE=$(GRADE) FLOW_DIR=$(GRADE_DIR)
 
 .PHONY: grade-design
 
-# Release 1.1's source at the grade's clock periods
+# The source at the grade's clock periods
 grade-design: $(GRADE_DIR)/design.json
-$(GRADE_DIR)/design.sha: $(ECO_SOURCE)/design.json constraints/$(GRADE)/func.sdc scripts/grade_design.py FORCE
+$(GRADE_DIR)/design.sha: design.json constraints/$(GRADE)/func.sdc scripts/grade_design.py FORCE
 	$(call content_stamp)
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/design.sha
-	python3 scripts/grade_design.py --source $(ECO_SOURCE)/design.json --sdc constraints/$(GRADE)/func.sdc \
-		--out $@
+	python3 scripts/grade_design.py --source design.json --sdc constraints/$(GRADE)/func.sdc --out $@
 
-# Any stage or check of the flow on the grade, as grade-STAGE. The base's
-# floorplan gives the pins.
-grade-%: $(GRADE_DIR)/design.json build/flow/2_3_scan.def FORCE
+# Any stage or check of the flow on the grade, as grade-STAGE. Release 1.4's
+# frame gives the pins.
+grade-%: $(GRADE_DIR)/design.json FORCE
 	$(GRADE_MAKE) $*
 
-# The grade's routed netlist with the source's RTL and testbench, for the
-# simulation checks
+# The grade's routed netlist, for the simulation checks
 GRADE_NETLIST := $(GRADE_DIR)/6_final.v
-GRADE_DFT = DFT_DIR=$(GRADE_DIR)/dft DFT_RTL="$(ECO_RTL)" DFT_TB="$(ECO_TB)" GATE_NETLISTS=$(GRADE_NETLIST) \
+GRADE_DFT = DFT_DIR=$(GRADE_DIR)/dft GATE_NETLISTS=$(GRADE_NETLIST) \
 	SCAN_NETLIST=$(GRADE_NETLIST) SCAN_REPORT=$(GRADE_DIR)/scan_chains.rpt CAPTURE_NETLIST=$(GRADE_NETLIST) \
 	GATE_BIST_CASE=$(GRADE_NETLIST)
 
 .PHONY: grade grade-checks grade-cases grade-signoff grade-views-commit grade-mbist-constraints-case grade-doc-picture
 
 # The grade to GDS with its hand-off views and pictures
-grade: $(GRADE_DIR)/design.json build/flow/2_3_scan.def
+grade: $(GRADE_DIR)/design.json
 	$(GRADE_MAKE) gds views picture final-picture $(GRADE_DIR)/layout.png
 
 # The project's own checks on the grade's routed netlist: four-state reset,
@@ -49,17 +47,17 @@ grade-cases: grade
 	$(GRADE_MAKE) check-spares-cases check-timing-model-cases check-clocks-cases check-vt-cases
 	$(MAKE) grade-mbist-constraints-case
 
-# Release 1.1's layout is the start of the frozen table
-grade-signoff: grade $(ECO_DIR)/6_final.def
+# Release 1.4's frame is the start of the frozen table
+grade-signoff: grade
 	$(MAKE) grade-checks grade-cases
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 grade-views-commit: grade
-	$(GRADE_MAKE) VIEWS_RELEASE=1.2 views-commit
+	$(GRADE_MAKE) VIEWS_RELEASE=1.5 views-commit
 
-# The grade's picture for the documents
+# The picture for the documents
 grade-doc-picture: grade
-	cp $(GRADE_DIR)/layout.png doc/layout_1g1.png
+	cp $(GRADE_DIR)/layout.png doc/layout.png
 
 # The memory-test constraints must find the test's enable on the grade's
 # netlist, and stop on a copy in which one macro's write enable is tied low,

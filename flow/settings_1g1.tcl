@@ -3,9 +3,9 @@
 # Run
 set flow_sdc constraints/1g1/func.sdc
 
-# Floorplan: the pins of release 1.1, which keeps those of release 1.0's
-# floorplan (its frozen table), so that the base's floorplan gives them
-set pin_start build/flow/2_3_scan.def
+# Floorplan: the pins of release 1.4, which keeps those of releases 1.0 to
+# 1.3, so that the layout drops into the same place of the quadrant
+set pin_start flow/release-1.4-frame.def
 
 # Spare cells for metal-only changes: about 1% of the cells, in groups of
 # mixed gates beside a tie cell, spread evenly over the rows after global

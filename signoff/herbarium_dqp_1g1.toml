@@ -1,4 +1,4 @@
-# Herbarium-DQP sign-off configuration for the 1.1 GHz speed grade of release 1.1
+# Herbarium-DQP sign-off configuration for release 1.5, the repaired source at the 1.1 GHz grade
 include = "signoff/herbarium_dqp_1g1.limits.toml"
 design = "$grade/design.json"
 
@@ -76,26 +76,28 @@ from = ["lite_rst_n"]
 to = ["u_lite_reset.async_stages"]
 reason = "the AXI4-Lite reset input enters only its own two-stage synchronizer"
 
-# A new layout of release 1.1's source in release 1.1's place in the
+# A new layout of the repaired source in release 1.4's place in the
 # quadrant: its ports, pin shapes, pin order and outline stay as they are.
+# The frame holds release 1.4's outline, rows, macros and pins, written from
+# its routed DEF.
 [frozen]
-start = "build/eco1/6_final.def"
+start = "flow/release-1.4-frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the speed grade replaces release 1.1 in the same place of the quadrant, so its die and every pin stay where release 1.1 has them"
+reason = "release 1.5 replaces release 1.4 in the same place of the quadrant, so its die and every pin stay where release 1.4 has them"
 
-# Hand-off views of release 1.2, held equal to a fresh make of the grade's views
+# Hand-off views of release 1.5, held equal to a fresh make of its views
 [[rebuilt]]
-committed = "views/release-1.2/herbarium_dqp.lef"
+committed = "views/release-1.5/herbarium_dqp.lef"
 built = "$grade/views/herbarium_dqp.lef"
 
 [[rebuilt]]
-committed = "views/release-1.2/herbarium_dqp_SS.lib"
+committed = "views/release-1.5/herbarium_dqp_SS.lib"
 built = "$grade/views/herbarium_dqp_SS.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/herbarium_dqp_TT.lib"
+committed = "views/release-1.5/herbarium_dqp_TT.lib"
 built = "$grade/views/herbarium_dqp_TT.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/herbarium_dqp_FF.lib"
+committed = "views/release-1.5/herbarium_dqp_FF.lib"
 built = "$grade/views/herbarium_dqp_FF.lib"

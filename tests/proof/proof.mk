@@ -3,22 +3,11 @@
 PROOF_DIR ?= build/proof
 PROOF_RUN := tests/proof/run_proof.sh
 
-.PHONY: proof proof-cases proof-burst proof-burst-cases proof-level-gate proof-level-gate-cases \
+.PHONY: proof proof-cases proof-level-gate proof-level-gate-cases \
 	proof-select proof-select-cases
 
-proof: proof-burst proof-level-gate proof-select
-proof-cases: proof-burst-cases proof-level-gate-cases proof-select-cases
-
-# A refresh pass in stage A2 always finds its burst in stage B and not
-# ending, and a squash stops every pass load (the surviving mutant of
-# a2_leaves in the burst engine)
-proof-burst:
-	$(PROOF_RUN) tests/proof/burst_refresh.sby prove $(PROOF_DIR)/burst_refresh_prove
-	$(PROOF_RUN) tests/proof/burst_refresh.sby cover $(PROOF_DIR)/burst_refresh_cover
-
-proof-burst-cases:
-	$(PROOF_RUN) tests/proof/burst_refresh.sby prove $(PROOF_DIR)/cases/burst_refresh_unguarded \
-		tests/proof/burst_refresh_unguarded.patch
+proof: proof-level-gate proof-select
+proof-cases: proof-level-gate-cases proof-select-cases
 
 # A level-word gate on the inverted clock changes the levels only inside the
 # cycle of a level write or a reset (the surviving mutant of the clock pin)

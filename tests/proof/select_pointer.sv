@@ -68,7 +68,6 @@ module select_pointer_proof (
   logic a2_load;
   logic cand_load;
   logic cand_offer;
-  logic a2_fresh;
   logic b_ok;
   logic b_issue;
   logic b_empty;
@@ -76,7 +75,6 @@ module select_pointer_proof (
   logic b_exhausted;
   logic b_complete;
   logic b_hole;
-  logic b_more;
   logic line_valid;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -103,7 +101,6 @@ module select_pointer_proof (
     .a2_load             (a2_load),
     .cand_load           (cand_load),
     .cand_offer          (cand_offer),
-    .a2_fresh            (a2_fresh),
     .cur_consumer        (),
     .cur_select          (),
     .next_consumer       (),
@@ -118,7 +115,6 @@ module select_pointer_proof (
     .b_exhausted         (b_exhausted),
     .b_complete          (b_complete),
     .b_hole              (b_hole),
-    .b_more              (b_more),
     .line_valid          (line_valid),
     .queued_next         (held[809:808]),
     .line_token          (),
@@ -155,7 +151,6 @@ module select_pointer_proof (
     .a2_load         (a2_load),
     .cand_load       (cand_load),
     .cand_offer      (cand_offer),
-    .a2_fresh        (a2_fresh),
     .b_ok            (b_ok),
     .b_issue         (b_issue),
     .b_empty         (b_empty),
@@ -163,7 +158,6 @@ module select_pointer_proof (
     .b_exhausted     (b_exhausted),
     .b_complete      (b_complete),
     .b_hole          (b_hole),
-    .b_more          (b_more),
     .read_en         (),
     .read_row        (),
     .line_valid      (line_valid),
