@@ -444,7 +444,12 @@ synchronous reset is taken whole or not at all, never in part.
    AXI4 write link and of the credit link, the fabric port and the credit
    receiver must be reset with it: no B response for a line issued before the
    reset may arrive after it. AXI4-Lite accesses that reach the core while
-   it is in reset wait, and complete once it leaves reset.
+   it is in reset wait, and complete once it leaves reset. The staging
+   registers ``CTX_BASE_LO`` to ``CTX_MASK2`` and the value that ``CTX_CMD``
+   reads back have no reset and keep what software last wrote. A context
+   command that was waiting when the reset asserted is carried out after the
+   reset with those staged values. After power-on they are undefined until
+   written.
 
 ``lite_rst_n`` alone
    Resets only the AXI4-Lite channel registers. The transaction in progress
@@ -461,7 +466,10 @@ Power-on
 
 After either reset, the first transfer offered in the first cycle after the
 reset input is released waits until ``ready`` rises and then completes
-normally.
+normally. This holds for a pulse of any width that clears the synchronizer's
+first flip-flops, also one that spans no clock edge. The domain's handshakes
+stay low from the assertion until the fourth edge after the release, and its
+registers are reset at the third and fourth edges.
 
 Where requests meet
 -------------------

@@ -247,18 +247,28 @@ The divider and tree of the parent bring ``lite_clk`` to its pin up to
 between the two clocks is timed with that offset added to the uncertainty,
 in both directions: 80 ps for setup and 58 ps for hold.
 
-Each domain has an active-low reset. Its synchronizer gives two outputs. The
-first asserts at once, through asynchronous-reset flip-flops, and releases
-after two edges; it gates the domain's handshake outputs. The second is a
-two-flip-flop synchronizer of the reset input with no asynchronous reset; it
-drives every other register, which resets synchronously because the kit's
-scan flip-flops have no asynchronous reset. A reset assertion close to a clock
-edge therefore can never leave part of a domain in reset and part out of it.
-The first output gates the handshake pins alone. Every transfer is counted
-from the registers behind those gates, never through them, so no reset input
-reaches the data or enable of a register except through a synchronizer. A
-transfer offered in the two edges between the assertion and the synchronous
-reset is taken whole or not at all, and the reset then abandons it.
+Each domain has an active-low reset and a synchronizer of two chains of two
+flip-flops. The first chain has asynchronous-reset flip-flops: the reset input
+clears it at once, and it releases two edges after the input rises. The second
+chain has no asynchronous reset and samples the first one. It drives every
+other register, which resets synchronously because the kit's scan flip-flops
+have no asynchronous reset. A reset assertion close to a clock edge therefore
+can never leave part of a domain in reset and part out of it.
+
+The handshake outputs of the domain are gated by both chains. They go low at
+once when the reset input asserts and stay low until the second chain has
+released the registers, four edges after the input rises. A pulse that clears
+the first chain therefore resets the whole domain even when it spans no clock
+edge: the registers are reset at the third and fourth edges after it, and no
+handshake is high before they have been. The first chain's flip-flops need a
+pulse at least as wide as the kit's minimum pulse width for their reset pin,
+which is 35 ps to 81 ps at the slow corner for reset slews of 5 ps to 80 ps.
+
+Every transfer is counted from the registers behind the handshake gates,
+never through them, so no reset input reaches the data or enable of a
+register except through a synchronizer. A transfer offered in the edges
+between the assertion and the synchronous reset is taken whole or not at all,
+and the reset then abandons it.
 
 =========  ===========================  ===================  ===========================
 Mode       Constraints                  Clocks               Held by case analysis

@@ -245,25 +245,20 @@ module dqp_regs #(
   assign write_credit = stage_credit;
   assign write_mask   = stage_mask;
 
-  // staging registers
+  // Keep the staging registers and the command through a core reset. The
+  // AXI4-Lite side still holds a context write that waited across the reset
+  // and hands it over again, so it must find what software staged.
   logic stage_gclk;
 
   dqp_clock_gate u_stage_gate (
     .clk     (clk),
-    .en      (write_hit | ctx_load | ~rst_n),
+    .en      (write_hit | ctx_load),
     .test_en (test_en),
     .gclk    (stage_gclk)
   );
 
   always_ff @(posedge stage_gclk) begin
-    if (!rst_n) begin
-      cmd_value    <= '0;
-      stage_base   <= '0;
-      stage_size   <= '0;
-      stage_tail   <= '0;
-      stage_credit <= '0;
-      stage_mask   <= '0;
-    end else if (ctx_load) begin
+    if (ctx_load) begin
       stage_base   <= read_base;
       stage_size   <= read_size;
       stage_tail   <= read_tail;

@@ -27,8 +27,10 @@ module dqp_reset_sync (
     sync_stages <= {sync_stages[0], async_stages[1]};
   end
 
-  // hand reset control to the tester in scan
-  assign rst_async_n = test_mode ? rst_in_n : async_stages[1];
+  // Hand reset control to the tester in scan. Otherwise keep the handshakes
+  // closed until the synchronous reset has acted, because a pulse between
+  // two edges releases the first chain before the registers are reset.
+  assign rst_async_n = test_mode ? rst_in_n : async_stages[1] & sync_stages[1];
   assign rst_sync_n  = test_mode ? rst_in_n : sync_stages[1];
 
 endmodule

@@ -284,7 +284,9 @@ module dqp_ring_writer #(
   // is made again once there is.
   assign drain_read = (backlog_count > 3'(drain_present)) & (drain_present | (room & ~drain_ready));
 
-  assign line_ok    = source_valid & ~source_token & slot_free;
+  // A zero-line message waiting in its own register holds back every new
+  // line, so that no later line can retire and report ahead of it.
+  assign line_ok    = source_valid & ~source_token & slot_free & ~inject_valid;
   assign direct     = line_ok & room & ~drain_ready & ~drain_read & (backlog_count == 3'd0);
   assign to_backlog = line_ok & head_valid & ~room & ~drain_read & (backlog_count < 3'(BACKLOG));
   assign allocate   = direct | to_backlog;

@@ -102,6 +102,7 @@ package dqp_ref_pkg;
     int unserved_sum[CONSUMERS];
     int completed_sum[CONSUMERS];
     int zero_line_messages[CONSUMERS];
+    longint zero_line_accepted[CONSUMERS];
     int line_start[CONSUMERS];
     int lines_of[CONSUMERS];
     int consumer_lines[CONSUMERS][$];
@@ -210,6 +211,7 @@ package dqp_ref_pkg;
         unserved_sum[c] = 0;
         completed_sum[c] = 0;
         zero_line_messages[c] = 0;
+        zero_line_accepted[c] = -1;
         line_start[c] = 0;
         lines_of[c] = 0;
         consumer_lines[c].delete();
@@ -931,15 +933,20 @@ package dqp_ref_pkg;
       if (measure_consumer == consumer) begin
         measure_consumer = -1;
       end
+      // Take the oldest request that can still end with no line. Zero-line
+      // messages keep the order of their requests, and a request whose lines
+      // have begun to retire issued some.
       foreach (open_requests[consumer][k]) begin
-        if (open_requests[consumer][k].wanted == unserved) begin
+        if (open_requests[consumer][k].wanted == unserved &&
+            open_requests[consumer][k].accepted > zero_line_accepted[consumer] &&
+            !(k == 0 && retired_sum[consumer] > line_start[consumer])) begin
           found = k;
           break;
         end
       end
       if (found < 0) begin
-        fail($sformatf("credit message %h: no open request of consumer %0d for %0d lines", data, consumer,
-                       unserved));
+        fail($sformatf("credit message %h: no open request of consumer %0d for %0d lines that can still end with no line",
+                       data, consumer, unserved));
         return;
       end
 
@@ -951,6 +958,7 @@ package dqp_ref_pkg;
         fail($sformatf("credit message %h: tail %0d, expected %0d to %0d", data, new_tail, low & 16'hffff,
                        high & 16'hffff));
       end
+      zero_line_accepted[consumer] = open_requests[consumer][found].accepted;
       open_requests[consumer].delete(found);
       unserved_sum[consumer] += unserved;
       completed_sum[consumer]++;

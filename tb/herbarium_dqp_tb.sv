@@ -1257,6 +1257,17 @@ module herbarium_dqp_tb;
     return count;
   endfunction
 
+  // Lines of a consumer since a given line number whose B response arrived
+  function automatic int acked_since(int consumer, int first_line);
+    int count = 0;
+    for (int k = first_line; k < model.lines.size(); k++) begin
+      if (model.lines[k].consumer == consumer && model.lines[k].acked) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Sustained workload
 
   task automatic test_workload();
@@ -1864,6 +1875,142 @@ module herbarium_dqp_tb;
       fail($sformatf("write of ID held through a core reset answered %b, expected SLVERR", lite_b_taken_resp));
     end
     reg_expect(REG_ID, {16'h4451, 8'(depth), 8'(queues)});
+
+    held_context_write_core_reset();
+    short_core_reset_pulse();
+  endtask
+
+  // A context write of consumer 12 held by a line with no B response, and a
+  // core reset. The context must then read as staged or as the reset kept it.
+  task automatic held_context_write_core_reset();
+    int consumer = 12;
+    logic [47:0] kept_base = ring_base(consumer, 7);
+    logic [MAX_QUEUES-1:0] kept_mask = queue_bits(12, 44);
+    logic [47:0] staged_base = ring_base(consumer, 8);
+    logic [MAX_QUEUES-1:0] staged_mask = queue_bits(12, 20, 45);
+    longint previous;
+    longint answered_at;
+    longint start;
+    bit answered = 0;
+    context_t value;
+    int first;
+    note("context write held by a line in flight through a core reset");
+    fabric_defaults();
+    write_context(consumer, kept_base, 6, 0, 64, kept_mask);
+
+    // put a line of the consumer in flight with its B withheld
+    u_fabric.b_hold = 1;
+    push_events(12, 2);
+    wait_cycles(12);
+    first = model.lines.size();
+    push_request(consumer, 2, 0);
+    start = cycle;
+    while (lines_since(consumer, first) == 0 && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    if (lines_since(consumer, first) == 0 || model.consumer_acked(consumer, cycle)) begin
+      fail("bench: no line of consumer 12 waiting for its B response before the held context write");
+    end
+
+    // stage a different context and hold its write through the reset
+    stage_context(staged_base, 7, 500, 48, staged_mask);
+    previous = lite_accepted;
+    fork
+      begin
+        reg_write(REG_CTX_CMD, 32'(consumer) | 32'h100);
+        answered = 1;
+      end
+      begin
+        start = cycle;
+        while (lite_accepted == previous && cycle - start < 400) begin
+          @(posedge clk);
+        end
+        wait_cycles(40);
+        if (answered) begin
+          fail("context write of consumer 12 answered while its line had no B response");
+        end
+        assert_core_reset();
+        u_fabric.b_hold = 0;
+        wait_cycles(8);
+        release_core_reset();
+      end
+    join
+    answered_at = lite_responded;
+    if (answered_at < core_reset_release) begin
+      fail("context write held through the core reset answered before the core left reset");
+    end
+    note($sformatf("held context write answered at cycle %0d", answered_at));
+
+    // read it back: the staged context, or the kept static fields with tail and credit cleared
+    read_context(consumer, value);
+    if (value.base === staged_base && value.size == 7 && value.mask === model.queue_mask(staged_mask) &&
+        value.tail == 500 && value.credit == 48) begin
+      note("held context write carried out with the staged context");
+      model.write_context(consumer, staged_base, 7, 500, 48, staged_mask, answered_at);
+    end else if (value.base === kept_base && value.size == 6 && value.mask === model.queue_mask(kept_mask) &&
+                 value.tail == 0 && value.credit == 0) begin
+      note("held context write dropped, static fields kept by the core reset");
+    end else begin
+      fail($sformatf("context of consumer %0d after its write held through a core reset: base %h size %0d mask %h tail %0d credit %0d, neither the staged context nor the kept one",
+                     consumer, value.base, value.size, value.mask, value.tail, value.credit));
+      return;
+    end
+
+    // run a line on whichever context it has
+    if (model.ctx_written[consumer]) begin
+      first = model.lines.size();
+      push_events(20, 1);
+      wait_cycles(12);
+      push_request(consumer, 1, 0);
+      wait_quiet("line after the held context write");
+      if (lines_since(consumer, first) == 0) begin
+        fail("consumer 12 got no line after its context write held through a core reset");
+      end
+    end
+    wait_quiet("held context write through a core reset");
+  endtask
+
+  // A 2 ps rst_n pulse between two clk edges must reset the core before any
+  // transfer completes. The port monitor never samples rst_n low here, so
+  // the pulse is passed to it by hand.
+  task automatic short_core_reset_pulse();
+    logic [31:0] data;
+    longint pulse_cycle;
+    longint rose = -1;
+    note("2 ps rst_n pulse between two clk edges, event for queue 43 offered from the next cycle");
+    wait_quiet("before the 2 ps rst_n pulse", 2000);
+    @(posedge clk);
+    #(period_ns * 0.4 * 1ns);
+    rst_n = 0;
+    #2ps;
+    rst_n = 1;
+    pulse_cycle = cycle;
+    model.core_reset();
+    core_reset_release = cycle + 1;
+    bready_seen = 0;
+    push_event(43);
+
+    // axi_bready must stay high once it rises again
+    repeat (24) begin
+      @(posedge clk);
+      #(period_ns * 0.5 * 1ns);
+      if (axi_bready && rose < 0) begin
+        rose = cycle;
+      end else if (!axi_bready && rose >= 0) begin
+        fail($sformatf("axi_bready high after edge %0d and low after edge %0d, following the 2 ps rst_n pulse in cycle %0d",
+                       rose, cycle, pulse_cycle));
+        break;
+      end
+    end
+
+    // the event waits for the reset and is then held by its queue
+    wait_quiet("after the 2 ps rst_n pulse", 2000);
+    reg_read(REG_QCOUNT + 12'(4 * 43), data);
+    if (data[6:0] != 1) begin
+      fail($sformatf("QCOUNT[43] reads %0d after an event offered behind a 2 ps rst_n pulse, expected 1", data[6:0]));
+    end
+    check_registers("2 ps rst_n pulse");
   endtask
 
   // Wait until the AXI4-Lite slave offers a read (or write) response
@@ -2021,6 +2168,30 @@ module herbarium_dqp_tb;
     model.drop_edges.delete();
     check_registers("reset_lite");
     held_context_commands();
+    short_lite_reset_pulse();
+  endtask
+
+  // A 27 ps lite_rst_n pulse between two lite_clk edges, with a read of ID
+  // offered from the next lite cycle, which must be answered
+  task automatic short_lite_reset_pulse();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int timeout = lite_timeout;
+    longint previous = lite_read_responded;
+    note("27 ps lite_rst_n pulse between lite_clk edges, ID read offered from the next cycle");
+    lite_step();
+    #(period_ns * 0.6 * 1ns);
+    lite_rst_n = 0;
+    #27ps;
+    lite_rst_n = 1;
+    lite_reset_release = cycle + 1;
+    lite_timeout = 400;
+    lite_read(REG_ID, data, resp);
+    lite_timeout = timeout;
+    if (lite_read_responded != previous && (resp !== 2'b00 || data !== {16'h4451, 8'(depth), 8'(queues)})) begin
+      fail($sformatf("ID read offered behind a 27 ps lite_rst_n pulse returned %h (%b)", data, resp));
+    end
+    reg_expect(REG_ID, {16'h4451, 8'(depth), 8'(queues)});
   endtask
 
   // Lines of rotating requests until a number of lines has been offered
@@ -2730,6 +2901,98 @@ module herbarium_dqp_tb;
       end
     end
 
+    // A burst that issues no line while two messages wait at the held credit
+    // port keeps its message in its own register. The same consumer's next
+    // request must get no line until that message has left, and its lines
+    // must retire in a later message.
+    note("zero-line burst behind two held credit messages");
+    refill(0, 31);
+    u_fabric.b_delay_max = 16;
+    write_context(6, ring_base(6, 6), 6, 0, 64, full_mask);
+    write_context(14, ring_base(14, 6), 6, 0, 64, full_mask);
+    write_context(21, ring_base(21, 6), 6, 0, 0, full_mask);
+    crd_hold = 1;
+    wait_cycles(2);
+    crd_recorded.delete();
+    crd_record = 1;
+
+    // hold one message on the port and one behind it
+    first = model.lines.size();
+    push_request(6, 1, 0);
+    for (int k = 0; k < 300 && !crd_valid; k++) begin
+      @(posedge clk);
+    end
+    push_request(14, 1, 0);
+    for (int k = 0; k < 300 && acked_since(14, first) == 0; k++) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    if (!crd_valid || acked_since(6, first) != 1 || acked_since(14, first) != 1) begin
+      fail("bench: the one-line bursts of consumers 6 and 14 did not retire behind the held credit port");
+    end
+
+    // no line while the zero-line message waits, which lasts until crd_ready rises
+    push_request(21, 3, 0);
+    while (req_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(30);
+    begin
+      int aw_before = aw_transfers;
+      push_request(21, 2, 8);
+      for (int k = 0; k < 200 && acked_since(21, first) < 2; k++) begin
+        @(posedge clk);
+      end
+      note($sformatf("consumer 21: %0d lines issued and %0d acknowledged with its zero-line message waiting",
+                     lines_since(21, first), acked_since(21, first)));
+      if (aw_transfers != aw_before) begin
+        fail($sformatf("zero-line message: %0d AW transfers of consumer 21 while its zero-line message waited in its own register, expected none",
+                       aw_transfers - aw_before));
+      end
+    end
+    crd_hold = 0;
+    wait_quiet("zero-line message");
+    crd_record = 0;
+    if (lines_since(21, first) != 2) begin
+      fail($sformatf("zero-line message: consumer 21 got %0d lines for its request of 2, expected 2",
+                     lines_since(21, first)));
+    end
+
+    // check the order: 6, 14, the zero-line message, then 21's lines
+    begin
+      string seen = "";
+      bit good = crd_recorded.size() >= 4;
+      int retired_after = 0;
+      int unserved_after = 0;
+      int bursts_after = 0;
+      foreach (crd_recorded[k]) begin
+        if (k != 0) begin
+          seen = {seen, ", "};
+        end
+        seen = {seen, $sformatf("%0d (lines %0d, not served %0d, bursts %0d)", crd_recorded[k][4:0],
+                                crd_recorded[k][9:6], crd_recorded[k][15:10], crd_recorded[k][51:48])};
+      end
+      note($sformatf("credit messages in the order %s", seen));
+      if (good) begin
+        good = crd_recorded[0][4:0] == 6 && crd_recorded[0][9:6] == 1 && crd_recorded[1][4:0] == 14 &&
+               crd_recorded[1][9:6] == 1 && crd_recorded[2][4:0] == 21 && crd_recorded[2][9:6] == 0 &&
+               crd_recorded[2][15:10] == 3 && crd_recorded[2][51:48] == 1;
+        for (int k = 3; k < crd_recorded.size(); k++) begin
+          if (crd_recorded[k][4:0] != 21 || crd_recorded[k][9:6] == 0) begin
+            good = 0;
+          end
+          retired_after += int'(crd_recorded[k][9:6]);
+          unserved_after += int'(crd_recorded[k][15:10]);
+          bursts_after += int'(crd_recorded[k][51:48]);
+        end
+        good = good && retired_after == 2 && unserved_after == 0 && bursts_after == 1;
+      end
+      if (!good) begin
+        fail($sformatf("zero-line message: credit messages left in the order %s; expected 6 (lines 1), 14 (lines 1), 21 (lines 0, not served 3, bursts 1), then 21's 2 lines",
+                       seen));
+      end
+    end
+
     check_registers("credit");
     walk_contexts();
   endtask
@@ -3335,6 +3598,152 @@ module herbarium_dqp_tb;
     note($sformatf("%0d bursts beside enqueues", checked));
   endtask
 
+  // Consumer 2 takes queue 7, full at level 0, and queue 46 at level 7,
+  // whose two events arrive at the two edges after the request. The
+  // selector may see them up to two cycles late, but the burst must still
+  // take them, since its mask then holds events. With held set, consumer
+  // 3's unanswered lines fill the slot table and hold the burst until 100
+  // cycles after those events.
+  task automatic late_event_burst(bit held);
+    string name = held ? "late events behind a full slot table" : "late events";
+    int events_wanted = depth + 2;
+    int bound = 16 - (events_wanted + 3) / 4;
+    int first;
+    int retired = 0;
+    int unserved = 0;
+    int bursts = 0;
+    int lines = 0;
+    int events = 0;
+    int left_full;
+    int left_late;
+    longint start;
+
+    // empty queues 7 and 46
+    for (int round = 0; round < 8 && model.queue_count(7) + model.queue_count(46) != 0; round++) begin
+      push_request(2, 16, model.retired_since_request[2]);
+      model.retired_since_request[2] = 0;
+      wait_burst(2, name);
+    end
+    wait_quiet(name);
+
+    // fill the slot table with lines that get no B response
+    if (held) begin
+      u_fabric.b_hold = 1;
+      for (int q = 0; q < queues; q++) begin
+        if (model.mask[3][q]) begin
+          push_events(q, depth - model.queue_count(q));
+        end
+      end
+      while (enq_list.size() != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+      first = model.aw_count;
+      repeat (SLOTS / 16) begin
+        push_request(3, 16, model.retired_since_request[3]);
+        model.retired_since_request[3] = 0;
+      end
+      start = cycle;
+      while ((model.aw_count - first < SLOTS || model.w_count != model.aw_count) && cycle - start < 1000) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      if (model.aw_count - first != SLOTS || model.w_count != model.aw_count) begin
+        fail($sformatf("bench: %s: consumer 3 issued %0d lines, %0d written, to fill the %0d slots",
+                       name, model.aw_count - first, model.w_count - first, SLOTS));
+      end
+    end
+
+    // queue 7 full, queue 46 empty
+    push_events(7, depth);
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+
+    // Push on falling edges so that the request is taken at edge 0 and the
+    // events at edges 1 and 2, whatever the order of processes at an edge.
+    note($sformatf("%s: 16 lines for queue 7 of %0d events and queue 46 of none", name, depth));
+    crd_recorded.delete();
+    crd_record = 1;
+    first = model.aw_count;
+    first_request_edge = -1;
+    @(negedge clk);
+    push_request(2, 16, model.retired_since_request[2]);
+    model.retired_since_request[2] = 0;
+    @(negedge clk);
+    push_events(46, 2);
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(1);
+    if (first_request_edge < 0 || model.queue_count(46) != 2 ||
+        model.fifo[46][0].accepted != first_request_edge + 1 || model.fifo[46][1].accepted != first_request_edge + 2) begin
+      fail($sformatf("bench: %s: request and the events of queue 46 not taken at three edges in a row", name));
+    end
+
+    // release the B responses 100 cycles after the second event
+    if (held) begin
+      while (cycle < first_request_edge + 102) begin
+        @(posedge clk);
+      end
+      if (model.aw_count != first) begin
+        fail($sformatf("bench: %s: %0d lines issued while the slot table was full", name, model.aw_count - first));
+      end
+      u_fabric.b_hold = 0;
+    end
+    wait_burst(2, name);
+    crd_record = 0;
+
+    // every event in this burst's lines, which with the lines not served make 16
+    foreach (crd_recorded[k]) begin
+      if (int'(crd_recorded[k][4:0]) == 2) begin
+        retired += int'(crd_recorded[k][9:6]);
+        unserved += int'(crd_recorded[k][15:10]);
+        bursts += int'(crd_recorded[k][51:48]);
+      end
+    end
+    for (int k = first; k < model.aw_count; k++) begin
+      if (model.lines[k].consumer == 2) begin
+        lines++;
+        events += model.lines[k].events;
+      end
+    end
+    left_full = model.queue_count(7);
+    left_late = model.queue_count(46);
+    note($sformatf("%s: %0d lines of %0d events, %0d lines not served", name, lines, events, unserved));
+    if (left_full + left_late != 0) begin
+      fail($sformatf("%s: burst of consumer 2 ended with %0d of its 16 lines not served while queue 7 holds %0d events and queue 46 holds %0d",
+                     name, unserved, left_full, left_late));
+    end
+    if (bursts != 1 || retired != lines || retired + unserved != 16) begin
+      fail($sformatf("%s: credit messages of consumer 2 retire %0d lines, leave %0d not served and complete %0d bursts, for one burst of 16 lines that issued %0d",
+                     name, retired, unserved, bursts, lines));
+    end
+    if (events != events_wanted) begin
+      fail($sformatf("%s: the burst's lines carry %0d events, expected all %0d of queues 7 and 46", name, events,
+                     events_wanted));
+    end
+    if (unserved > bound) begin
+      fail($sformatf("%s: %0d lines not served, at most %0d since %0d events at four a line take at least %0d lines",
+                     name, unserved, bound, events_wanted, 16 - bound));
+    end
+  endtask
+
+  task automatic late_event_bursts();
+    int fillers = (4 * SLOTS + depth - 1) / depth;
+    note("bursts with events arriving just after the request");
+    for (int word = 0; word < (queues + 7) / 8; word++) begin
+      set_level_word(word, (word == 46 / 8) ? 32'h7 << (4 * (46 % 8)) : 32'h0);
+    end
+    write_context(2, ring_base(2, 3), 8, 0, 256, queue_bits(7, 46));
+    write_context(3, ring_base(3, 3), 8, 0, 256, queue_range(8, 7 + fillers));
+    late_event_burst(0);
+    late_event_burst(1);
+    wait_quiet("late events");
+    check_registers("late events");
+  endtask
+
   task automatic test_candidates();
     int iterations = 640;
     int single_lines = 0;
@@ -3470,6 +3879,7 @@ module herbarium_dqp_tb;
     end
     wait_quiet("candidates");
     check_registers("candidates");
+    late_event_bursts();
   endtask
 
   // Context commands held in the core through a lite reset
