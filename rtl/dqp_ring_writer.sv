@@ -267,6 +267,7 @@ module dqp_ring_writer #(
   logic [5:0]               buffer_addr;
   logic [511:0]             buffer_rdata;
   logic                     inject_full;
+  logic                     inject_valid;
   logic                     backlog_push;
   logic                     backlog_pop;
   logic                     aw_skid_valid;
@@ -517,7 +518,6 @@ module dqp_ring_writer #(
   logic        message_free;
   logic [6:0]  unserved_sum;
 
-  logic        inject_valid;
   logic [4:0]  inject_unserved;
 
   // oldest slot
