@@ -168,9 +168,10 @@ Resets
 active low. Each is asserted asynchronously and released through a
 synchronizer in its own clock domain inside the block, so you can drive it
 without synchronizing it to either clock. A pulse of any length resets the
-whole domain if it meets the minimum pulse width of the synchronizer's
-asynchronous-reset flip-flops, at most 81 ps at the slow corner for a reset
-slew up to 80 ps. Assert both at power-on.
+whole domain, also one that spans no clock edge, if it meets the minimum
+pulse width of the synchronizer's asynchronous-reset flip-flops, at most
+81 ps at the slow corner for a reset slew up to 80 ps. Assert both at
+power-on.
 
 ``rst_n`` is also the reset of the AXI4 write link and of the credit link.
 You must reset the fabric port that the block writes to and the receiver of

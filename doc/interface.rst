@@ -139,7 +139,8 @@ a time. A burst ends when it has issued the lines wanted, or early, when it
 is about to issue a line and finds either of these:
 
 - its consumer has no credit left (credit not above the lines in flight), or
-- no queue in the consumer's mask holds an event that the line could take.
+- no queue in the consumer's mask holds an event that the line could take,
+  judged on queue state up to two cycles old (see Lines).
 
 The lines not issued are reported in a credit message (below). A burst for a
 consumer whose mask is empty therefore ends at once with all its lines
@@ -277,14 +278,16 @@ A message of a burst that issued no line passes through a register of its
 own. It waits there only while the credit output already holds two messages,
 or while a message of retiring lines takes the room in the same cycle. While
 it waits, no new line is issued, and no later message of its consumer leaves
-ahead of it.
+ahead of it. A further burst that ends with no line waits until the register
+is free, and the bursts behind it wait too.
 
 Context
 -------
 
 Each consumer has a context. The static fields are held in three context
-memories and read once at the start of each burst. The tail, credit and lines
-in flight are working registers.
+memories, which the selector reads in every cycle of a burst. A context
+command takes them ahead of the selector, which then skips that cycle's
+read. The tail, credit and lines in flight are working registers.
 
 ==========  ======  =====================================================
 Field       Bits    Meaning
@@ -444,7 +447,11 @@ synchronous reset is taken whole or not at all, never in part.
    AXI4 write link and of the credit link, the fabric port and the credit
    receiver must be reset with it: no B response for a line issued before the
    reset may arrive after it. AXI4-Lite accesses that reach the core while
-   it is in reset wait, and complete once it leaves reset. The staging
+   it is in reset wait, and complete once it leaves reset. An access that
+   the core took in the last cycles before the reset and whose response had
+   not reached the AXI4-Lite side is carried out again after the reset: a
+   write of ``BIST_CTRL`` then starts the memory test after the reset, and a
+   write whose response was already given may be undone by the reset. The staging
    registers ``CTX_BASE_LO`` to ``CTX_MASK2`` and the value that ``CTX_CMD``
    reads back have no reset and keep what software last wrote. A context
    command that was waiting when the reset asserted is carried out after the
@@ -467,9 +474,9 @@ Power-on
 After either reset, the first transfer offered in the first cycle after the
 reset input is released waits until ``ready`` rises and then completes
 normally. This holds for a pulse of any width that clears the synchronizer's
-first flip-flops, also one that spans no clock edge. The domain's handshakes
-stay low from the assertion until the fourth edge after the release, and its
-registers are reset at the third and fourth edges.
+first flip-flops, or only one of them, also one that spans no clock edge.
+The domain's handshakes stay low from the assertion until the fourth edge
+after the release, and its registers are reset before they open.
 
 Where requests meet
 -------------------

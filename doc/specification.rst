@@ -126,7 +126,11 @@ replaced within three lines without stopping stage B. In the last four lines
 of a burst whose candidates all hold events, the passes read the next
 request instead, so that its pass reaches A2 as the burst ends and the next
 burst follows with no idle cycle. A candidate that runs empty then brings
-the refresh passes back, and its replacement takes four lines.
+the refresh passes back, and its replacement takes four lines. A pass of the
+next request loads only at the edge at which the current burst ends, or
+with no burst in stage B; otherwise it is dropped and the next cycle's pass
+reads again. A context command takes the static context memories ahead of
+the pass, whose cycle is then lost.
 
 Selector
 ~~~~~~~~
@@ -134,10 +138,12 @@ Selector
 Stage A takes the consumer's candidate queues, those in its mask with
 events, by level and then round robin within a level. A1 finds the first four
 queues of each level and A2 merges across levels into at most four
-candidates, whose head and count it copies into the candidate register. When
-A2 loads a candidate it forwards the head and count from stage B's current
-result, from the pending write-back of the queue table and from the enqueue
-of the same cycle. Without that, a burst that follows another burst sharing a
+candidates, whose head and count it reads from the queue table in its own
+cycle and copies into the candidate register. The choice of queues rests on
+state two cycles old, but the head and count do not. When A2 loads a
+candidate it forwards the head and count from stage B's current result, from
+the pending write-back of the queue table and from the enqueue of the same
+cycle. Without that, a burst that follows another burst sharing a
 queue would copy a stale head and deliver events twice.
 
 Stage B walks the four candidates in order and places each one's events, from
@@ -180,7 +186,8 @@ enqueue bank.
 Retirement walks the slots in issue order and retires a slot once its B has
 arrived. A run of retiring slots of one consumer, at most eight, becomes one
 credit message; the working tail, credit and lines in flight take the
-retirement one edge after the message leaves. The ordering of AW, W, B,
+retirement one edge after the message is formed, and a message formed in
+that cycle adds the retirement still on its way to its tail. The ordering of AW, W, B,
 retirement and slot reuse is model-checked; the Herbarium-DQP ordering model
 page gives the models and results. The models leave out the skid entries of
 the output stages, which keep order and hold each transfer once.
@@ -218,7 +225,7 @@ demand. Every single-port macro has its access budget:
 Macro                                Reads                  Writes
 ===================================  =====================  ===============================
 bank                                 up to one a line       one an accepted event
-context, static fields               each cycle of a burst  software
+context, static fields               every cycle, software  software
 context, tail and credit             software, BIST         one per changed consumer when
                                                             the port is free
 line buffer                          one a backlogged beat  one a line
@@ -255,14 +262,16 @@ other register, which resets synchronously because the kit's scan flip-flops
 have no asynchronous reset. A reset assertion close to a clock edge therefore
 can never leave part of a domain in reset and part out of it.
 
-The handshake outputs of the domain are gated by both chains. They go low at
-once when the reset input asserts and stay low until the second chain has
-released the registers, four edges after the input rises. A pulse that clears
-the first chain therefore resets the whole domain even when it spans no clock
-edge: the registers are reset at the third and fourth edges after it, and no
-handshake is high before they have been. The first chain's flip-flops need a
-pulse at least as wide as the kit's minimum pulse width for their reset pin,
-which is 35 ps to 81 ps at the slow corner for reset slews of 5 ps to 80 ps.
+The handshake outputs of the domain are gated by all four flip-flops. They
+go low at once when the reset input asserts and stay low until every stage
+is out of reset, four edges after the input rises. A pulse that clears the
+first chain therefore resets the whole domain even when it spans no clock
+edge: the registers are reset at the third and fourth edges after it, and
+no handshake is open before the fifth. A pulse that clears only one of the
+two flip-flops of the first chain still resets the registers at one edge,
+and the handshakes stay closed until the edge after it. The kit's minimum
+pulse width for the reset pin of those flip-flops is 35 ps to 81 ps at the
+slow corner, for reset slews of 5 ps to 80 ps.
 
 Every transfer is counted from the registers behind the handshake gates,
 never through them, so no reset input reaches the data or enable of a
