@@ -20,6 +20,7 @@ DFT_ICG := $(shell grep -l 'module ICGx1_ASAP7_75t_R ' $(DFT_CELLS) /dev/null)
 DFT_TB := $(shell cat tb/files.f)
 SCAN_DIR := $(DFT_DIR)/scan_$(basename $(notdir $(SCAN_NETLIST)))
 XCHECK_CASES := $(sort $(wildcard tests/cases/xcheck_*.patch))
+RESET_SYNC_CASES := $(sort $(wildcard tests/cases/reset_sync_*.patch))
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_*.case))
 CAPTURE_CASES := $(sort $(wildcard tests/cases/capture_*.case))
 CAPTURE_NETLIST ?= build/flow/6_final.v
@@ -37,7 +38,7 @@ DFT_SIM_CAPTURE = $(DFT_SIM_GATES) --top herbarium_dqp_capture_tb $(DFT_MACROS) 
 CAPTURE_FAULTS = python3 tests/scan/capture_faults.py --report $(SCAN_REPORT) --cells $(DFT_CELLS) \
 	--macros $(filter-out %_pkg.sv,$(DFT_MACROS)) --package rtl/dqp_pkg.sv
 
-.PHONY: xcheck xcheck-gates xcheck-cases scan-shift scan-shift-cases scan-capture scan-capture-cases gate-bist \
+.PHONY: xcheck xcheck-gates xcheck-cases reset-sync reset-sync-cases scan-shift scan-shift-cases scan-capture scan-capture-cases gate-bist \
 	gate-bist-cases dft-inputs
 
 # Stop at once without the kit's models or the shift period
@@ -50,7 +51,7 @@ dft-inputs:
 define simulate
 	@mkdir -p $(dir $(strip $(2)))
 	@echo "simulation log $(strip $(2))"
-	@set -o pipefail; $(1) 2>&1 | tee $(strip $(2)) | { grep -E '^(XCHECK|SCAN|FIGURE|BENCH|ERROR|cycle)' || true; }
+	@set -o pipefail; $(1) 2>&1 | tee $(strip $(2)) | { grep -E '^(XCHECK|SCAN|RESET|FIGURE|BENCH|ERROR|cycle)' || true; }
 	@grep -q '$(3)' $(strip $(2)) || { echo "no '$(3)' line in $(strip $(2))"; exit 1; }
 endef
 
@@ -83,6 +84,28 @@ xcheck-cases: dft-inputs
 			> $$folder/sim.log 2>&1 || status=$$?; \
 		python3 scripts/expect_failure.py --name $$name --case $$case --log $$folder/sim.log \
 			--status $$status --verdict 'XCHECK FAIL:'; \
+	done
+
+# Reset synchronizer alone: a short pulse, a clear of either flip-flop of
+# the first chain, and a long reset must reset the registers before any
+# handshake opens
+DFT_SIM_RESET = $(SIMULATE) --timescale 1ns/1ps --seed 1 --top reset_sync_tb
+reset-sync:
+	$(call simulate,$(DFT_SIM_RESET) rtl/dqp_reset_sync.sv tests/reset/reset_sync_tb.sv,\
+		$(DFT_DIR)/reset_sync/rtl.log,^RESET PASS)
+
+# Each patch weakens the handshake gate in a copy of the synchronizer
+reset-sync-cases:
+	@test -n "$(RESET_SYNC_CASES)" || { echo "no tests/cases/reset_sync_*.patch"; exit 1; }
+	@set -e; for case in $(RESET_SYNC_CASES); do \
+		name=$$(basename $$case .patch); folder=$(DFT_DIR)/cases/$$name; \
+		echo "case $$name: $$case applied to a copy of rtl/ in $$folder"; \
+		rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+		patch -s -p1 -d $$folder < $$case; \
+		status=0; $(DFT_SIM_RESET) $$folder/rtl/dqp_reset_sync.sv tests/reset/reset_sync_tb.sv \
+			> $$folder/sim.log 2>&1 || status=$$?; \
+		python3 scripts/expect_failure.py --name $$name --case $$case --log $$folder/sim.log \
+			--status $$status --zero-status --verdict 'RESET FAIL:'; \
 	done
 
 # Wrappers of the kit's RVT models for the other threshold voltages
