@@ -43,13 +43,13 @@ bench:
 # Release 1.5 to GDS, the project's own checks on its routed netlist with
 # their bad inputs, and the sign-off command, each step alone after make all
 signoff: all
-	$(MAKE) -j 1 grade-checks
+	$(MAKE) -j 1 grade-checks reset-sync
 	$(MAKE) -j 1 cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # Feed each own check its bad inputs, every one of which must fail it
 cases: all
-	$(MAKE) -j 1 grade-cases xcheck-cases
+	$(MAKE) -j 1 grade-cases xcheck-cases reset-sync-cases
 	$(GRADE_MAKE) -j 1 check-floorplan-cases dft-tables-cases
 
 # Tables of the integration and test pages, from the routed layout of the run

@@ -55,8 +55,11 @@ step floorplan make grade-check-floorplan
 step floorplan_cases make grade-check-floorplan-cases
 step spare_cases make grade-check-spares-cases
 
-# Control outputs known after each reset
+# Control outputs known after each reset, and the synchronizer's gate on a
+# short or partial reset with its bad inputs
 step xcheck make xcheck
+step reset_sync make reset-sync
+step reset_sync_cases make reset-sync-cases
 
 # The simulations beside the flow
 wait $function_steps
