@@ -2993,8 +2993,118 @@ module herbarium_dqp_tb;
       end
     end
 
+    held_zero_line_bursts();
     check_registers("credit");
     walk_contexts();
+  endtask
+
+  // After the memory test every mask is empty, so each burst ends with no
+  // line. Thirty such bursts of ten consumers queue behind a held credit
+  // port; once it opens, each request must get a message of its own, in
+  // its consumer's order, reporting all its lines not served.
+  task automatic held_zero_line_bursts();
+    int consumers[10] = '{1, 4, 6, 9, 13, 17, 22, 26, 29, 31};
+    int wanted[CONSUMERS][$];
+    int returned[CONSUMERS];
+    int seen[CONSUMERS];
+    int retired_total[CONSUMERS];
+    int unserved_total[CONSUMERS];
+    int requests = 0;
+    int cycles;
+    int first;
+    string order = "";
+    note("zero-line bursts behind a held credit port");
+    wait_quiet("before the memory test");
+    run_memory_test(cycles);
+    expect_bist_result('0);
+    foreach (returned[c]) begin
+      returned[c] = 0;
+      seen[c] = 0;
+      retired_total[c] = 0;
+      unserved_total[c] = 0;
+    end
+
+    // three requests a consumer, each of another length, the port held
+    crd_hold = 1;
+    wait_cycles(2);
+    crd_recorded.delete();
+    crd_record = 1;
+    first = model.aw_count;
+    for (int round = 0; round < 3; round++) begin
+      foreach (consumers[k]) begin
+        int consumer = consumers[k];
+        int lines = 1 + (5 * k + 7 * round) % 16;
+        wanted[consumer].push_back(lines);
+        returned[consumer] += round + k;
+        push_request(consumer, lines, round + k);
+        requests++;
+      end
+    end
+    wait_cycles(300);
+    note($sformatf("%0d of %0d requests taken after 300 cycles with crd_ready low", requests - req_list.size(),
+                   requests));
+    if (!crd_valid) begin
+      fail("held zero-line bursts: no credit message offered after 300 cycles of requests with crd_ready low");
+    end
+
+    // open the port and let every burst complete
+    crd_hold = 0;
+    wait_quiet("held zero-line bursts");
+    crd_record = 0;
+    if (model.aw_count != first) begin
+      fail($sformatf("held zero-line bursts: %0d lines issued for consumers with empty masks", model.aw_count - first));
+    end
+
+    // one message a request, in each consumer's order
+    foreach (crd_recorded[k]) begin
+      logic [63:0] message = crd_recorded[k];
+      int consumer = int'(message[4:0]);
+      int expected = -1;
+      order = {order, $sformatf(" %0d/%0d", consumer, message[15:10])};
+      if (seen[consumer] < wanted[consumer].size()) begin
+        expected = wanted[consumer][seen[consumer]];
+      end
+      if (expected < 0) begin
+        fail($sformatf("held zero-line bursts: credit message %h for consumer %0d, which has no request left without one",
+                       message, consumer));
+      end else if (message[9:6] != 0 || int'(message[15:10]) != expected || message[51:48] != 1 || message[5] ||
+                   message[47:32] != 0 || message[31:16] != 0) begin
+        fail($sformatf("held zero-line bursts: message %0d of consumer %0d is %h (retired %0d, not served %0d, bursts %0d, tail %0d); expected retired 0, not served %0d, bursts 1, tail 0 for its request %0d",
+                       seen[consumer] + 1, consumer, message, message[9:6], message[15:10], message[51:48],
+                       message[31:16], expected, seen[consumer] + 1));
+      end
+      seen[consumer]++;
+      retired_total[consumer] += int'(message[9:6]);
+      unserved_total[consumer] += int'(message[15:10]);
+    end
+    note($sformatf("%0d credit messages, consumer/not served:%s", crd_recorded.size(), order));
+
+    // retired plus not served make the lines asked for
+    foreach (consumers[k]) begin
+      int consumer = consumers[k];
+      int asked = 0;
+      foreach (wanted[consumer][j]) begin
+        asked += wanted[consumer][j];
+      end
+      if (seen[consumer] != wanted[consumer].size()) begin
+        fail($sformatf("held zero-line bursts: consumer %0d got %0d credit messages for its %0d requests", consumer,
+                       seen[consumer], wanted[consumer].size()));
+      end
+      if (retired_total[consumer] + unserved_total[consumer] != asked) begin
+        fail($sformatf("held zero-line bursts: consumer %0d retired %0d and left %0d not served of the %0d lines it asked for",
+                       consumer, retired_total[consumer], unserved_total[consumer], asked));
+      end
+    end
+
+    // cleared contexts holding only the returned credits
+    foreach (consumers[k]) begin
+      expect_context(consumers[k], 0, returned[consumers[k]]);
+    end
+
+    // contexts back, then traffic
+    spread_contexts(7, 64);
+    mixed_traffic(300, 600, 1, 2);
+    wait_quiet("after the held zero-line bursts");
   endtask
 
   // AW, W and credit backpressure, the W backlog and its drain
