@@ -3287,7 +3287,127 @@ module herbarium_dqp_tb;
     stop_sources();
     wait_quiet("bank collisions");
     enq_queue_set.delete();
+    context_command_in_traffic();
     check_registers("queues");
+  endtask
+
+  // A context command for an idle consumer takes the static context memories
+  // ahead of the selector's pass, so it waits for no burst of the others.
+  // The idle consumer's mask holds the other half of the queues, which hold
+  // events, so a pass that took its data for another consumer's burst would
+  // hand that burst events outside its mask.
+  localparam int COMMAND_LITE_LIMIT = 100;
+
+  // A context command timed in lite cycles. One that overruns the limit is
+  // reported at once, and the sources stop so that it can still finish.
+  task automatic timed_context_command(logic [31:0] command, string what, output int lite_cycles);
+    bit done = 0;
+    longint start = cycle;
+    fork
+      begin
+        reg_write(REG_CTX_CMD, command);
+        done = 1;
+      end
+      begin
+        for (int k = 0; k < COMMAND_LITE_LIMIT && !done; k++) begin
+          @(posedge lite_clk);
+        end
+        if (!done) begin
+          fail($sformatf("context command during traffic: %s of idle consumer %0d not answered within %0d lite cycles",
+                         what, command[4:0], COMMAND_LITE_LIMIT));
+          stop_sources();
+        end
+      end
+    join
+    lite_cycles = int'(cycle - start) / 2;
+  endtask
+
+  task automatic context_command_in_traffic();
+    int quiet_consumer = 9;
+    int busy[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 10, 11};
+    int half = queues / 2;
+    int lines_before;
+    int write_cycles;
+    int read_cycles;
+    int window_lines;
+    int first;
+    longint start;
+    logic [MAX_QUEUES-1:0] written_mask;
+    context_t value;
+    note("context write and read for an idle consumer during traffic");
+    foreach (busy[k]) begin
+      write_context(busy[k], ring_base(busy[k], 5), 6, 0, 64, queue_range(0, half - 1));
+    end
+    write_context(quiet_consumer, ring_base(quiet_consumer, 5), 6, 0, 64, queue_range(half, queues - 1));
+    for (int q = half; q < queues; q++) begin
+      push_events(q, 2);
+    end
+    while (enq_list.size() != 0) begin
+      @(posedge clk);
+    end
+
+    // the same command on the quiet block, for comparison
+    start = cycle;
+    reg_write(REG_CTX_CMD, 32'(quiet_consumer) | 32'h200);
+    note($sformatf("context read command on the quiet block: %0d lite cycles", (cycle - start) / 2));
+
+    // steady 16-line bursts on the lower half of the queues
+    req_consumers = busy;
+    set_line_pattern(16);
+    req_return_credit = 1;
+    enq_queue_set.delete();
+    for (int q = 0; q < half; q++) begin
+      enq_queue_set.push_back(q);
+    end
+    enq_generate_permille = 900;
+    req_generate = 1;
+    wait_cycles(400);
+
+    // write, with every staging register
+    written_mask = '0;
+    for (int q = half; q < queues; q += 3) begin
+      written_mask[q] = 1;
+    end
+    stage_context(ring_base(quiet_consumer, 6), 5, 16'h2345, 77, written_mask);
+    lines_before = model.aw_count;
+    timed_context_command(32'(quiet_consumer) | 32'h100, "write", write_cycles);
+    model.write_context(quiet_consumer, ring_base(quiet_consumer, 6), 5, 16'h2345, 77, written_mask, lite_responded);
+
+    // staging registers overwritten, then read back by the command
+    stage_context(ring_base(quiet_consumer + 1, 7), 3, 16'h0101, 5, queue_range(0, half - 1));
+    timed_context_command(32'(quiet_consumer) | 32'h200, "read", read_cycles);
+    read_staged(value);
+    window_lines = model.aw_count - lines_before;
+    note($sformatf("context write command in %0d lite cycles, read command in %0d, %0d lines issued meanwhile",
+                   write_cycles, read_cycles, window_lines));
+
+    // Either command needs the AXI4-Lite handshake, the crossing to the core
+    // and one context memory access: eight lite cycles on the quiet block.
+    // The limit of 100 leaves room for that, yet with requests always
+    // waiting the selector is never free that long, so a command that
+    // waited for it fails.
+    if (write_cycles > COMMAND_LITE_LIMIT || read_cycles > COMMAND_LITE_LIMIT) begin
+      fail($sformatf("context command during traffic: write took %0d and read %0d lite cycles, at most %0d allowed for an idle consumer",
+                     write_cycles, read_cycles, COMMAND_LITE_LIMIT));
+    end
+    if (window_lines < 20) begin
+      fail($sformatf("context command during traffic: only %0d lines issued for the busy consumers while the commands ran, expected at least 20",
+                     window_lines));
+    end
+    compare_context(quiet_consumer, value, 16'h2345, 77);
+    stop_sources();
+    wait_quiet("context command during traffic");
+    enq_queue_set.delete();
+
+    // the written context in use: lines at the new base from tail 0x2345
+    first = model.lines.size();
+    push_request(quiet_consumer, 16, 0);
+    wait_quiet("context command during traffic");
+    if (lines_since(quiet_consumer, first) == 0) begin
+      fail($sformatf("context command during traffic: consumer %0d got no line from its written mask",
+                     quiet_consumer));
+    end
+    expect_context(quiet_consumer, model.tail[quiet_consumer], model.credit[quiet_consumer]);
   endtask
 
   // Candidates: sets of queues filled before each request, drawn so that
