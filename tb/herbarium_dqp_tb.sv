@@ -1473,7 +1473,178 @@ module herbarium_dqp_tb;
     if (lines_since(8, 0) == 0 || lines_since(9, 0) == 0) begin
       fail("shared queue: one of the two consumers got no line");
     end
+    next_request_pass();
     check_registers("select");
+  endtask
+
+  // Events a consumer's mask holds in the queues
+  function automatic int mask_events(logic [MAX_QUEUES-1:0] mask);
+    int count = 0;
+    for (int q = 0; q < queues; q++) begin
+      if (mask[q]) begin
+        count += model.queue_count(q);
+      end
+    end
+    return count;
+  endfunction
+
+  // Drain a consumer's queues with 16-line bursts
+  task automatic drain_mask(int consumer, string name);
+    for (int round = 0; round < 20 && mask_events(model.mask[consumer]) != 0; round++) begin
+      push_request(consumer, 16, model.retired_since_request[consumer]);
+      model.retired_since_request[consumer] = 0;
+      wait_burst(consumer, name);
+    end
+  endtask
+
+  // Consumer 12's 16-line burst with consumer 13's request right behind it,
+  // their masks disjoint and every queue at one level. Many short queues
+  // make 12's candidates run empty near the end of its burst, where the
+  // passes turn to 13's request, while other queues of 12 still hold
+  // events. Each of 12's lines must hold only its own queues, and its burst
+  // may end early only on empty queues.
+  task automatic next_request_pass();
+    int front = 12;
+    int behind = 13;
+    int trials = 24;
+    int full_bursts = 0;
+    int empty_bursts = 0;
+    int late_empties = 0;
+    logic [MAX_QUEUES-1:0] front_mask = queue_range(0, 27);
+    logic [MAX_QUEUES-1:0] behind_mask = queue_range(28, queues - 1);
+    note("next request's pass behind a burst, disjoint masks");
+    note("the reference model checks every line for its consumer's mask and each queue's order");
+    set_levels(0);
+    write_context(front, ring_base(front, 4), 8, 0, 256, front_mask);
+    write_context(behind, ring_base(behind, 4), 8, 0, 256, behind_mask);
+    drain_mask(front, "next request's pass");
+    drain_mask(behind, "next request's pass");
+    wait_quiet("next request's pass");
+
+    for (int trial = 0; trial < trials; trial++) begin
+      int first = model.aw_count;
+      int front_lines[$];
+      int behind_lines[$];
+      int front_retired = 0;
+      int front_unserved = 0;
+      int behind_unserved = 0;
+      int behind_events;
+      longint behind_taken;
+
+      // One to five events in most of 12's queues, or in every fourth trial,
+      // after a drain, one event in a few of them; one to three in a few of
+      // 13's queues
+      for (int q = 0; q < queues; q++) begin
+        if (front_mask[q] && trial % 4 == 3) begin
+          if ($urandom_range(2) == 0) begin
+            push_events(q, 1);
+          end
+        end else if (front_mask[q] && $urandom_range(3) != 0) begin
+          push_events(q, $urandom_range(5, 1));
+        end else if (behind_mask[q] && $urandom_range(3) == 0) begin
+          push_events(q, $urandom_range(3, 1));
+        end
+      end
+      while (enq_list.size() != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(12);
+      behind_events = mask_events(behind_mask);
+
+      // both requests offered back to back
+      crd_recorded.delete();
+      crd_record = 1;
+      push_request(front, 16, model.retired_since_request[front]);
+      model.retired_since_request[front] = 0;
+      push_request(behind, 4, model.retired_since_request[behind]);
+      model.retired_since_request[behind] = 0;
+      while (req_list.size() != 0) begin
+        @(posedge clk);
+      end
+      behind_taken = cycle;
+      wait_quiet("next request's pass", 2000);
+      crd_record = 0;
+
+      // the lines of each burst
+      for (int k = first; k < model.aw_count; k++) begin
+        if (model.lines[k].consumer == front) begin
+          front_lines.push_back(k);
+        end else if (model.lines[k].consumer == behind) begin
+          behind_lines.push_back(k);
+        end
+        for (int e = 0; e < model.lines[k].events; e++) begin
+          int q = model.lines[k].event_queues[e];
+          if ((model.lines[k].consumer == front && !front_mask[q]) ||
+              (model.lines[k].consumer == behind && !behind_mask[q])) begin
+            fail($sformatf("next request's pass: line %0d of consumer %0d carries an event of queue %0d, outside its mask",
+                           k, model.lines[k].consumer, q));
+          end
+        end
+      end
+      foreach (crd_recorded[k]) begin
+        if (int'(crd_recorded[k][4:0]) == front) begin
+          front_retired += int'(crd_recorded[k][9:6]);
+          front_unserved += int'(crd_recorded[k][15:10]);
+        end else if (int'(crd_recorded[k][4:0]) == behind) begin
+          behind_unserved += int'(crd_recorded[k][15:10]);
+        end
+      end
+
+      // 13's request taken while 12's burst still ran
+      if (front_lines.size() == 0 || model.lines[front_lines[$]].aw_first <= behind_taken) begin
+        fail($sformatf("bench: next request's pass: consumer %0d's request, taken by cycle %0d, was not behind a running burst of consumer %0d",
+                       behind, behind_taken, front));
+      end
+
+      // each burst ends only when served or out of events
+      if (front_retired != front_lines.size() || front_retired + front_unserved != 16) begin
+        fail($sformatf("next request's pass: consumer %0d's burst of 16 issued %0d lines, retired %0d, left %0d not served",
+                       front, front_lines.size(), front_retired, front_unserved));
+      end
+      if (front_unserved != 0 && mask_events(front_mask) != 0) begin
+        fail($sformatf("next request's pass: consumer %0d's burst ended with %0d lines not served while its queues hold %0d events",
+                       front, front_unserved, mask_events(front_mask)));
+      end
+      if (behind_events != 0 && behind_lines.size() == 0) begin
+        fail($sformatf("next request's pass: consumer %0d got no line though its queues held %0d events", behind,
+                       behind_events));
+      end
+      if (behind_unserved != 0 && mask_events(behind_mask) != 0) begin
+        fail($sformatf("next request's pass: consumer %0d's burst ended with %0d lines not served while its queues hold %0d events",
+                       behind, behind_unserved, mask_events(behind_mask)));
+      end
+
+      // a queue of 12 emptied in the last four lines, events left
+      if (front_unserved == 0 && front_lines.size() == 16 && mask_events(front_mask) != 0) begin
+        full_bursts++;
+        for (int q = 0; q < queues; q++) begin
+          if (front_mask[q] && model.emptied_line[q] >= front_lines[12]) begin
+            late_empties++;
+            break;
+          end
+        end
+      end else begin
+        empty_bursts++;
+      end
+      if (model.errors != 0) begin
+        show_lines(first);
+        break;
+      end
+
+      drain_mask(behind, "next request's pass");
+      if (trial % 4 == 2) begin
+        drain_mask(front, "next request's pass");
+      end
+      wait_quiet("next request's pass");
+    end
+    note($sformatf("next request's pass: %0d trials, %0d bursts of 16 lines with events left, %0d of them with a queue emptied in the last four lines, %0d ended on empty queues",
+                   trials, full_bursts, late_empties, empty_bursts));
+    if (late_empties == 0 && model.errors == 0) begin
+      fail("bench: next request's pass: no burst emptied a queue in its last four lines with events left");
+    end
+    drain_mask(front, "next request's pass");
+    wait_quiet("next request's pass");
+    set_levels(1);
   endtask
 
   // Memory test passes; contexts written after power-on and after the test
