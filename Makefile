@@ -53,8 +53,8 @@ cases: all
 	$(GRADE_MAKE) -j 1 check-floorplan-cases dft-tables-cases
 
 # Tables of the integration and test pages, from the routed layout of the run
-# that DOC_RUN names
-DOC_RUN ?= 011
+# that DOC_RUN names; make grade-dft-tables writes them for release 1.5
+DOC_RUN ?= 034
 DFT_TABLES = python3 scripts/dft_tables.py --def $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/6_final.v \
 	--liberty $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib)
 
