@@ -37,7 +37,7 @@ model:
 	python3 model/workload_rate.py
 
 # The testbench alone, as sign-off runs it
-bench:
+bench: grade-design
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
 
 # Release 1.5 to GDS, the project's own checks on its routed netlist with
