@@ -474,7 +474,7 @@ Power-on
 After either reset, the first transfer offered in the first cycle after the
 reset input is released waits until ``ready`` rises and then completes
 normally. This holds for a pulse of any width that clears the synchronizer's
-first flip-flops, or only one of them, also one that spans no clock edge.
+first flip-flops, also one that spans no clock edge.
 The domain's handshakes stay low from the assertion until the fourth edge
 after the release, and its registers are reset before they open.
 

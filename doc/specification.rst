@@ -262,16 +262,19 @@ other register, which resets synchronously because the kit's scan flip-flops
 have no asynchronous reset. A reset assertion close to a clock edge therefore
 can never leave part of a domain in reset and part out of it.
 
-The handshake outputs of the domain are gated by all four flip-flops. They
-go low at once when the reset input asserts and stay low until every stage
-is out of reset, four edges after the input rises. A pulse that clears the
-first chain therefore resets the whole domain even when it spans no clock
-edge: the registers are reset at the third and fourth edges after it, and
-no handshake is open before the fifth. A pulse that clears only one of the
-two flip-flops of the first chain still resets the registers at one edge,
-and the handshakes stay closed until the edge after it. The kit's minimum
-pulse width for the reset pin of those flip-flops is 35 ps to 81 ps at the
-slow corner, for reset slews of 5 ps to 80 ps.
+The handshake outputs of the domain are gated by the first chain's second
+flip-flop and by both flip-flops of the second chain. They go low at once
+when the reset input asserts and stay low until every stage is out of
+reset, four edges after the input rises. A pulse that clears the first chain
+therefore resets the whole domain even when it spans no clock edge: the
+registers are reset at the third and fourth edges after it, and no handshake
+is open before the fifth. The first flip-flop of the first chain feeds
+nothing but the second, because it can go metastable when the reset is
+released close to an edge. A pulse too short to clear both of them can
+therefore leave the handshakes open until the next edge, after which the
+domain is reset. The kit's minimum pulse width for their reset pin is 35 ps
+to 81 ps at the slow corner, for reset slews of 5 ps to 80 ps, and the reset
+input must meet it.
 
 Every transfer is counted from the registers behind the handshake gates,
 never through them, so no reset input reaches the data or enable of a

@@ -28,10 +28,10 @@ module dqp_reset_sync (
   end
 
   // Hand reset control to the tester in scan. Otherwise keep the handshakes
-  // closed until every stage is out of reset, because a pulse between two
-  // edges, or one that clears only one flip-flop of the first chain,
-  // releases part of the synchronizer before the registers are reset.
-  assign rst_async_n = test_mode ? rst_in_n : &{async_stages, sync_stages};
+  // closed until the synchronous reset has acted, because a pulse between
+  // two edges releases the first chain before the registers are reset. The
+  // first flip-flop may feed only the second, as it can go metastable.
+  assign rst_async_n = test_mode ? rst_in_n : async_stages[1] & (&sync_stages);
   assign rst_sync_n  = test_mode ? rst_in_n : sync_stages[1];
 
 endmodule
