@@ -171,11 +171,12 @@ Second review
      - The interface page fixes the sustained workload: every mask holds all
        queues, 16-line requests from consumers in turn, events spread
        uniformly. A cycle model of an ideal selector gives about 840 lines a
-       thousand cycles under it (``model/workload_rate.py``). The block
-       itself gives 228 lines and 794 events a thousand cycles under it
-       (release 1.0's RTL), below the bounds of 500 and 1,000; the miss
-       is listed in ``signoff/pending`` until the selector's line rate is
-       repaired.
+       thousand cycles under it (``model/workload_rate.py``). Releases 1.0
+       to 1.4 gave 228 lines and 794 events a thousand cycles under it,
+       below the bounds of 500 and 1,000, because stage B waited for a whole
+       new pass each time a candidate ran empty. From release 1.5 a pass
+       refreshes the candidates in every cycle, and the block gives 641
+       lines and 1,000 events (run 033).
      - bench run ``workload`` (``+test=workload``), which drives exactly
        that workload, prints the figures that the goals read and fails
        below either bound
@@ -535,3 +536,117 @@ own database, parasitics and constraints for row I1.
      - The release table by commit is the record; the promise of tags is
        dropped.
      - the README
+
+Review of release 1.5
+---------------------
+
+Release 1.5 changes the architecture: a selection pass starts in every
+cycle, and the synchronizers, the zero-line message and the staging
+registers change with the repair of five faults. The changed specification
+and interface page were worked through again from the requirements and
+those pages alone, with concrete cases. Each row was then checked against
+the RTL. Rows J1 to J6, J8 and J9 found text that let a reader build or
+verify the wrong thing, while the RTL already did what the fix states; row
+J7 found an RTL fault, which is mended in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Under traffic a pass reads the single-port static context memories in
+       every cycle, so a context command for an idle consumer would never
+       get the port, and every later AXI4-Lite access would wait behind it.
+     - high
+     - Text only. The context unit gives a command the port ahead of the
+       pass, whose cycle is then lost; the specification's access budget
+       and the interface page (Context) now say so.
+     - ``queues`` (context command during traffic)
+   * - J2
+     - A queue taken by stage B leaves the candidates and returns two loads
+       later; with head and count two cycles old and only two forwards, its
+       events would go out twice.
+     - high
+     - Text only. A2 reads head and count from the queue table in its own
+       cycle, so only the choice of queues is two cycles old; the
+       specification (Selector) now says so.
+     - the reference model's exactly-once and queue-order checks in every
+       run; ``workload`` at 641 lines a thousand cycles
+   * - J3
+     - The next request's pass, read in a burst's last four lines, reaches
+       A2 while the burst still has lines, for example after a candidate
+       runs empty; a load then would give the burst another consumer's
+       candidates.
+     - high
+     - Text only. Such a pass loads only at the edge at which the burst
+       ends, or with no burst in stage B, and is dropped otherwise; the
+       specification now says so.
+     - ``select`` (next request's pass with disjoint masks); the reference
+       model's mask check in every run
+   * - J4
+     - With ``crd_ready`` low and the zero-line register full, a further
+       burst that ends with no line has nowhere to put its message.
+     - high
+     - Text only. Its end token waits in the line queue and stage B stops
+       behind it; the interface page (Credit messages) now says that the
+       bursts behind wait too.
+     - ``credit`` (zero-line bursts behind a held credit port)
+   * - J5
+     - The working tail takes a retirement "one edge after the message
+       leaves", so a zero-line message formed while an earlier message of
+       its consumer waits at the port would carry a tail that goes back.
+     - medium
+     - Text only. The working tail takes the retirement an edge after the
+       message is formed, and a message formed in that cycle adds it; the
+       specification (Ring writer) now says so.
+     - ``credit`` (zero-line burst behind two held credit messages, whose
+       model checks every message's tail)
+   * - J6
+     - A core reset that lands after the core took an AXI4-Lite access but
+       before its response reached ``dqp_lite`` leaves the request high,
+       and the core carries the access out again after the reset: a
+       ``BIST_CTRL`` write starts a second memory test.
+     - medium
+     - Stated, not changed. This hand-over is what carries a waiting context
+       command across the reset (the fault of a context write across a core
+       reset); software must write every context again after a core reset in
+       any case. The interface page (Resets) now gives the outcome.
+     - not tested; listed in the README's weaknesses
+   * - J7
+     - A reset pulse that clears only one of the two flip-flops of the first
+       chain opened the handshakes, gated then by the last flip-flop of each
+       chain, before the registers were reset, so a transfer could complete
+       and be lost.
+     - medium
+     - The handshakes are gated by the first chain's second flip-flop and by
+       both flip-flops of the second chain, which covers a clear of the
+       second flip-flop alone. A clear of the first flip-flop alone still
+       leaves them open until the next edge, since that flip-flop may feed
+       only the second (the sign-off's crossing rule); the reset input must
+       meet the flip-flops' minimum pulse width, which clears both.
+     - ``make reset-sync`` (the second flip-flop cleared alone) and its bad
+       inputs; ``make reset-sync-strict``, which clears the first alone,
+       fails and is a listed miss
+   * - J8
+     - After ``rst_n`` asserts, the core can still take and answer an
+       AXI4-Lite write in the edges before its synchronous reset, which then
+       clears what the write set.
+     - medium
+     - Stated, not changed: the write is ordered before the reset, as for any
+       write that completes before it. The interface page (Resets) now says
+       that such a write may be undone by the reset.
+     - not tested; listed in the README's weaknesses
+   * - J9
+     - The Burst request section lets a burst end early only when no queue
+       of the mask holds an event, but an event accepted one edge before
+       the final load is not seen.
+     - medium
+     - Text only. The Burst request section now says that the early end is
+       judged on queue state up to two cycles old, as Lines already did.
+     - ``candidates`` (late events, which arrive at the two edges after the
+       request and must still be taken)
