@@ -22,8 +22,10 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeram_32x46} {
 
 # Keep out cells that scan insertion can't swap or the router can't reach.
 # DFFHQx4 has no scan twin, and the scan flops come in after the floorplan.
-# Clock gates are placed by the RTL alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+# Clock gates are placed by the RTL alone. The full adder's sum depends on
+# its own carry output, an arc between two outputs that the timing model
+# writer does not follow, so a port path through it comes out short.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* FAx1_ASAP7*}
 set_clock_gating -off
 
 # Keep every register as the RTL names it
