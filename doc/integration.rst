@@ -12,9 +12,10 @@ memory test and scan in the Herbarium-DQP memory test and scan page. For
 the processor's faster part, release 1.2 runs the same block at 1.1 GHz in
 the same outline and pins, release 1.3 is release 1.2 with one change
 to the memory test made in metal alone, and release 1.4 is release 1.3
-with its leakage cut by threshold swaps. The sections 1.1 GHz grade
-(release 1.2), Release 1.3 and Release 1.4 at the end of this page give
-what differs.
+with its leakage cut by threshold swaps. Release 1.5 replaces release 1.4:
+five faults of the RTL repaired, laid out afresh at 1.1 GHz in the same
+outline and pins. The sections 1.1 GHz grade (release 1.2), Release 1.3,
+Release 1.4 and Release 1.5 at the end of this page give what differs.
 
 .. include:: generated/source.rst
 
@@ -404,3 +405,36 @@ The standard cells leak 513.0 uW at SS (100 C, 0.63 V), against 1,298.8 uW
 in release 1.3, and 61.8 uW at TT, against 191.3 uW. The macros' leakage
 comes from the abstract SRAM models and is not part of these figures.
 
+Release 1.5
+-----------
+
+Release 1.5 repairs five faults of the RTL of releases 1.0 to 1.4 (the
+line rate under the sustained workload, an early burst end, the order of a
+zero-line credit message, a context write across a core reset and a short
+reset pulse) and is a new layout of that source at 1.1 GHz (909 ps at SS),
+with spare cells, placed in release 1.4's frame. Its outline, pins, pin
+order and supply pins are release 1.4's, so it takes release 1.4's place
+in the quadrant, and the pins of the abstract in ``views/release-1.5``
+equal release 1.4's; its obstructions, timing models and GDS are new, and
+you replace all of release 1.4's views with them. Clocks, port budgets and
+constraints are those of release 1.2.
+
+What changes for you:
+
+- Hold either reset low for at least the minimum pulse width given in the
+  Resets section above. A shorter pulse may clear only part of a
+  synchronizer.
+- The staging registers ``CTX_BASE_LO`` to ``CTX_MASK2`` are not reset. A
+  context command that waits across a core reset is carried out after it
+  with what software staged. Write every context after power-on, a core
+  reset and a memory test, as before.
+- At one event a cycle under the sustained workload of the interface page
+  the block gives 641 lines a thousand cycles, so bursts run closer
+  together and the fabric sees about 2.8 times the line rate of release
+  1.4.
+
+The static IR drop is 1.23% (7.76 mV) on VDD and 0.87% (5.45 mV) on VSS of the 0.63 V
+supply, and the power on the sustained workload at TT is 125.01 mW (run
+034), estimates on the abstract SRAM models. The standard cells leak
+1,303.1 uW at SS (100 C, 0.63 V) and 193.3 uW at TT, since release 1.5
+has no threshold swap.

@@ -12,7 +12,8 @@ row 027, which gives release 1.3's figures.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``--record`` (run 008 for the block, run 017 for ECO 1, run 022 for the
-1.1 GHz grade, run 025 for ECO 2, run 029 for release 1.4), and later runs
+1.1 GHz grade, run 025 for ECO 2, run 029 for release 1.4, run 034 for
+release 1.5), and later runs
 compare their figures with it.
 
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================
@@ -50,4 +51,6 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 030   make signoff, five levels    48       +11.0       0         +16.1      0         0      9,749.5      030-release-1.4-make-signoff
 031   make signoff, five, exit 0   48       +11.0       0         +16.1      0         0      9,749.5      031-release-1.4-make-signoff-whole
 032   defined workload, misses     48       +11.0       0         +16.1      0         0      9,749.5      032-defined-workload
+033   release 1.5: RTL repair      48       --          --        --         --        --     --           033-rtl-repair
+034   release 1.5: sign-off        48       +41.8       0         +11.1      0         0      9,690.1      034-release-1.5-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

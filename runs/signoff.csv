@@ -21,22 +21,22 @@ herbarium_dqp,wire_length_um,793696
 herbarium_dqp_1g1,bench_first_line_cycles,7
 herbarium_dqp_1g1,bench_mbist_cycles,5136
 herbarium_dqp_1g1,bench_sustained_events_per_kcycle,1000
-herbarium_dqp_1g1,bench_sustained_lines_per_kcycle,599
+herbarium_dqp_1g1,bench_sustained_lines_per_kcycle,641
 herbarium_dqp_1g1,bench_workload_window_end_ns,14344
 herbarium_dqp_1g1,bench_workload_window_start_ns,5254
-herbarium_dqp_1g1,cell_area_um2,9749.49
+herbarium_dqp_1g1,cell_area_um2,9690.09
 herbarium_dqp_1g1,core_area_um2,41833.1
 herbarium_dqp_1g1,die_area_um2,43667.8
-herbarium_dqp_1g1,excepted_endpoints,9084
+herbarium_dqp_1g1,excepted_endpoints,8714
 herbarium_dqp_1g1,exceptions,11
-herbarium_dqp_1g1,hold_slack_ns,0.0153
+herbarium_dqp_1g1,hold_slack_ns,0.011128
 herbarium_dqp_1g1,max_delays_ns,12.727
 herbarium_dqp_1g1,period_ns,0.909
-herbarium_dqp_1g1,power_mw,126.19
-herbarium_dqp_1g1,setup_slack_ns,0.022689
-herbarium_dqp_1g1,synth_cells,60633
-herbarium_dqp_1g1,timed_endpoints,63888
-herbarium_dqp_1g1,wire_length_um,815997
+herbarium_dqp_1g1,power_mw,125.011
+herbarium_dqp_1g1,setup_slack_ns,0.041769
+herbarium_dqp_1g1,synth_cells,61106
+herbarium_dqp_1g1,timed_endpoints,63834
+herbarium_dqp_1g1,wire_length_um,807658
 herbarium_dqp_1g1_eco2,bench_first_line_cycles,7
 herbarium_dqp_1g1_eco2,bench_mbist_cycles,5136
 herbarium_dqp_1g1_eco2,bench_sustained_events_per_kcycle,1000
