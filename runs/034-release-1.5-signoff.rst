@@ -66,15 +66,15 @@ compared. Its verdict lines, in the order in which they came, in short::
 ==========================================  =====================  ===================
 Figure                                      Release 1.4 (run 029)  Release 1.5
 ==========================================  =====================  ===================
-Setup slack, all modes and corners          +11.0 ps              +41.8 ps
-Hold slack                                  +16.1 ps              +11.1 ps
-Power at TT, sustained workload (estimate)  125.85 mW (lighter)   125.01 mW (defined)
-Static IR drop, VDD (estimate)              7.77 mV               7.76 mV
-Lines a thousand cycles                     228 (run 032)         641
-Events a thousand cycles                    794 (run 032)         1,000
-Cells after synthesis                       61,429                61,106
-Coverage, lines and branches                not judged            100% and 98.7%
-Mutants, all and control                    27 of 30, 20 of 20    26 of 30, 19 of 20
+Setup slack, all modes and corners          +11.0 ps               +41.8 ps
+Hold slack                                  +16.1 ps               +11.1 ps
+Power at TT, sustained workload (estimate)  125.85 mW (lighter)    125.01 mW (defined)
+Static IR drop, VDD (estimate)              7.77 mV                7.76 mV
+Lines a thousand cycles                     228 (run 032)          641
+Events a thousand cycles                    794 (run 032)          1,000
+Cells after synthesis                       61,429                 61,106
+Coverage, lines and branches                not judged             100% and 98.7%
+Mutants, all and control                    27 of 30, 20 of 20     26 of 30, 19 of 20
 ==========================================  =====================  ===================
 
 The figures were written to ``runs/signoff.csv`` with ``--record``. The
