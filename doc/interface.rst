@@ -178,10 +178,19 @@ depend on the following, which always hold:
 The selector decides on queue state up to two cycles old, corrected for the
 events taken and added since, so level order is checked only where a
 consumer's queues are filled before its request. A queue that a line
-empties can stay a candidate that gives nothing for up to four more lines of
-the block, so the queue that takes its place among the best four can join
-the candidates that much later. A burst ends for want of events only in the
-cycle after the load of a selection that found no further queue.
+empties can stay a candidate that gives nothing for up to three more lines
+of the same burst. The next burst's candidates are chosen on queue state
+that does not yet show the current burst's last three lines, so a queue that
+one of those lines empties can also be a candidate of the next burst, for
+its first four lines, when that burst's consumer's mask holds it. A queue can
+therefore hold a candidate's place without events for up to six more lines
+of the block: two more of its burst and four of the next. Each cycle in
+which a context command uses the context memories adds up to one line to
+these bounds, and each write of a level register up to four, since it
+drops the selector's passes in flight. The queue that takes the emptied
+queue's place among the best four joins the candidates that much later. A
+burst ends for want of events only in the cycle after the load of a
+selection that found no further queue.
 
 The address of a line is ``base + 64 * (issue_tail mod 2^size)``, taken
 modulo 2^48, where ``issue_tail`` is the consumer's tail plus its lines in

@@ -129,7 +129,12 @@ burst follows with no idle cycle. A candidate that runs empty then brings
 the refresh passes back, and its replacement takes four lines. A pass of the
 next request loads only at the edge at which the current burst ends, or
 with no burst in stage B; otherwise it is dropped and the next cycle's pass
-reads again. A context command takes the static context memories ahead of
+reads again. The pass that loads as a burst ends was read three cycles
+earlier, so it does not see that burst's last three lines, and the next
+burst's first refresh pass loads only as its fifth line is chosen: a queue
+that those three lines empty can hold a place among the next burst's
+candidates for its first four lines (the interface page, section Lines,
+gives the bound). A context command takes the static context memories ahead of
 the pass, whose cycle is then lost.
 
 Selector

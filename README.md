@@ -145,15 +145,26 @@ Of release 1.5:
 - The staging registers have no reset, so they read as unknown after
   power-on until software writes them.
 - A queue that a line empties can stay a candidate that gives nothing for
-  up to four more lines, and a burst ends for want of events on queue
-  state up to two cycles old, so an event that arrives in the last two
-  cycles before the end waits for the consumer's next request.
+  some lines, across the change from one burst to the next too (the
+  interface page, section Lines, gives the bound), and a burst ends for
+  want of events on queue state up to two cycles old, so an event that
+  arrives in the last two cycles before the end waits for the consumer's
+  next request.
+- The reference model lets a queue emptied up to four lines back keep a
+  candidate's place (`CANDIDATE_LAG`), two lines fewer than the interface
+  page allows across two bursts. On a line with a free slot after such a
+  six-line case it reports a candidate that gave nothing as an error. No
+  run of the regression reaches that case. The case was read from the RTL
+  and driven once in a scratch copy of the testbench at 48 queues, which
+  is not in the repository and is no run of record; the model reported the
+  error there. The model was left as it is.
 - No test measures the gap between bursts; the specification's "no idle
   cycle" between bursts rests on the pipeline's design and the workload
   figures.
-- Within a level the round-robin order is not fixed by the interface page.
-  In the `candidates` run at most 15 lines in a row passed over a queue
-  with events while 6 or 8 full queues of one level drained (run 033).
+- Within a level the round-robin order is not fixed by the interface page,
+  and no bound is given on how many lines in a row can pass over a queue
+  with events while other queues of its level are served, and no test
+  checks one.
 - The zero-line test of the `credit` run reports, but does not check, that
   the bursts behind a waiting zero-line message wait too, since the
   interface page gives no count of request registers. The context-command
