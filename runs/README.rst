@@ -53,4 +53,5 @@ Run   Stage reached                QUEUES   WNS (ps)    TNS (ps)  Hold (ps)  Ove
 032   defined workload, misses     48       +11.0       0         +16.1      0         0      9,749.5      032-defined-workload
 033   release 1.5: RTL repair      48       --          --        --         --        --     --           033-rtl-repair
 034   release 1.5: sign-off        48       +41.8       0         +11.1      0         0      9,690.1      034-release-1.5-signoff
+035   make signoff, clean, exit 0  48       +41.8       0         +11.1      0         0      9,690.1      035-release-1.5-make-signoff
 ====  ===========================  =======  ==========  ========  =========  ========  =====  ===========  ===================

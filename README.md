@@ -22,7 +22,7 @@ stand in `doc/layout_1g1.png` (release 1.2), `doc/eco2_edit.png` (ECO 2's
 edit in release 1.3) and `doc/vt_swaps.png` (release 1.4's swapped cells);
 they were drawn at commit 6f4b350.
 
-**Status: release 1.5 is signed off.** Its sign-off run (run 034) gave SIGNOFF PASS with `--record`: 30 checks passed, the locked limits compared, setup +41.8 ps and hold +11.1 ps across the modes and corners, 125.01 mW on the defined sustained workload (an estimate, on the abstract SRAM models). Under that workload the block gives 641 lines and 1,000 events a thousand cycles against 500 and 1,000, first line 7 cycles against 8, and the memory test 5,136 cycles against 20,000. Every own check passed on its routed netlist and every bad input failed as expected; `signoff/pending` is empty. CI (`make test`) passed on a clean clone of 110cd38 in 9.5 minutes. Open: `make reset-sync-strict` (a reset pulse that clears only the first flip-flop of a synchronizer) fails and is a listed miss (design review row J7), and release 1.5 carries no threshold swap, so its standard cells leak 1,303.1 uW at SS against release 1.4's 513.0 uW.
+**Status: release 1.5 is signed off.** `make signoff` on a clean checkout of 060fa4e with an empty build folder (run 035) rebuilt the layout to GDS, passed every own check on its routed netlist with every bad input failing as expected, and gave SIGNOFF PASS with exit status 0 in 60 minutes: 31 checks passed, the locked limits and the recorded figures compared, setup +41.8 ps and hold +11.1 ps across the modes and corners, 125.01 mW on the defined sustained workload (an estimate, on the abstract SRAM models). Under that workload the block gives 641 lines and 1,000 events a thousand cycles against 500 and 1,000, first line 7 cycles against 8, and the memory test 5,136 cycles against 20,000. `signoff/pending` is empty. The release bars (`--release`) were not run on this layout. CI (`make test`) passed on a clean clone of 060fa4e with an empty environment in 5.4 minutes. Open: `make reset-sync-strict` (a reset pulse that clears only the first flip-flop of a synchronizer) fails and is a listed miss (design review row J7), and release 1.5 carries no threshold swap, so its standard cells leak 1,303.1 uW at SS against release 1.4's 513.0 uW.
 
 Releases 1.0 to 1.4 carry the five faults that release 1.5 repairs (run
 033, design review section Review of release 1.5):
@@ -52,7 +52,7 @@ defined workload release 1.4's sign-off ends SIGNOFF FAIL (run 032).
 | 1.2 | e7f0e73 | the 1.1 GHz grade of release 1.1 in the same outline and pins, with spare cells; the memory test's enable found by query (G2); counts named by stage (G4) | 020 (trial), 021 (three layouts), 022 (sign-off, `--record`), 023 (`--release`, clean `make`) |
 | 1.3 | 7e6f53b | ECO 2 on the grade's layout in metal alone, one spare cell used (G1); `make signoff` runs its levels side by side (H1) | 024 (ECO layout), 025 (sign-off, `--record`), 026 (`make signoff` with `--release`, clean checkout) |
 | 1.4 | da0ae55 | leakage recovery by threshold swap on release 1.3's routed layout, every wire kept; ECO 2's 0.8 ps explained and the mask count widened to net attributes (I1); a clock spacing check of ECO 2's nets (I2) | 027 (plan), 028 (the swap and its attempts), 029 (sign-off, `--record` and `--release`), 030 (`make signoff` on one commit, clean checkout: not ended with exit status 0), 031 (`make signoff` on 0954bf3, clean checkout: exit status 0 in 2 h 31 min, I3 done) |
-| 1.5 | 110cd38 | five RTL faults of releases 1.0 to 1.4 repaired (line rate, early burst end, zero-line message order, context write across a core reset, short reset pulse) with a test each; the architecture change reviewed again (J1 to J9); laid out afresh at the 1.1 GHz grade in release 1.4's outline and pins | 033 (RTL repair), 034 (layout and sign-off, `--record`) |
+| 1.5 | 060fa4e | five RTL faults of releases 1.0 to 1.4 repaired (line rate, early burst end, zero-line message order, context write across a core reset, short reset pulse) with a test each; the architecture change reviewed again (J1 to J9); laid out afresh at the 1.1 GHz grade in release 1.4's outline and pins, views made at 110cd38 and their sign-off figures recorded at 6d00389 | 033 (RTL repair), 034 (layout and sign-off, `--record`), 035 (`make signoff`, clean checkout: failed the record check at 110cd38, exit status 0 at 060fa4e) |
 
 The commit in this table is the record of each release. The views of each
 release stand in `views/release-1.0` to `views/release-1.5`.
@@ -67,7 +67,8 @@ release 1.2 60,633 and 74,880 (run 022). The requirements estimate 50,000.
 
 ## Targets and results
 
-Release 1.5's figures are from its sign-off (run 034), release 1.4's from
+Release 1.5's figures are from its sign-off (run 034, repeated by `make
+signoff` from a clean checkout in run 035), release 1.4's from
 run 029 and run 032, release 1.3's from ECO 2's sign-off (run 025), release
 1.2's from the grade's sign-off (run 022), release 1.1's from the sign-off
 of ECO 1 (run 017, on the ECO of commit cdabda8), release 1.0's from run 013
@@ -176,9 +177,10 @@ Of release 1.5:
   the `candidates` run needs about 136,000 cycles and so passes only with
   its watchdog raised above 120,000 (run 033).
 - The DRC deck judges a sample of the die's windows (92 of 459 a draw).
-  About 88,000 markers a draw lie in 14 rules that stock blocks also break,
-  which the check does not judge. Most are the via rules V2.M3.AUX.2 to
-  V7.M8.AUX.2, at signal and grid vias alike (runs 008 and 034).
+  About 89,000 markers a draw (88,956 in run 035) lie in 15 rules that
+  stock blocks also break, which the check does not judge. Most are the
+  via rules V2.M3.AUX.2 to V7.M8.AUX.2, at signal and grid vias alike
+  (runs 008 and 035).
 - LVS traces the GDS's metal and vias to the cells' pins; the kit has no
   LVS deck, so no device is extracted.
 - The capture test faults the net at each macro pin behind the BIST
