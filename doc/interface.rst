@@ -185,7 +185,7 @@ one of those lines empties can also be a candidate of the next burst, for
 its first four lines, when that burst's consumer's mask holds it. A queue can
 therefore hold a candidate's place without events for up to six more lines
 of the block: two more of its burst and four of the next. Each cycle in
-which a context command uses the context memories adds up to one line to
+which a context command uses the static context memories can add one line to
 these bounds, and each write of a level register up to four, since it
 drops the selector's passes in flight. The queue that takes the emptied
 queue's place among the best four joins the candidates that much later. A
